@@ -1,0 +1,175 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the VPU plan and their coverage
+.. ============================================================================
+
+#################
+VPU design review
+#################
+
+1 Review
+========
+
+The plan was reviewed before any design work, against the requirements alone,
+by working concrete cases through it step by step: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the hazards of the design itself. Only faults that
+could be shown with a failing case were kept. Items DR-1 to DR-14 come from
+that review. Items DR-15 to DR-17 come from a second review of the revised
+plan, which looked at the duties of the core. Every fix is now part of the
+VPU architecture plan or the VPU interface specification.
+
+A serious item gives a wrong architectural result, loses function or misses
+a sign-off target. A minor item harms no result but must be stated so that
+the testbench and the reference model agree with the block.
+
+2 Findings
+==========
+
+Testbench runs are named by their plusargs, and ``+test=random`` runs with
+seeds 1 to 3. Layout runs are the first placement, the first route and the
+sign-off run. The findings, their fixes and the runs that cover them are
+listed below.
+
+=====  ========  ==============================  ==============================  ========================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ========================
+DR-1   serious   Only the provider was trained,  The queue entry keeps both      ``+test=rules``,
+                 and a component provides only   candidates (216 bits), and      ``+test=model_vectors``
+                 at its threshold, so a new PC   every component whose tag hit   (planned)
+                 with a constant stride never    is trained against its own
+                 left confidence 0. The context  candidate. The context value
+                 value was rewritten at every    changes only on install or on
+                 validation, so it always        its own mismatch, and a tag
+                 equalled the last value.        miss first lowers the resident
+                                                 confidence.
+DR-2   serious   At four lookups and three       A retirement input frees every  ``+test=workload``,
+                 validations a cycle, one entry  entry older than the oldest     ``+test=rules``
+                 a cycle is never validated.     unretired instruction. The      (planned)
+                 The queue fills with dead       core validates every
+                 entries in about 40 cycles,     instruction that received an
+                 and a reused ROB index later    early write.
+                 matches a dead entry and
+                 raises a false flush.
+DR-3   serious   The release of the              The block drives ``axi_phase``  ``+test=axi``,
+                 asynchronous reset falls on     from a ``core_clk`` register,   ``+test=reset``,
+                 either of two core edges, so    with its own 625 ps budget,     sign-off run (planned)
+                 the phase of ``axi_clk`` can    and ``axi_clk`` runs through
+                 move by 1.25 ns between resets  reset.
+                 without any port showing it. A
+                 master in the wrong phase has
+                 0.25 ns where timing assumed
+                 1.5 ns.
+DR-4   serious   Three trainings a cycle over    Each bank buffer holds four     ``+test=rules``,
+                 four banks lose 7.7% of         updates (about 1.3% lost at an  ``+test=workload``
+                 updates with a buffer of two.   even spread). Drops are         (planned)
+                 Program order cannot be kept,   counted, and updates take
+                 because a table row holds no    effect in validation order,
+                 ROB index.                      lower port first.
+DR-5   serious   A squash cannot stop ``ew_*``   Tags and ROB indices freed by   ``+test=review``,
+                 or ``fl_*`` registered at its   a squash are not reused for     ``+test=rules``
+                 own capture edge. If rename     two cycles, and the core        (planned)
+                 reuses the destination tag or   ignores ``ew_*`` and ``fl_*``
+                 ROB index at once, the stale    of squashed instructions in
+                 early write lands in a new      that window. A squash captured
+                 instruction's register, or a    at the writeback's edge or the
+                 flush names the new             next masks its flush.
+                 instruction.
+DR-6   serious   With writebacks allowed four    A writeback comes no earlier    ``+test=review``, duty
+                 cycles after the lookup, the    than the early-write latency    asserted in every run
+                 real writeback and a wrong      plus 2 (5 cycles), and the      (planned)
+                 early write can reach the       queue entry is written at edge
+                 register file at the same       3 whatever that latency.
+                 edge, and the wrong value can
+                 become architectural.
+DR-7   serious   The macros have no reset, so    After every reset a 128-cycle   ``+test=reset``,
+                 after power-up a lookup reads   walk writes zeros to every      sign-off run (planned)
+                 unknown tags and the            row, with no prediction or
+                 four-state simulation shows     training until it ends.
+                 ``ew_valid`` unknown. A         ``axi_clk`` runs through
+                 divider held in reset would     reset.
+                 also stop ``axi_clk``, and the
+                 AXI registers would never
+                 reset.
+DR-8   serious   Counters on ``axi_clk`` see     Registers and counters live on  ``+test=axi``,
+                 only every other core cycle,    ``core_clk`` and are reached    ``+test=workload``
+                 so flushes and lookups in the   over timed paths. A write wins  (planned)
+                 other cycles are lost.          over an increment at the same
+                                                 edge, and counters wrap.
+DR-9   serious   Clocking the macros 50 ps       The macro clock pins are        first route, sign-off
+                 early spends the whole 80 ps    balanced with the registers,    run (planned)
+                 skew budget, and at FF the      and hold is met with delay
+                 offset shrinks to about 30 ps   cells on the macro inputs,
+                 while the macros' 50 ps hold    placed in the pin channels.
+                 does not, so hold into the
+                 macros fails.
+DR-10  serious   Sign-off takes the macro power  The IR budget uses sign-off's   first placement,
+                 from the Liberty clock-pin      own macro power with the extra  sign-off run (planned)
+                 energy (about 4.3 mW a macro)   setting unused. A script
+                 and adds the extra macro        confirms that each macro
+                 setting on top, so the planned  counts at 2 mW or more. The
+                 24 mW of macro power was a      bank clocks are gated, M6 and
+                 half to a third of what the IR  M7 run near their 20% caps and
+                 check sees.                     M5 is widened.
+DR-11  serious   With the macros south of the    At least three VDD and VSS      first placement,
+                 north feed and one thin M5      pairs of M5 over each macro,    sign-off run (planned)
+                 strap each, the largest drop    multi-cut vias from V4 to V6,
+                 sits at the south edge of the   and the drop judged at the
+                 macro row, about 19 to 20 mV    macro pins on the first placed
+                 before vias against 21 mV.      grid.
+DR-12  serious   The outline was sized before    The outline is sized from the   first placement
+                 the scan swap, which adds       netlist with the scan flops     (planned)
+                 0.073 square microns a flop,    counted.
+                 so the placed design reads
+                 about 56% instead of the
+                 starting 52%.
+DR-13  minor     With several instances of one   The behaviour is stated in the  ``+test=rules``,
+                 instruction in flight, each     VPU interface specification,    ``+test=model_vectors``
+                 lookup reads the row as last    section 8.2, and the reference  (planned)
+                 written, so the stride learned  model follows it.
+                 is the distance between
+                 updates, not between
+                 instances.
+DR-14  minor     The plan claimed two spare      Covered by DR-6. The queue      ``+test=review``
+                 cycles on the lookup path, but  write stays at edge 3, and the  (planned)
+                 a writeback allowed at edge 4   writeback distance moves with
+                 would miss a queue entry        the early-write latency.
+                 written later than edge 3.
+DR-15  serious   The core retires an             The core retires such an        ``+test=review``,
+                 instruction that received a     instruction and any younger     ``+test=random``
+                 wrong early write, with         one only after sampling         (planned)
+                 younger instructions that used  ``fl_*`` for its writeback, at
+                 it, before it samples the       edge 3 of the writeback, so
+                 flush for its writeback. The    the covering retirement is
+                 flush then comes after the      captured at edge 4 or later.
+                 wrong value has become
+                 architectural.
+DR-16  serious   If the core squashes from       The instruction named by        ``+test=review``
+                 ``fl_rob`` and replays the      ``fl_rob`` completes with its   (planned)
+                 flushed instruction while       written-back value and is not
+                 training is disabled (or its    replayed. The core squashes
+                 update was dropped), the        from ``fl_rob`` + 1.
+                 replay reads the unchanged
+                 row, is predicted wrong again
+                 and flushes again, without
+                 end.
+DR-17  serious   A reset of the block in         Asserting ``rst_n`` while the   ``+test=reset``,
+                 mid-traffic empties the queue.  core runs requires the core     ``+test=random``
+                 Early-written instructions      reset as well, or a squash of   (planned)
+                 still in flight then match no   every unretired early-written
+                 entry at writeback, and a       instruction and all younger
+                 wrong early write retires       ones before any of them
+                 without a flush.                retires. The minimum reset
+                                                 length and the port behaviour
+                                                 in reset are specified.
+=====  ========  ==============================  ==============================  ========================
+
+
+3 Coverage status
+=================
+
+No testbench run and no layout run has been made yet, so every entry in the
+last column is planned. The runs that cover the duties of the core (DR-5,
+DR-6 and DR-15 to DR-17) also assert those duties on the stimulus, so that a
+testbench that breaks a duty fails instead of hiding the case. Each entry is
+changed from planned to the run's result once the run has passed.

@@ -1,0 +1,771 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and behaviour of the VPU block
+.. ============================================================================
+
+###########################
+VPU interface specification
+###########################
+
+1 Design
+========
+
+The VPU block predicts the results of up to four renamed instructions per
+cycle and writes the confident predictions early into the register file. It
+then checks up to three writeback values per cycle against the queued
+predictions and raises a flush request when a sent prediction was wrong. Every
+validated instruction trains the prediction tables. The block sustains four
+lookups and three validations in every cycle and never stalls rename.
+
+This document states what is seen at the ports and the registers, cycle by
+cycle, and the duties of the core that drives them. The internal structure,
+floorplan and clocking are given in the VPU architecture plan.
+
+Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
+edge at which it is accepted, and edge 0 of a writeback is the edge at which it
+is captured. Other events are numbered in the same way from their own edge 0.
+A signal "registered at edge n" changes just after edge n and holds its value
+through the cycle from n to n+1.
+
+ROB indices are 9 bits, an 8-bit index and a wrap bit. Age is compared modulo
+512. An index ``a`` is at or younger than a reference ``r`` when
+``(a - r) mod 512 < 256``, and ``a`` is older than ``r`` otherwise.
+
+2 Ports
+=======
+
+Every port is a scalar or a packed vector. Lane, bank and port ``i`` of a
+multi-lane port takes bits ``[W*i +: W]``, where ``W`` is the width of one
+lane. Port budgets are external delays against the mean clock arrival at the
+block's registers, so the block has the remainder of the period. Minimum
+external delays are 0 ps. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+every output is loaded with 4 fF.
+
+2.1 Clock, reset and test
+-------------------------
+
+The clock, reset and test ports sit at the southwest corner and the south
+edge, as listed below.
+
+=============  =========  ============  ==========  ==========================
+Port           Direction  Width         Clock       Budget
+=============  =========  ============  ==========  ==========================
+``core_clk``   in         1             core_clk    800 MHz, 1.25 ns period
+``rst_n``      in         1             async       synchronized inside
+``axi_phase``  out        1             core_clk    625 ps output delay
+``scan_en``    in         1             scan_clk    2.5 ns input delay
+``test_mode``  in         1             scan_clk    2.5 ns input delay
+``scan_in``    in         SCAN_CHAINS   scan_clk    2.5 ns input delay
+``scan_out``   out        SCAN_CHAINS   scan_clk    2.5 ns output delay
+=============  =========  ============  ==========  ==========================
+
+``rst_n`` is active low. In the ``func`` mode its wire to the synchronizer is
+bounded to one ``core_clk`` period and it has no hold requirement.
+``test_mode`` and ``scan_en`` are held at 0, and the scan ports carry 625 ps budgets against ``core_clk``.
+In the ``shift`` mode every port, ``rst_n`` included, has 2.5 ns budgets each
+way against ``scan_clk``.
+
+``SCAN_CHAINS`` is a parameter of ``vpu`` (default 32), set after the first
+synthesis so that no chain holds more than 450 flops. In the RTL ``scan_in``
+is unread and ``scan_out`` is tied low, and the chains are stitched during
+layout.
+
+2.2 Lookup
+----------
+
+A lane is accepted at a rising edge of ``core_clk`` when its ``lk_valid`` bit
+and ``lk_ready`` are both high. The lookup ports sit on the west edge, as
+listed below.
+
+=============  =========  ============  ==========  ==========================
+Port           Direction  Width         Clock       Budget
+=============  =========  ============  ==========  ==========================
+``lk_valid``   in         4             core_clk    560 ps input delay
+``lk_ready``   out        1             core_clk    690 ps output delay
+``lk_pc``      in         4 x 46        core_clk    560 ps input delay
+``lk_ghist``   in         4 x 16        core_clk    560 ps input delay
+``lk_ptag``    in         4 x 8         core_clk    560 ps input delay
+``lk_rob``     in         4 x 9         core_clk    560 ps input delay
+=============  =========  ============  ==========  ==========================
+
+``lk_pc`` holds PC[47:2] of the instruction, so bit ``j`` of a lane is PC[j+2].
+``lk_ghist`` is the 16-bit global-history hash, ``lk_ptag`` the physical
+destination tag and ``lk_rob`` the ROB index. ``lk_ready`` is the inverse of the internal reset, which is a register
+output, so it is low exactly in the cycles in which the block is in reset
+(section 3.2). Its 690 ps output delay
+leaves the block 560 ps. Lanes presented while ``lk_ready`` is low are not
+accepted and are not remembered.
+
+2.3 Early write
+---------------
+
+Every early-write output is a register output. The ports sit on the north
+edge, port ``b`` above bank ``b``, as listed below.
+
+=============  =========  ============  ==========  ==========================
+Port           Direction  Width         Clock       Budget
+=============  =========  ============  ==========  ==========================
+``ew_valid``   out        4             core_clk    625 ps output delay
+``ew_ptag``    out        4 x 8         core_clk    625 ps output delay
+``ew_value``   out        4 x 64        core_clk    625 ps output delay
+=============  =========  ============  ==========  ==========================
+
+Port ``b`` carries predictions of bank ``b`` (section 5). ``ew_ptag`` and
+``ew_value`` of a port may hold any value while its ``ew_valid`` bit is low.
+
+2.4 Validation and flush
+------------------------
+
+The flush outputs are register outputs. The validation inputs and the flush
+outputs sit on the east edge, as listed below.
+
+=====================  =========  ======  ==========  ======================
+Port                   Direction  Width   Clock       Budget
+=====================  =========  ======  ==========  ======================
+``vl_valid``           in         3       core_clk    680 ps input delay
+``vl_rob``             in         3 x 9   core_clk    680 ps input delay
+``vl_value``           in         3 x 64  core_clk    680 ps input delay
+``vl_squash_valid``    in         1       core_clk    680 ps input delay
+``vl_squash_rob``      in         9       core_clk    680 ps input delay
+``vl_retire_valid``    in         1       core_clk    680 ps input delay
+``vl_retire_rob``      in         9       core_clk    680 ps input delay
+``fl_valid``           out        1       core_clk    500 ps output delay
+``fl_rob``             out        9       core_clk    500 ps output delay
+=====================  =========  ======  ==========  ======================
+
+A writeback port ``p`` presents the ROB index and the 64-bit result of one
+instruction. ``vl_squash_rob`` names the oldest squashed instruction, and
+every instruction at or younger than it is gone. ``vl_retire_rob`` names the
+oldest instruction not yet retired. The validation inputs have no ready
+signal and are captured at every edge outside reset. ``fl_rob`` may hold any
+value while ``fl_valid`` is low.
+
+2.5 AXI4-Lite
+-------------
+
+The control port is an AXI4-Lite slave with 8-bit addresses and 32-bit data,
+timed against ``axi_clk`` (section 3.1), without the protection signals. It
+sits on the south edge, as listed below.
+
+===================  =========  ======  ==========  ========================
+Port                 Direction  Width   Clock       Budget
+===================  =========  ======  ==========  ========================
+``s_axi_awvalid``    in         1       axi_clk     1.0 ns input delay
+``s_axi_awready``    out        1       axi_clk     1.0 ns output delay
+``s_axi_awaddr``     in         8       axi_clk     1.0 ns input delay
+``s_axi_wvalid``     in         1       axi_clk     1.0 ns input delay
+``s_axi_wready``     out        1       axi_clk     1.0 ns output delay
+``s_axi_wdata``      in         32      axi_clk     1.0 ns input delay
+``s_axi_wstrb``      in         4       axi_clk     1.0 ns input delay
+``s_axi_bvalid``     out        1       axi_clk     1.0 ns output delay
+``s_axi_bready``     in         1       axi_clk     1.0 ns input delay
+``s_axi_bresp``      out        2       axi_clk     1.0 ns output delay
+``s_axi_arvalid``    in         1       axi_clk     1.0 ns input delay
+``s_axi_arready``    out        1       axi_clk     1.0 ns output delay
+``s_axi_araddr``     in         8       axi_clk     1.0 ns input delay
+``s_axi_rvalid``     out        1       axi_clk     1.0 ns output delay
+``s_axi_rready``     in         1       axi_clk     1.0 ns input delay
+``s_axi_rdata``      out        32      axi_clk     1.0 ns output delay
+``s_axi_rresp``      out        2       axi_clk     1.0 ns output delay
+===================  =========  ======  ==========  ========================
+
+The ports of the module header follow the order of sections 2.1 to 2.5, with
+``core_clk``, ``rst_n`` and ``axi_phase`` first and the scan ports last.
+
+3 Clocks, reset and modes
+=========================
+
+3.1 Clocks and axi_phase
+------------------------
+
+The block has one clock input and derives the AXI clock from it. The clocks
+of each mode are listed below.
+
+==========  ============  ========  ==========================================
+Mode        Clock         Period    Source
+==========  ============  ========  ==========================================
+``func``    ``core_clk``  1.25 ns   port ``core_clk``
+``func``    ``axi_clk``   2.5 ns    ``core_clk`` through a gate open every
+                                    other cycle
+``shift``   ``scan_clk``  10 ns     port ``core_clk`` with ``scan_en`` and
+                                    ``test_mode`` at 1
+==========  ============  ========  ==========================================
+
+``axi_clk`` is synchronous to ``core_clk``, and every rising edge of
+``axi_clk`` is a rising edge of ``core_clk``. An internal register
+``phase_q`` on ``core_clk`` toggles at every edge outside reset and is held at
+1 in reset. The divider gate passes the next ``core_clk`` edge when
+``phase_q`` is 1. ``axi_phase`` is ``phase_q``, so ``axi_phase`` is high in
+exactly those ``core_clk`` cycles that end with a rising edge of ``axi_clk``.
+
+Because the release of ``rst_n`` can fall on either of two ``core_clk``
+edges, the phase of ``axi_clk`` is not fixed by the reset. The AXI master runs
+on ``core_clk`` and aligns itself to ``axi_phase``. It treats a ``core_clk``
+edge that ends a cycle with ``axi_phase`` high as an ``axi_clk`` edge, samples
+the slave outputs only at those edges, and changes its own outputs only just
+after them. The 1.0 ns budgets each way then leave 1.5 ns inside the block.
+
+``axi_clk`` keeps running through reset. While the block is in reset,
+``phase_q`` is 1 in every cycle, so ``axi_clk`` rises at every ``core_clk``
+edge and ``axi_phase`` stays high.
+
+3.2 Reset
+---------
+
+``rst_n`` passes a two-flop synchronizer on ``core_clk``. Its output is the
+reset request, which sets ``phase_q`` and is taken into the internal reset
+register at the next ``axi_clk`` edge. The internal reset register is clocked
+by ``axi_clk``, so the internal reset changes only at edges that both clocks
+share. Every other register of the block takes the internal reset
+synchronously. Both clock domains are reset together by this one reset, and no
+reset of one clock domain alone exists. ``lk_ready``, the three AXI ready
+outputs and every valid output are gated by the internal reset, so they are low
+in exactly the cycles in which the internal reset is high.
+
+The internal reset rises at edge A, which is the third or the fourth edge that
+samples ``rst_n`` low (the fourth when ``phase_q`` was low in the cycle before
+the third). It falls at edge R, which is the third edge that samples ``rst_n``
+high, because ``axi_clk`` rises at every ``core_clk`` edge while the reset is
+requested or held. Because ``rst_n`` is asynchronous, each of these edges is
+known only to within one edge.
+
+``core_clk`` must run while ``rst_n`` is low. The events of a reset are listed
+below.
+
+============  ================================================================
+Edge          Event
+============  ================================================================
+A             The internal reset rises. ``lk_ready``, ``s_axi_awready``,
+              ``s_axi_wready``, ``s_axi_arready`` and every valid output
+              (``ew_valid``, ``fl_valid``, ``s_axi_bvalid``,
+              ``s_axi_rvalid``) are low from here on. A lookup accepted at A
+              is lost, and so is an AXI transfer whose response has not been
+              taken by A.
+A+1 to R      Every edge is an edge of both clocks. Every register with a
+              reset value takes it at A+1 and holds it to R. The queue and the write
+              buffers are empty, and the registers and counters of section 10
+              hold their reset values. ``axi_phase`` is high. ``vl_*``
+              captured at these edges is ignored.
+R             The internal reset falls. ``lk_ready`` and the three AXI ready
+              outputs rise.
+R+1           The first lookup can be accepted, ``vl_*`` is captured again,
+              and the first AXI handshake can take place, because
+              ``axi_clk`` rises at R+1 (``axi_phase`` is high in the cycle
+              from R to R+1). From here on ``axi_clk`` rises at R+3, R+5 and
+              so on.
+R+1 to R+128  The table walk writes row k at edge R+1+k (section 9).
+R+128         The table walk ends. The first lookup that can be predicted is
+              the one accepted at R+128, and its early write can appear at
+              R+131.
+============  ================================================================
+
+The minimum reset length is 8 ``core_clk`` cycles of ``rst_n`` low (10 ns).
+The length is derived as follows. A low pulse of 8 cycles is sampled low by at
+least 7 edges, so the internal reset is high for at least 6 cycles from A to R.
+Every register needs one edge with the internal reset high, and in reset
+every edge is an ``axi_clk`` edge, so one cycle is enough and the rest is
+margin. A shorter pulse has no defined outcome.
+
+The prediction tables are held in macros, which have no reset. Their contents
+are unknown until the table walk ends. Reset does not clear anything outside
+the block, so the core must follow the reset duty of section 13.
+
+3.3 Test mode
+-------------
+
+With ``test_mode`` at 1 the synchronizer is bypassed and the internal reset is
+the inverse of ``rst_n``, so the tester controls it directly. The divider gate
+passes every edge, so every register, including the AXI side, runs on
+``scan_clk``. Every clock gate takes ``scan_en`` as its test enable, so all
+gates are open during shift. The functional behaviour of this document holds
+only with ``test_mode`` and ``scan_en`` at 0.
+
+4 Tables
+========
+
+The tables have four banks selected by PC[3:2]. Each bank has 128 rows,
+selected by PC[10:4], so each component has 512 entries. A bank holds three
+words for each row: the stride last value, the context value and a metadata
+word. All three are read at one row in the same cycle. The tags are hashes of
+the PC and the global history, as follows, where ``pc`` is a lane of
+``lk_pc`` (so ``pc[j]`` is PC[j+2]) and ``^`` is exclusive or.
+
+=============  ============================================================
+Field          Definition
+=============  ============================================================
+Bank           ``pc[1:0]`` (PC[3:2])
+Row            ``pc[8:2]`` (PC[10:4])
+PC tag         ``pc[21:9] ^ pc[34:22] ^ {2'b00, pc[45:35]}``
+Context tag    ``pc_tag ^ ghist[12:0] ^ {10'b0, ghist[15:13]}``
+=============  ============================================================
+
+The stride fields (bits 47 to 0) and the context fields (bits 63 to 48) of
+the metadata word are written separately under mask. The metadata word holds
+the fields below.
+
+=========  ==================  ===========================================
+Bits       Field               Meaning
+=========  ==================  ===========================================
+31:0       stride              signed stride of the stride component
+44:32      PC tag              tag of the stride component
+47:45      stride confidence   0 to 7
+60:48      context tag         tag of the context component
+63:61      context confidence  0 to 7
+=========  ==================  ===========================================
+
+5 Lookup path
+=============
+
+5.1 Pipeline
+------------
+
+A lookup takes three cycles from acceptance to the early write, against the
+bound of five. The stages are listed below.
+
+=====  =====================================================================
+Edge   Lookup path
+=====  =====================================================================
+0      Every lane with ``lk_valid`` high is accepted and registered.
+0..1   Lanes are steered to banks and the tags are computed. Each bank that
+       received a lane presents its row to its three macros, if the lookup
+       is eligible.
+1      The macros sample the row. The bank registers the lookup.
+1..2   The stride candidate is formed and both tags are compared.
+2      Candidates, hits and confidences are registered.
+2..3   The provider is selected and the queue entry is allocated.
+3      The queue entry is written and ``ew_*`` of the bank is registered.
+=====  =====================================================================
+
+A lookup is eligible when the table walk had ended in the cycle from edge 0 to
+edge 1, that is, when it was accepted at R+128 or later. An ineligible lookup
+reads no macro, gets no queue entry and no prediction, and is counted only in
+LOOKUPS and, if it lost its bank, in BANK_CONFLICTS.
+
+5.2 Steering
+------------
+
+Lane ``i`` goes to bank ``pc[1:0]``. When several lanes of one cycle name one
+bank, the lowest-numbered lane gets the bank. The other lanes are accepted,
+counted in BANK_CONFLICTS, and get neither a prediction nor a queue entry. At
+most one lookup per bank therefore continues from each cycle, and the bank
+number, not the lane number, selects its early-write port.
+
+5.3 Candidates and provider
+---------------------------
+
+Each component whose tag matches gives a candidate, whatever its confidence.
+The stride candidate is the last value plus the sign-extended 32-bit stride,
+modulo 2^64, and the stride component hits when the metadata PC tag equals
+the lookup's PC tag. The context candidate is the context value, and the
+context component hits when the metadata context tag equals the lookup's
+context tag.
+
+The provider is chosen in the cycle from edge 2 to edge 3, with the register
+values of that cycle. The context component provides when it hits,
+``context_enable`` is set and its confidence is at least
+``context_threshold``. Otherwise the stride component provides when it hits,
+``stride_enable`` is set and its confidence is at least ``stride_threshold``.
+Otherwise there is no provider.
+
+5.4 Allocation and early write
+------------------------------
+
+Every eligible steered lookup asks for a queue entry, whether it has a
+provider or not, so that both components can later be trained. The queue has
+``QUEUE_DEPTH`` entries, a parameter of ``vpu`` between 24 and 40 that is set
+after the first synthesis (VPU architecture plan, section 6). An entry is
+free for an allocation when it was not valid at the start of the allocation's
+cycle, from edge 2 to edge 3, so an entry freed at edge 3 is not yet free.
+The requesting banks are served in bank order, bank 0 first. When fewer
+entries are free than banks ask, the highest-numbered requesting banks get
+none. A lookup without an entry is dropped without prediction and training,
+and is counted in QUEUE_FULL. The block never stalls rename for a full queue.
+
+A prediction is sent on early-write port ``b`` at edge 3 when the lookup of
+bank ``b`` got a queue entry, has a provider, and ``predict_enable`` is set.
+``ew_valid[b]`` is then high for one cycle, ``ew_ptag[b]`` carries the
+lookup's ``lk_ptag`` and ``ew_value[b]`` carries the provider's candidate.
+The queue entry records whether the prediction was sent, the provider, both
+hits, both candidates, the stride, the row, both confidences and both tags
+as read at lookup.
+
+6 Queue
+=======
+
+An entry is freed in one of three ways. A writeback with the entry's ROB index
+frees it (section 7). A squash frees every entry whose ROB index is at or
+younger than ``vl_squash_rob``. A retirement frees every entry whose ROB index
+is older than ``vl_retire_rob``, so entries whose instruction never reaches a
+validation port do not stay. All three act at edge 1 of the validation path
+(the edge after their capture), on the entries that were valid at the start of
+that cycle. An entry written at the same edge as a squash or retirement is
+captured is valid at the start of the next cycle and is covered by it.
+
+A squash also removes lookups in flight. A squash captured at edge S kills the
+lookups accepted at S-1 and S-2 whose ROB index is at or younger than the
+squash index. Those lookups make no queue entry and no early write, and
+their early writes due at S+1 and S+2 do not appear. A lookup accepted at S-3
+has its entry written and its early write registered at S. That early write
+is not stopped, and the entry is freed at S+1. Lookups accepted at S or later
+belong to the new path and are not affected.
+
+7 Validation path
+=================
+
+7.1 Pipeline
+------------
+
+A writeback takes two cycles from capture to the flush request, against the
+bound of four. The stages are listed below.
+
+=====  =====================================================================
+Edge   Validation path
+=====  =====================================================================
+0      ``vl_*`` is registered, including squash and retirement.
+0..1   Each writeback port searches the queue for its ROB index, and both
+       candidates of a matching entry are compared with the value.
+1      The matching entries, the squashed and the retired entries are freed.
+       The comparison results are registered.
+1..2   The oldest mismatch is selected, and the training updates are formed.
+2      ``fl_valid`` and ``fl_rob`` are registered. The updates are
+       registered.
+3      The updates enter the bank write buffers (section 8.2).
+=====  =====================================================================
+
+7.2 Compare and flush
+---------------------
+
+A writeback whose ROB index matches no valid entry is ignored. It raises no
+flush, trains nothing and counts nowhere. A writeback that matches an entry
+frees it and is compared with both candidates. When the entry was sent and
+the provider's candidate equals the value, the validation is a hit and is
+counted in HITS. When the entry was sent and the provider's candidate differs
+from the value, the writeback is a flush candidate.
+
+Among the flush candidates of one capture edge, those covered by a squash are
+removed. A candidate captured at edge 0 is covered when a squash captured at
+edge 0 or at edge 1 names its ROB index or an older one. Of the remaining
+candidates, the one with the oldest ROB index is raised at edge 2 on
+``fl_valid`` and ``fl_rob``. The flush names the mispredicted instruction
+itself. ``fl_valid`` is high for one cycle for each capture edge that has a
+remaining candidate, and mismatches of other capture edges raise their own
+flushes in their own cycles.
+
+8 Training
+==========
+
+8.1 Updates
+-----------
+
+Each writeback that matched an entry makes one training update when
+``train_enable`` is set, at least one component is enabled and the table walk
+has ended, with the register values of the cycle from edge 1 to edge 2. A squash does not cancel training.
+The update is computed from the writeback value and the entry, that is, from
+the table contents as read at lookup, and not from the table's present
+contents. Each component is trained only when its own enable is set, against
+its own candidate. A disabled component neither provides nor is written.
+
+In every case of the stride component the last value word is written with
+the writeback value, and the stride fields of the metadata word are written.
+The stride component is trained as listed below.
+
+==========================  ================================================
+Case                        Stride fields written
+==========================  ================================================
+Hit, match                  stride and PC tag from the entry, confidence
+                            raised by 1, saturating at 7
+Hit, mismatch               stride = low 32 bits of (value minus last
+                            value), PC tag from the entry, confidence 0
+Miss                        stride 0, PC tag from the entry, confidence 0
+==========================  ================================================
+
+The last value in the mismatch case is the one read at lookup, which is the
+stride candidate minus the sign-extended stride, modulo 2^64.
+
+The context component is trained as listed below, where the resident
+confidence is the context confidence read at lookup.
+
+==========================  ==========================  ======================
+Case                        Context fields              Context value word
+==========================  ==========================  ======================
+Hit, match                  tag kept, confidence        not written
+                            raised by 1, saturating
+                            at 7
+Hit, mismatch               tag kept, confidence 0      written with the value
+Miss, confidence 0          context tag of the lookup,  written with the value
+                            confidence 0
+Miss, confidence above 0    resident tag kept,          not written
+                            confidence lowered by 1
+==========================  ==========================  ======================
+
+In the last case only the context confidence (bits 63 to 61) is written, so
+the resident tag stays in the table.
+
+8.2 Write buffers
+-----------------
+
+Each bank has a write buffer of four updates. Updates enter at edge 3 of the
+validation path, lower writeback port first. Each buffer writes its oldest
+update into the bank's macros, one update per cycle, so an update that entered
+at edge 3 is written at edge 4 at the earliest. An update written at edge n is
+seen by lookups whose macros sample the row at edge n+1 or later, that is, by
+lookups accepted at n or later. The space of a buffer in a cycle is four minus
+its occupancy, plus one when it writes an update in that cycle. Updates beyond that space are dropped, the
+highest-numbered port first, and are counted in TRAIN_DROPS.
+
+Updates therefore take effect in the order of their validations, and lower
+port first within one capture edge. This need not be program order. When
+several instances of one instruction are in flight, each lookup reads the row
+as last written, so the stride learned is the distance between those updates,
+not between the instances.
+
+9 Table walk
+============
+
+The macros have no reset. After every reset the block writes zeros to every
+row of all 12 macros. Row k is written at edge R+1+k, for k from 0 to 127, and
+the walk ends at edge R+128, when ``STATUS.walk_done`` rises. Lookups accepted
+before R+128 are ineligible (section 5.1), and writebacks before the walk ends
+train nothing. Lookups are accepted throughout the walk.
+
+10 Registers
+============
+
+10.1 Address map
+----------------
+
+The registers are reached over the AXI4-Lite port. They live on ``core_clk``,
+so every event is counted. Every register is 32 bits wide at a word-aligned
+address, as listed below.
+
+=======  ==================  ==========  ============  ======================
+Address  Name                Access      Reset         Content
+=======  ==================  ==========  ============  ======================
+0x00     CTRL                RW          0x0000000F    enables
+0x04     THRESH              RW          0x00000303    confidence thresholds
+0x08     STATUS              RO          0x00000000    table walk state
+0x10     LOOKUPS             RW counter  0x00000000    accepted lookup lanes
+0x14     PREDICTIONS         RW counter  0x00000000    early writes sent
+0x18     HITS                RW counter  0x00000000    correct sent
+                                                       predictions
+0x1C     FLUSHES             RW counter  0x00000000    flush requests
+0x20     QUEUE_FULL          RW counter  0x00000000    queue-full drops
+0x24     BANK_CONFLICTS      RW counter  0x00000000    bank-conflict drops
+0x28     TRAIN_DROPS         RW counter  0x00000000    dropped updates
+=======  ==================  ==========  ============  ======================
+
+Every other address is unmapped. These are 0x0C, 0x2C to 0xFC, and every
+address whose two low bits are not zero. A read of an unmapped address
+returns RDATA 0 with RRESP SLVERR (``2'b10``), and a write to one changes
+nothing and returns BRESP SLVERR. A write to STATUS also changes nothing and
+returns SLVERR. Every other access returns OKAY (``2'b00``). Reserved bits
+read as 0 and ignore writes. The byte strobes of ``s_axi_wstrb`` apply to
+every RW register, and a byte whose strobe is low keeps its value.
+
+10.2 Fields
+-----------
+
+The fields of CTRL, THRESH and STATUS are listed below.
+
+========  =====  =====================  =====  ==============================
+Register  Bits   Field                  Reset  Function
+========  =====  =====================  =====  ==============================
+CTRL      0      ``predict_enable``     1      early writes are sent
+CTRL      1      ``train_enable``       1      validations train the tables
+CTRL      2      ``stride_enable``      1      stride component provides and
+                                               trains
+CTRL      3      ``context_enable``     1      context component provides
+                                               and trains
+THRESH    2:0    ``stride_threshold``   3      least stride confidence that
+                                               provides
+THRESH    10:8   ``context_threshold``  3      least context confidence that
+                                               provides
+STATUS    0      ``walk_done``          0      the table walk has ended
+========  =====  =====================  =====  ==============================
+
+A new CTRL or THRESH value applies from the cycle that begins at the edge at
+which it is written (section 11). With ``predict_enable`` clear, entries are
+still allocated and trained, and nothing is sent.
+
+10.3 Counters
+-------------
+
+Each counter is 32 bits, wraps from 0xFFFFFFFF to 0, and can be written. The
+edges below are given in the numbering of the event's own path. The events
+counted, with the edge at which the counter shows them, are listed below.
+
+==================  ============================================  ============
+Counter             Event, and the most per cycle                 Edge counted
+==================  ============================================  ============
+LOOKUPS             an accepted lane, eligible or not (4)         lookup 1
+BANK_CONFLICTS      a lane that lost its bank (3)                 lookup 2
+PREDICTIONS         an ``ew_valid`` bit high (4)                  lookup 4
+QUEUE_FULL          an eligible lookup that got no entry (4)      lookup 4
+HITS                a validation of a sent entry whose            writeback 2
+                    provider's candidate matched (3)
+FLUSHES             a cycle with ``fl_valid`` high (1)            writeback 3
+TRAIN_DROPS         an update dropped at a full write buffer (3)  writeback 4
+==================  ============================================  ============
+
+A lookup killed by a squash stays counted in LOOKUPS and in BANK_CONFLICTS,
+and is counted nowhere else. A counter read samples the value before the
+increment of the same edge.
+
+11 AXI4-Lite protocol
+=====================
+
+Every transfer follows AXI4-Lite with the ``axi_clk`` edges of section 3.1.
+Edges of ``axi_clk`` are called X below, and X+1 is the next ``axi_clk`` edge,
+two ``core_clk`` edges later.
+
+The slave takes one write at a time. ``s_axi_awready`` is high while no write
+address is held, and ``s_axi_wready`` is high while no write data is held.
+Both are low in reset and while a write response waits, and both rise at R
+(section 3.2). The address and the
+data handshakes can fall on the same or on different edges. The write proceeds
+as listed below.
+
+==============  ===========================================================
+Edge            Write
+==============  ===========================================================
+X               The later of the address and the data handshakes. Both are
+                now held.
+X+1             The register is written at the ``core_clk`` edge that is
+                also ``axi_clk`` edge X+1. ``s_axi_bvalid`` rises with
+                ``s_axi_bresp``.
+X+2 or later    The response handshake, at the first edge with
+                ``s_axi_bready`` high. ``s_axi_awready`` and
+                ``s_axi_wready`` rise after it.
+==============  ===========================================================
+
+The slave takes one read at a time. ``s_axi_arready`` is high while no read is
+outstanding. It is low in reset and rises at R. A read proceeds as listed
+below.
+
+==============  ===========================================================
+Edge            Read
+==============  ===========================================================
+X               The address handshake.
+X+1             The register value of the cycle that ends at X+1 is taken
+                into ``s_axi_rdata``, and ``s_axi_rvalid`` rises with
+                ``s_axi_rresp``.
+X+2 or later    The data handshake, at the first edge with ``s_axi_rready``
+                high. ``s_axi_arready`` rises after it.
+==============  ===========================================================
+
+A write and a read are independent and can run at the same time. At the
+fastest, one write and one read complete every three ``axi_clk`` cycles.
+The valid, address and data signals of the master must be held stable until
+their handshake, as AXI4-Lite requires.
+
+12 Requests that meet
+=====================
+
+Where an outcome below is "order free", the block may act in either order and
+the testbench must accept both. The outcome of every case in which two
+requests meet on one address or resource is listed below.
+
+================================  ============================================
+Case                              Outcome
+================================  ============================================
+Lanes on one bank                 The lowest-numbered lane gets the bank. The
+                                  others are accepted and counted in
+                                  BANK_CONFLICTS, and their writebacks are
+                                  ignored.
+Lookup read and table write       A lookup that reads a row at the edge at
+                                  which the row is written gets the old word.
+                                  A lookup accepted at the write edge or later
+                                  sees the new word.
+Lookups and training, one bank    They never contend, because training uses
+                                  the write port of each macro.
+Trainings to one row              They are applied in validation order, lower
+                                  port first within a capture edge. Each
+                                  writes the fields that it computed from its
+                                  own entry, so the last update written
+                                  decides each field group that it writes.
+Trainings to different banks      They are independent, and each bank keeps
+                                  its own order.
+Full write buffer                 The highest-numbered ports are dropped
+                                  first and counted in TRAIN_DROPS. A buffer
+                                  that writes in the same cycle has one more
+                                  place.
+Full queue                        The highest-numbered banks get no entry and
+                                  are counted in QUEUE_FULL. Rename is never
+                                  stalled.
+Allocation and free               They never meet on one entry. A freed entry
+                                  can be allocated from the next cycle.
+Writeback and squash or retire    A writeback whose entry a squash or
+                                  retirement of the same capture edge frees
+                                  still validates and trains, and HITS counts
+                                  it. The entry is freed once. A flush is
+                                  masked by the squash (section 7.2), not by
+                                  the retirement.
+Squash and retirement             Both act, each on the entries that were
+                                  valid at the start of the cycle.
+Squash and lookups in flight      Covered lookups accepted at S-1 and S-2 are
+                                  killed. Earlier and later lookups are not
+                                  affected (section 6).
+Squash and flush                  A flush candidate covered by a squash
+                                  captured at its own capture edge or the
+                                  next is not raised. ``fl_*`` registered at
+                                  the squash edge S can still name a squashed
+                                  instruction.
+Flush candidates, one edge        The oldest ROB index is raised, and the
+                                  others raise nothing.
+Counter write and increment       The write takes precedence and the
+                                  increment of that edge is lost. Later
+                                  increments add to the written value.
+AXI read and write, one register  The read returns the value of the cycle
+                                  that ends at its edge X+1. If the write
+                                  takes effect at that same edge, the read
+                                  returns the old value.
+AXI read and write handshakes     Order free. Both proceed, and neither waits
+                                  for the other.
+Register write and pipelines      The new value applies from the cycle that
+                                  begins at the write edge. A lookup uses the
+                                  value of its cycle from edge 2 to edge 3,
+                                  and training the value of its cycle from
+                                  edge 1 to edge 2.
+Reset and AXI transfer            The transfer is abandoned without a response
+                                  (section 3.2).
+================================  ============================================
+
+13 Duties of the core
+=====================
+
+The block relies on the core for the rules below. The testbench obeys them
+and checks them with assertions. With any of them broken the block's outputs
+are not defined.
+
+#. A writeback is captured no earlier than 5 edges after its lookup was
+   accepted (the early-write latency of 3 plus 2), so the register file
+   always takes the early write before the writeback. This distance moves
+   with the early-write latency.
+#. Every instruction that received an early write reaches a validation port
+   before it retires.
+#. No writeback is presented for an instruction from the cycle in which its
+   squash is presented onwards.
+#. A destination tag or ROB index freed by a squash captured at edge S is
+   given to no lookup accepted before S+2. The core ignores ``ew_*`` and
+   ``fl_*`` registered at S that name squashed instructions.
+#. Rename never sends two lookups with one destination tag in one cycle, and
+   never has two lookups in flight with one ROB index. Two writebacks with
+   one ROB index are never presented in one cycle.
+#. The ROB indices in flight span less than 256, so that age comparisons
+   modulo 512 are exact. ``vl_retire_rob`` only moves toward younger
+   instructions.
+#. The core does not retire an instruction that received an early write, nor
+   any younger one, until it has sampled ``fl_*`` for that instruction's
+   writeback, at edge 3 of the writeback. The retirement that covers it is
+   therefore captured at edge 4 or later.
+#. The instruction named by ``fl_rob`` completes with its written-back value
+   and is not replayed. The core squashes from the next instruction, with
+   ``vl_squash_rob`` equal to ``fl_rob`` + 1 modulo 512.
+#. Asserting ``rst_n`` while the core runs requires the core to be reset as
+   well, or else the core must squash every unretired instruction that
+   received an early write, and all younger ones, before any of them retires.
+   The queue entries of those instructions are lost at reset, so their
+   predictions would never be checked.
+#. ``core_clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at
+   least 8 cycles. The AXI master is reset with the block and aligns its
+   transfers to ``axi_phase``.

@@ -1,0 +1,626 @@
+.. ============================================================================
+.. plan.rst
+.. Architecture, floorplan and clocking plan of the VPU block
+.. ============================================================================
+
+#####################
+VPU architecture plan
+#####################
+
+1 Design
+========
+
+The VPU block is the value-prediction and validation unit of one server core.
+It predicts the results of up to four renamed instructions per cycle, writes
+the confident predictions early into the register file, and checks up to
+three writeback values per cycle against the predictions that were sent. A
+wrong prediction raises a flush request, and every validated instruction
+trains the tables. One instance sits in each core, 64 on the die.
+
+The block is built on the cost-reduced seven-layer ASAP7 stack (M1 to M7) at
+800 MHz in the slow corner (SS, 0.63 V, 100 C). It holds about 50,000 placed
+cells and 12 register-file macros of 128 words of 64 bits. The block is one
+level, ``vpu``, laid out flat. A hardened partition would add boundary
+budgets and a second share of the IR budget without saving layout time, so
+the whole static IR budget of 3% per rail belongs to this level and there is
+no flat-timing step between levels.
+
+What is seen at the ports and registers, cycle by cycle, is specified in the
+VPU interface specification. The items DR-1 to DR-17 cited here are those of
+the VPU design review.
+
+2 Units
+=======
+
+The sizes below are estimates and are checked at the first synthesis
+(section 6). The top module ``vpu`` holds the units below, one module per
+file.
+
+================  ========================  ==============================  ======
+Unit              Module and instance       Contents                        Cells
+================  ========================  ==============================  ======
+Lookup front end  ``vpu_lookup``            lookup registers, lane to bank  2,000
+                  ``u_lookup``              steering, conflict resolution,
+                                            tag hashes
+Bank slice (4)    ``vpu_bank``              three macro wrappers, stride    4,000
+                  ``gen_bank[b].u_bank``    add, tag compares, provider
+                                            select, early-write registers
+Prediction queue  ``vpu_queue``             ``QUEUE_DEPTH`` entries in      22,000
+                  ``u_queue``               flops, four write and three
+                                            read ports, allocation, frees
+Validation        ``vpu_validate``          writeback and squash            3,000
+                  ``u_validate``            registers, compare, oldest
+                                            mismatch, flush registers
+Training          ``vpu_train``             three update lanes, bank write  9,000
+                  ``u_train``               buffers, table walk
+Control           ``vpu_csr`` ``u_csr``     AXI4-Lite slave, registers and  4,000
+                                            counters
+Clock and reset   ``vpu_clock_reset``       reset synchronizer, clock       small
+                  ``u_clock_reset``         divider, ``axi_phase``
+================  ========================  ==============================  ======
+
+The queue figure is the first estimate of the specification. The queue entry
+has since grown to 216 bits to hold both candidates, and section 6.1 derives
+the depth that keeps the total near 50,000 cells.
+
+The kit cells and macros are reached only through three wrappers.
+``vpu_sram_128x64`` holds one ``fakeregfile_128x64`` macro with one read
+port, one write port and a bit write mask. ``vpu_clock_gate`` holds one
+integrated clock gate with a test enable, and ``vpu_sync`` is a two-flop
+synchronizer. Each bank slice has three macro wrappers (``u_sram_last``,
+``u_sram_context``, ``u_sram_meta``) and two clock gates (``u_read_gate``,
+``u_write_gate``).
+
+3 Tables and word layouts
+=========================
+
+Each of the four banks holds 128 rows, so each prediction component has 512
+entries. Bank ``b`` serves the instructions with PC[3:2] equal to ``b``, and
+the row is PC[10:4]. The three macros of a bank are read at one row in the
+same cycle, and each is written through its own write port, so training never
+contends with lookups. The words of the three macros are listed below.
+
+==================  ==========================================================
+Macro               Word (64 bits)
+==================  ==========================================================
+Stride last value   last value of the instruction
+Context value       value of the context component
+Metadata            stride (32), PC tag (13), stride confidence (3), context
+                    tag (13), context confidence (3)
+==================  ==========================================================
+
+The bit layout of the metadata word is given in the VPU interface
+specification, section 4. The stride fields and the context fields are
+written under mask, so the two components are trained separately.
+
+The macros sample their read address on the rising edge and return data
+218 ps later in the typical-only timing view. Timing applies a 10% derate to
+them, and every figure that rests on this view is an estimate.
+
+Both candidates are kept in a queue entry, so that each component can be
+trained against its own prediction (DR-1). A queue entry holds the fields
+below, most significant first.
+
+====================  =====  =================================================
+Field                 Bits   Use
+====================  =====  =================================================
+valid                 1      entry in use
+rob                   9      ROB index, searched by the writeback ports
+sent                  1      the prediction went out on the early-write port
+provider              2      none 0, stride 1, context 2
+stride_hit            1      stride tag matched at lookup
+context_hit           1      context tag matched at lookup
+stride_candidate      64     last value plus stride
+context_candidate     64     context value
+stride                32     stride read at lookup
+bank                  2      bank of the lookup
+row                   7      row of the lookup
+stride_confidence     3      as read at lookup
+context_confidence    3      as read at lookup
+pc_tag                13     PC tag of the lookup
+context_tag           13     context tag of the lookup
+Total                 216
+====================  =====  =================================================
+
+A training update carries the row, the writeback value, the metadata word and
+the write enables of the three macros (about 140 bits), and waits in the
+write buffer of its bank.
+
+4 Pipelines
+===========
+
+Cycle numbers count rising edges of ``core_clk`` from the edge that accepts a
+lookup or captures a writeback. The two paths are summarized below, and the
+VPU interface specification, sections 5 to 8, gives them cycle by cycle.
+
+=====  ======================================  ===============================
+Edge   Lookup path                             Validation path
+=====  ======================================  ===============================
+0      lookup registers at the west edge       writeback, squash and retire
+                                               registers at the east edge
+1      steering and hashes done, macros        queue search and compare done,
+       sample the row                          entries freed
+2      stride add and tag compares             oldest mismatch selected,
+       registered in the bank slice            ``fl_*`` and updates registered
+3      provider selected, queue entry          updates enter the bank write
+       written, ``ew_*`` registered            buffers
+4                                              first macro write of an update
+=====  ======================================  ===============================
+
+The latencies and their bounds are derived as follows.
+
+============================  ======  =====  ================================
+Latency                       Plan    Bound  Note
+============================  ======  =====  ================================
+Lookup to early write         3       5      ``ew_*`` registered at edge 3
+Writeback to flush            2       4      ``fl_*`` registered at edge 2
+Queue read and compare        1       1      cycle from edge 0 to edge 1
+Lookup to earliest writeback  5       duty   early-write latency plus 2
+============================  ======  =====  ================================
+
+The queue entry is written at edge 3 whatever the early-write latency, and
+the earliest writeback that the core may present is tied to the early-write
+latency (DR-6). Each cycle added to the early write for wire therefore also
+adds one cycle to that distance in the interface specification, so the two
+spare cycles on the lookup path are not free. The corner clock cannot be
+helped by pipelining for the same reason.
+
+5 Function
+==========
+
+The function rules are stated once, in the VPU interface specification. They
+are lane steering and bank conflicts (section 5.2), candidates and the
+provider (section 5.3), allocation without stalling rename (section 5.4),
+freeing by validation, squash and retirement (section 6), validation and the
+flush select (section 7), training and the write buffers (section 8), and the
+duties of the core (section 13). The reference model follows the same
+sections.
+
+6 Derived sizes
+===============
+
+6.1 Queue
+---------
+
+The queue entry is 216 bits (section 3). Each entry bit costs one flop, a
+four-way write select, and its share of three one-hot AND-OR read trees, so
+about 4.6 cells per bit. The queue cost per entry is estimated below.
+
+=============================  ====================  =======================
+Part                           Cells per entry bit   Cells per entry
+=============================  ====================  =======================
+Flop                           1.0                   216
+Write select of four banks     1.0                   216
+Three read ports, AND-OR       2.25                  486
+Search, free and allocation                          about 80
+Total                          about 4.6             about 1,000
+=============================  ====================  =======================
+
+With about 1,000 cells per entry, the planned 32 entries cost about 32,000
+cells and 24 entries about 24,000. The other units add up to about 22,000
+cells, the hold-delay cells on the macro inputs (144 per macro) to about
+1,700, and the clock tree and repair buffers to about 2,000. Depth 24
+therefore lands nearest the planned 50,000 cells, at the low end of the
+accepted range of 24 to 40. ``QUEUE_DEPTH`` is set after the first
+synthesis to bring the placed design nearest 50,000 cells. The planned total
+is corrected only if the design is still far off with the parameter at either
+end of the range.
+
+A depth of D entries holds D / 4 cycles of lookups at the full rate of four a
+cycle, so 24 entries cover 6 cycles from allocation to free and 32 cover 8.
+Lookups beyond that are dropped and counted, and rename is never stalled.
+
+6.2 Write buffers
+-----------------
+
+Three trainings a cycle spread over four banks give each bank 0.75 updates a
+cycle against one write a cycle. The fraction of updates dropped at a full
+buffer was computed from the occupancy of one buffer as a Markov chain, with
+the three updates of a cycle falling on each bank with probability 1/4. The
+results are listed below.
+
+=============  ===========================
+Buffer depth   Updates dropped
+=============  ===========================
+1              22.9%
+2              7.7%
+3              3.1%
+4              1.3%
+5              0.6%
+=============  ===========================
+
+The depth is 4 per bank (DR-4). An even spread is the favourable case, and
+the drops of a real workload are read from TRAIN_DROPS. The four buffers hold
+16 updates of about 140 bits, about 2,200 flops.
+
+6.3 Cell and flop counts
+------------------------
+
+The flop count sets the scan overhead and the chain count. The planned counts
+are listed below.
+
+=========================  ==================  ==================
+Item                       Depth 24            Depth 32
+=========================  ==================  ==================
+Queue flops                5,184               6,912
+Write buffer flops         2,200               2,200
+Pipeline and other flops   3,600               3,600
+Total flops                about 11,000        about 12,700
+Total cells                about 50,000        about 58,000
+=========================  ==================  ==================
+
+6.4 Measured at the first synthesis
+-----------------------------------
+
+The figures of this section are not yet measured, and until they are the
+estimates above stand. They are entered in the table below after the first
+synthesis.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+Cells after synthesis                  not yet measured
+Flops after synthesis                  not yet measured
+Chosen ``QUEUE_DEPTH``                 not yet chosen (RTL default 32)
+Chosen ``SCAN_CHAINS``                 not yet chosen (RTL default 32)
+Core outline                           not yet sized (estimate in 7.1)
+=====================================  =====================================
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long side east-west. It is sized so
+that the standard-cell area after scan replacement plus the macro area is 52%
+of the core. A scan flop adds 0.073 um\ :sup:`2` over a plain flop (1.35 by
+0.27 um against 1.08 by 0.27 um), so the outline is computed from the
+netlist as it enters placement, with the scan flops counted (DR-12). The first
+estimate is derived below.
+
+====================================  ==================  ====================
+Item                                  Count               Area (um\ :sup:`2`)
+====================================  ==================  ====================
+Scan flops, 0.365 um\ :sup:`2` each   11,000              4,015
+Other cells, about 0.08 um\ :sup:`2`  39,000              3,120
+Macros, 8.36 by 33.6 um               12                  3,371
+Total                                                     10,506
+Core at 52%                                               20,204
+====================================  ==================  ====================
+
+A 2:1 core of 20,204 um\ :sup:`2` measures 201 by 100.5 um, so the first
+estimate is a core of about 200 by 100 um, at the queue depth of 24 that
+section 6.1 expects. The first synthesis replaces it.
+
+7.2 Macros
+----------
+
+The 12 macros form one row of six mirrored pairs along the north side, with
+their top edges about 8 um below the core's north edge. The pins of the
+macro all lie on one side edge on M4, so in each pair the two macros face a
+common pin channel of about 10 um. A pair is 2 x 8.36 + 10 = 26.7 um wide, and
+the six pairs take 160 um of the 200 um width, which leaves about 40 um for
+the gaps between pairs and at the ends. The row is 33.6 um tall and spans
+from about y = 58 um to y = 92 um. The macros leave M5 to M7 free, so
+signals cross them on those layers.
+
+Banks 0 to 3 run west to east, so early-write port ``b`` leaves the north
+edge directly above bank ``b``. Each bank has three macros, so two banks share
+three pairs, in the order below.
+
+======  ==============================  ======================================
+Pair    West macro                      East macro
+======  ==============================  ======================================
+0       bank 0 last value               bank 0 context value
+1       bank 0 metadata                 bank 1 metadata
+2       bank 1 last value               bank 1 context value
+3       bank 2 last value               bank 2 context value
+4       bank 2 metadata                 bank 3 metadata
+5       bank 3 last value               bank 3 context value
+======  ==============================  ======================================
+
+The 8 um band above the row holds the early-write registers and the north pin
+escape. A macro check in the flow holds every macro to its row, orientation
+and keep-out.
+
+7.3 Units
+---------
+
+The units are placed by the data flow. Each bank's stride add, tag compares
+and provider select sit in its pin channels and just south of its macros.
+The channels also hold the hold-delay cells on the macro inputs. This keeps
+the 768 bits of read data of each cycle inside their banks, and only
+4 x 64 predicted values and the queue write data leave the row. The lookup
+front end lies at the west edge below the row. The queue fills the middle of
+the south half, under the banks that write it and next to the validation
+unit that reads it. Validation and the flush registers lie at the east edge.
+Training lies between the queue and the eastern banks, and its write buffers
+sit in the pin channels. The AXI slave and the control registers lie in the
+south centre, and the clock divider and the reset synchronizer at the
+southwest corner beside the clock pin.
+
+7.4 Pins
+--------
+
+Each interface sits on one edge. The pin counts and edges are listed below.
+
+=========  ==================================================  =====
+Edge       Ports                                               Pins
+=========  ==================================================  =====
+West       ``lk_*``                                            321
+North      ``ew_*``, port ``b`` above bank ``b``               292
+East       ``vl_*`` and ``fl_*``                               252
+South      ``s_axi_*``                                         98
+South      ``scan_en``, ``test_mode``, ``scan_in``,            66
+           ``scan_out`` (32 chains)
+Southwest  ``core_clk``, ``rst_n``, ``axi_phase``              3
+Total                                                          1,032
+=========  ==================================================  =====
+
+The west edge has about 58 um below the macro row, so the 321 lookup pins sit
+at about 0.18 um, or four M4 tracks, apart. Pins on the west and east edges
+use M4 and M6, and pins on the north and south edges use M5 and M7.
+
+7.5 Timing budgets
+------------------
+
+The port budgets leave the block the time listed below, after the 38 ps
+setup uncertainty of a 1.25 ns or 2.5 ns period.
+
+=====================  ==================  ==================================
+Interface              External delay      Inside the block
+=====================  ==================  ==================================
+``lk_*`` in            560 ps              652 ps to the lookup registers
+``lk_ready`` out       690 ps              522 ps from its register
+``ew_*`` out           625 ps              587 ps from the early-write
+                                           registers
+``axi_phase`` out      625 ps              587 ps from its register
+``vl_*`` in            680 ps              532 ps to the writeback registers
+``fl_*`` out           500 ps              712 ps from the flush registers
+``s_axi_*``            1.0 ns each way     1,462 ps against ``axi_clk``
+=====================  ==================  ==================================
+
+Every port meets a register placed at its own edge, so these budgets cover
+little more than the wire to the pin. Inside, the cycle from edge 1 to edge 2
+of the lookup path starts with the macro access of about 240 ps (218 ps plus
+the 10% derate), which leaves about 950 ps for the 64-bit stride add and the
+tag compares.
+
+8 Clocking
+==========
+
+8.1 Clocks
+----------
+
+The block has one clock input. Its clocks are listed below.
+
+==========  ============  ========  ===========================================
+Mode        Clock         Period    Source
+==========  ============  ========  ===========================================
+``func``    ``core_clk``  1.25 ns   port ``core_clk`` at the southwest corner
+``func``    ``axi_clk``   2.5 ns    divide by two, through a clock gate
+                                    enabled every other cycle
+``shift``   ``scan_clk``  10 ns     port ``core_clk`` with ``scan_en`` and
+                                    ``test_mode`` at 1
+==========  ============  ========  ===========================================
+
+``axi_clk`` and ``core_clk`` are synchronous, so transfers between them are
+timed paths with no synchronizer. The block drives ``axi_phase`` because the
+phase of ``axi_clk`` after reset is not fixed (DR-3). Registers and counters
+live on ``core_clk`` so that no event is lost (DR-8), and the AXI slave reaches
+them over timed paths. Uncertainty is 38 ps for setup and 10 ps for hold in
+every mode, with 5% derate on cells and nets and 10% on the macros.
+
+8.2 Clock tree
+--------------
+
+The tree starts at the southwest corner and must reach the northeast macros,
+about 300 um away along the axes. A buffered trunk with a non-default rule on
+M6 and M7 runs from the clock pin to the centre of the core, and a balanced
+tree on M5 and M6 fans out from there. Clock buffers and clock gates are LVT
+or SLVT and large. The macro clock pins hang on the register tree and are
+balanced with the registers, with no planned offset, because an offset would
+spend the skew budget and shrink at FF while the macros' 50 ps hold does not
+(DR-9). Hold into the macros is met with delay cells on their inputs. Each
+bank's ``rclk`` and ``wclk`` are gated by its read and write enables. The
+divider gate sits at the southwest corner, and the ``axi_clk`` tree is
+balanced with the ``core_clk`` tree so that paths between the two see the
+same skew.
+
+The figures below are planned, not measured. The planned insertion delay at
+SS is divided as listed below.
+
+===========================================  ===============  ===============
+Segment                                      Planned (ps)     Limit (ps)
+===========================================  ===============  ===============
+Trunk from the pin to the centre, 150 um     130
+Balanced tree from the centre to a region    110
+Clock gate                                   50
+Leaf buffers and wire                        30
+Insertion to registers and macros            320              350
+Divider gate, added for ``axi_clk``          70
+Insertion through the divider                390              420
+Skew over every sink                         50               80
+===========================================  ===============  ===============
+
+The project's own script measures insertion and skew over every sink, macro
+clock pins included, on the final layout.
+
+8.3 Reset
+---------
+
+``rst_n`` passes a two-flop synchronizer on ``core_clk``, and every other
+register takes the synchronized reset synchronously. Both clock domains reset
+together, and ``axi_clk`` keeps running through reset so that the AXI
+registers take their reset (DR-7). The minimum reset length is 8 ``core_clk``
+cycles, and its derivation and the reset sequence are given in the VPU
+interface specification, section 3.2. After every reset the training unit
+writes zeros to all 128 rows of all 12 macros (128 cycles), because the
+macros have no reset.
+
+9 Power grid
+============
+
+9.1 Structure
+-------------
+
+M1 and M2 carry the follow-pin rails. M5 vertical straps join the macro grid
+at the macros' M4 pins, with at least three VDD and VSS pairs over each macro
+and multi-cut vias from V4 to V6 (DR-11). M6 horizontal straps tie the columns
+together, and M7 vertical straps run the full height of the core. The supply
+is fed only at the M7 strap ends on the north and south edges, and the
+sign-off configuration names those ends as sources. M6 and M7 straps take at
+most 20% of their layer's tracks each, counted by a project script, and the
+plan uses close to that on both. M5 has no cap and is widened as the drop
+requires.
+
+9.2 Macro power
+---------------
+
+The macros' power is taken as sign-off measures it, from their Liberty
+clock-pin energy at the workload's activity. That is about 2.15 mW for each
+clock pin that runs every cycle, so a macro read and written every cycle
+counts about 4.3 mW, above the specification's estimate of 2 mW. A project
+script confirms from the power report that each macro counts at 2 mW or more.
+The extra macro power setting of sign-off is not used, because sign-off adds
+it to the Liberty figure (DR-10).
+
+9.3 IR drop estimate
+--------------------
+
+The static drop is estimated with a one-dimensional model of the vertical
+straps, which carry the current from the north and south feeds to the
+cells. The figures are estimates, to be replaced by the analysis of the first
+placed grid. The model and its result are listed below.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Supply                             0.7 V, limit 3% or 21 mV per rail
+Macro power                        about 50 mW (12 macros, 24 clock pins at
+                                   2.15 mW), in the row from y = 58 to 92 um
+Logic power                        about 25 mW, spread over the core
+Current per rail                   75 mW / 0.7 V = 107 mA
+M7 straps                          10% of tracks per rail, 0.40 ohm/sq
+M5 straps                          15% of tracks per rail, 0.46 ohm/sq
+Strap resistance, both layers      0.0087 ohm per um of height
+Largest strap drop                 13 mV (1.9%) at y = 64 um
+Vias, rails and macro grid         about 4 mV (0.6%)
+Total                              about 17 mV (2.5%) against 21 mV
+=================================  ==========================================
+
+The drop is largest just inside the south edge of the macro row, where the
+macro current has travelled farthest from the north feed and the logic
+current from the south feed. It is therefore judged at the macro pins as well
+as at the middle row. Without the M5 straps the strap drop would be 30 mV,
+so the M5 straps over and between the macros carry the margin.
+
+10 Metal stack
+==============
+
+The cost-down stack drops M8 and M9. A script (``flow/derive_platform.py``)
+derives the seven-layer platform from the installed kit at build time. It removes M8, M9, V7 and V8
+and changes nothing else, so the kit's design rule and LVS decks still
+apply. The derived platform lives in the build folder and is never
+committed. The use of the remaining layers is listed below.
+
+=====  ==========  ======  ===================================================
+Layer  Direction   Pitch   Use
+=====  ==========  ======  ===================================================
+M1     vertical    36 nm   cell pins, follow-pin rails
+M2     horizontal  36 nm   signals, follow-pin rails
+M3     vertical    36 nm   signals
+M4     horizontal  48 nm   signals, macro pins and macro grid
+M5     vertical    48 nm   signals, clock tree, power straps over the macros
+M6     horizontal  64 nm   signals, clock trunk and tree, power straps (20%)
+M7     vertical    64 nm   signals, clock trunk, power straps (20%), feeds
+=====  ==========  ======  ===================================================
+
+Signals route on M2 to M7. A check on the final GDS confirms that no shape
+lies on M8, M9, V7 or V8.
+
+11 Test
+=======
+
+The block has full scan. Every flop is replaced with a scan flop right after
+the floorplan is made, and the outline already counts the scan flops' area.
+The chains are stitched by location after the first global placement. No
+chain holds more than 450 flops, against the limit of 500, so that a chain
+can grow in repair without a new stitch. At about 12,700 flops (depth 32)
+that needs at least 29 chains, and the RTL default of 32 chains gives about
+400 flops each.
+The chain count is set from the first synthesis (section 6.4).
+
+Every clock gate takes ``scan_en`` as its test enable, and the divider gate
+takes ``test_mode``, so every register shifts on ``scan_clk``. The reset
+synchronizer is bypassed in ``test_mode`` so that the tester controls the
+reset. ``scan_en`` gets its own buffer tree. Shift runs at 100 MHz, and every
+port has 2.5 ns budgets each way against ``scan_clk``. A project script
+simulates a shift through every chain of the final netlist.
+
+12 Flow and sign-off
+====================
+
+12.1 Flow
+---------
+
+The flow is OpenROAD-flow-scripts on the derived seven-layer platform, with
+the team's floorplan, power-grid, clock-tree and repair scripts as hooks in
+Tcl and Python. The scripts find objects by query. The stages are listed
+below.
+
+================  ============================================================
+Stage             Work
+================  ============================================================
+Synthesis         RTL to a netlist on the SS libraries, with the macros as
+                  black boxes with timing, registers kept, clock gates kept
+Floorplan         outline from the netlist (section 7.1), macro row, pins,
+                  scan flop replacement
+Power grid        rails, M5, M6 and M7 straps, macro grid, feeds
+Placement         global placement, scan stitching by location, detailed
+                  placement, repair
+Clock tree        trunk and balanced tree, hold repair
+Routing           global and detailed routing on M2 to M7, antenna repair
+Finish            fill, GDS merge, extraction
+Views             LEF, Liberty per corner, netlist, SPEF per corner, SDC per
+                  mode
+================  ============================================================
+
+Timing is judged at SS with extracted parasitics, OCV and uncertainty for
+setup and hold in both modes, and at FF for hold. SLVT is limited to 25% of
+the cells, and LVT is the main flavour.
+
+12.2 Sign-off
+-------------
+
+The limits of the specification stand in the sign-off configuration of the
+block. Every landing runs the checks of the design and the testbench, the
+flow through global placement, equivalence of the last netlist to the RTL,
+the early sign-off run on the placed design, and a check of the placed design
+against the floorplan and scan targets (utilization, keep-outs, pin sides,
+macro orientation, chains, routing layers). ``make signoff`` rebuilds the
+block from a clean checkout to GDS and runs the full sign-off, together with
+the project's own checks below.
+
+===================================  =========================================
+Own check                            Target
+===================================  =========================================
+Track share of the straps            at most 20% of M6 and of M7
+Layers in the GDS                    no shape on M8, M9, V7 or V8
+Insertion delay and skew             350 ps, 420 ps through the divider,
+                                     80 ps
+Macro power                          each macro counts at 2 mW or more
+Scan shift simulation                every chain shifts a pattern through
+Four-state simulation                no control output unknown after reset
+===================================  =========================================
+
+The block is one level, so no flat timing across levels is run. The design
+is signed off when one such run passes at this level and the project's own
+checks pass.
+
+13 Status
+=========
+
+No layout has been made yet. The figures of section 6.4, the outline and
+every layout figure of this plan are still estimates.
