@@ -46,6 +46,8 @@ OUTPUT_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "te
 
 IN_FLIGHT_LIMIT = 160
 MID_RESET_EDGE = 2700
+SHORT_RESET_EDGE = 3500
+MINIMUM_RESET = 8
 
 INPUT_FIELDS = [
     ("rst_n", 1), ("test_mode", 1), ("scan_en", 1), ("lk_valid", 4),
@@ -323,7 +325,7 @@ class AxiMaster:
         self.read_queue.append(address)
 
     # Called after an axi_clk edge: slave outputs are those before that edge
-    def axi_edge(self, before):
+    def axi_edge(self, before, prompt=False):
         signals = self.signals
         rng = self.rng
 
@@ -342,14 +344,15 @@ class AxiMaster:
                 self.read = None
 
         # New transfers
-        if self.write is None and self.write_queue and rng.random() < 0.6:
+        if self.write is None and self.write_queue and (prompt or rng.random() < 0.6):
             address, data, strobe = self.write_queue.pop(0)
             self.write = {"address": address, "data": data, "strobe": strobe,
-                          "address_wait": rng.choice([0, 0, 0, 1, 2]),
-                          "data_wait": rng.choice([0, 0, 0, 1, 2]),
+                          "address_wait": 0 if prompt else rng.choice([0, 0, 0, 1, 2]),
+                          "data_wait": 0 if prompt else rng.choice([0, 0, 0, 1, 2]),
                           "address_done": False, "data_done": False}
-        if self.read is None and self.read_queue and rng.random() < 0.7:
-            self.read = {"address": self.read_queue.pop(0), "address_wait": rng.choice([0, 0, 1]),
+        if self.read is None and self.read_queue and (prompt or rng.random() < 0.7):
+            self.read = {"address": self.read_queue.pop(0),
+                         "address_wait": 0 if prompt else rng.choice([0, 0, 1]),
                          "address_done": False}
 
         # Drive the next axi cycle
@@ -393,6 +396,8 @@ CONFIGURATION = {
     900: (0x00, 0x0000000E, 0xF),
     1000: (0x00, 0xFFFFFFFF, 0xF),
     1300: (0x00, 0x0000000B, 0xF),
+    1360: (0x00, 0x00000003, 0xF),
+    1420: (0x00, 0x0000000B, 0xF),
     1450: (0x00, 0x0000000F, 0xF),
     1700: (0x00, 0x00000007, 0xF),
     1850: (0x00, 0x0000000F, 0xF),
@@ -490,32 +495,50 @@ def run(cycles=CYCLES, seed=SEED, queue_depth=QUEUE_DEPTH):
     master = AxiMaster(rng)
     lines = []
     previous = model.outputs()
+    was_ready = False
+    short_reset_due = True
     reset_until = rng.randint(9, 12)
     statistics = {"ew": 0, "flush": 0, "squash": 0, "retire": 0, "queue_full_cycles": 0,
                   "writebacks": 0, "axi_reads": 0, "axi_writes": 0}
 
     for edge in range(cycles):
         if edge == MID_RESET_EDGE:
-            reset_until = edge + rng.randint(8, 11)
+            reset_until = edge + rng.randint(MINIMUM_RESET, MINIMUM_RESET + 3)
+
+        # Minimum length, started where phase_q is low before the third low edge, so A is the fourth
+        if edge >= SHORT_RESET_EDGE and short_reset_due and previous["axi_phase"] == 0:
+            reset_until = edge + MINIMUM_RESET
+            short_reset_due = False
         in_reset = edge < reset_until
         inputs = {"rst_n": 0 if in_reset else 1, "test_mode": 0, "scan_en": 0}
-        if edge == MID_RESET_EDGE:
+
+        # Traffic runs on until the block enters reset at edge A, and the core and the
+        # AXI master are reset with it
+        ready = bool(previous["lk_ready"])
+        if was_ready and not ready:
             core.reset()
             master.reset()
+        was_ready = ready
+        running = ready or not in_reset
+
+        # From the rise of rst_n to R, a write and a read wait for the first handshake at R+1
+        prompt = not ready and not in_reset
+        if prompt and master.idle():
+            master.queue_write(0x24, rng.getrandbits(32))
+            master.queue_read(0x10)
         if edge in CONFIGURATION:
             master.queue_write(*CONFIGURATION[edge])
             master.queue_read(CONFIGURATION[edge][0])
 
         # Core side
-        ready = bool(previous["lk_ready"])
-        if in_reset and not ready:
+        if not running:
             # Junk lanes while lk_ready is low are never accepted
             inputs["lk_valid"] = rng.getrandbits(4)
             inputs["lk_pc"] = [rng.getrandbits(46) for _ in range(LANES)]
             inputs["lk_rob"] = [rng.getrandbits(9) for _ in range(LANES)]
             inputs["vl_valid"] = rng.getrandbits(3)
             inputs["vl_rob"] = [rng.getrandbits(9) for _ in range(PORTS)]
-        elif not in_reset:
+        else:
             core.squash(edge, inputs)
             core.writebacks(edge, inputs, load_of(edge))
             core.retire(edge, inputs)
@@ -527,13 +550,13 @@ def run(cycles=CYCLES, seed=SEED, queue_depth=QUEUE_DEPTH):
         outputs = model.step(inputs)
         lines.append(format_line({**model_inputs_default(), **inputs}, outputs))
 
-        if not in_reset:
+        if running:
             core.observe(edge, outputs)
-        if previous["axi_phase"] and not in_reset:
+        if previous["axi_phase"] and running:
             before = {name: previous[name] or 0 for name in
                       ("s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready",
                        "s_axi_rvalid")}
-            master.axi_edge(before)
+            master.axi_edge(before, prompt)
             if master.idle() and rng.random() < 0.08:
                 plan_register_traffic(rng, master, model)
             if edge < 200 and master.idle():

@@ -72,8 +72,8 @@ class Bench:
     def reset(self, length=8):
         for _ in range(length):
             self.step(rst_n=0)
-        self.step()
-        self.step()
+        for _ in range(3):
+            self.step()
         self.release = self.edge
 
     def reset_and_walk(self):
@@ -104,16 +104,23 @@ def test_reset_and_walk_timing():
     bench = Bench()
     bench.step(rst_n=0)
     assert bench.out["lk_ready"] is None
-    bench.reset(length=7)
-    release = bench.release
+    for _ in range(7):
+        bench.step(rst_n=0)
+    bench.step()
+    bench.step()
     assert bench.out["lk_ready"] == 0
     assert bench.out["axi_phase"] == 1
 
-    # Lookup offered while lk_ready is low is not taken
+    # Lanes offered at R, while lk_ready is low, are not taken
     bench.step(lanes=[(0, make_pc(0, 1, 5), 0, 1, 10)])
-    assert bench.edge == release + 1
+    release = bench.edge
     assert bench.out["lk_ready"] == 1
+    assert bench.out["axi_phase"] == 1
     assert bench.model.counts["lookups"] == 0
+
+    # First acceptance at R+1
+    bench.step(lanes=[(0, make_pc(0, 1, 5), 0, 1, 11), (1, make_pc(1, 1, 5), 0, 2, 12)])
+    assert bench.model.counts["lookups"] == 2
     assert bench.out["axi_phase"] == 0
 
     while bench.edge < release + 127:
@@ -125,6 +132,158 @@ def test_reset_and_walk_timing():
     assert all(word == 0 for macro in bench.model.meta_macro for word in macro)
     bench.idle(3)
     assert bench.entry_of(20) is not None
+
+
+ROW = 6
+PREDICTED = 101
+READIES = ("s_axi_awready", "s_axi_wready", "s_axi_arready")
+VALIDS = ("ew_valid", "fl_valid", "s_axi_bvalid", "s_axi_rvalid")
+
+
+def traffic_step(bench, index, rst_n):
+    lanes = [(lane, make_pc(lane, ROW, 3), 0, lane, (4 * index + lane) & 0x1FF)
+             for lane in range(4)]
+    writebacks = ()
+    retire = None
+    if index >= 6:
+        base = 4 * (index - 6)
+        writebacks = [(0, base & 0x1FF, 0), (1, (base + 1) & 0x1FF, PREDICTED),
+                      (2, (base + 2) & 0x1FF, PREDICTED)]
+    if index >= 10:
+        retire = (4 * (index - 10)) & 0x1FF
+    out = bench.step(lanes=lanes, writebacks=writebacks, retire=retire, rst_n=rst_n)
+    state = {"ew_register": sum(bench.model.ew_valid), "fl_register": bench.model.fl_valid,
+             "ctrl": bench.model.csr.ctrl, "stage0": sum(1 for lookup in bench.model.stage0
+                                                         if lookup is not None)}
+    return bench.edge, dict(out), state
+
+
+def reset_in_traffic(delay, length):
+    bench = Bench()
+    bench.reset_and_walk()
+
+    # Rows that predict on every lookup, and no training to change them
+    bench.model.csr.ctrl = 0xD
+    for bank in range(4):
+        bench.set_row(bank, ROW, last=PREDICTED - 1, stride=1, pc_tag=3, stride_confidence=7)
+
+    # A write and a read left waiting for their responses
+    while not bench.out["axi_phase"]:
+        bench.step()
+    bench.step(s_axi_awvalid=1, s_axi_awaddr=0x24, s_axi_wvalid=1, s_axi_wdata=5,
+               s_axi_wstrb=0xF, s_axi_arvalid=1, s_axi_araddr=0x00)
+
+    records = {}
+    index = 0
+    for _ in range(14 + delay):
+        edge, out, state = traffic_step(bench, index, 1)
+        records[edge] = (out, state)
+        index += 1
+    fall = bench.edge + 1
+    for _ in range(length):
+        edge, out, state = traffic_step(bench, index, 0)
+        records[edge] = (out, state)
+        index += 1
+    for _ in range(6):
+        edge, out, state = traffic_step(bench, index, 1)
+        records[edge] = (out, state)
+        index += 1
+    return fall, records
+
+
+@pytest.mark.parametrize("length", [8, 9, 12])
+def test_reset_edges_in_traffic(length):
+    seen_fourth = set()
+    for delay in (0, 1):
+        fall, records = reset_in_traffic(delay, length)
+
+        # A is the third low edge, or the fourth when phase_q was low before the third
+        third = fall + 2
+        phase_before_third = records[third - 1][0]["axi_phase"]
+        assert phase_before_third in (0, 1)
+        start = third if phase_before_third else third + 1
+        seen_fourth.add(start == third + 1)
+        release = fall + length + 2
+
+        before, state_before = records[start - 1]
+        assert before["lk_ready"] == 1
+        assert before["ew_valid"] == 0xF
+        assert before["fl_valid"] == 1
+        assert before["s_axi_bvalid"] == 1 and before["s_axi_rvalid"] == 1
+        assert all(before[name] == 0 for name in READIES)
+        assert before["axi_phase"] == 1
+
+        # Registers load at A, the gates hold every output low
+        out, state = records[start]
+        assert state["ew_register"] > 0 and state["fl_register"] == 1
+        assert state["stage0"] == 4
+        assert state["ctrl"] == 0xD
+        out, state = records[start + 1]
+        assert state["ctrl"] == 0xF
+        assert state["stage0"] == 0
+
+        for edge in range(start, release):
+            out = records[edge][0]
+            assert out["lk_ready"] == 0, edge
+            assert out["axi_phase"] == 1, edge
+            assert all(out[name] == 0 for name in READIES + VALIDS), edge
+        for edge in range(fall, start):
+            assert records[edge][0]["lk_ready"] == 1, edge
+
+        # Idle after R, the waiting transfers abandoned
+        out = records[release][0]
+        assert out["lk_ready"] == 1
+        assert all(out[name] == 1 for name in READIES)
+        assert all(out[name] == 0 for name in VALIDS)
+        assert out["axi_phase"] == 1
+        assert records[release + 1][0]["axi_phase"] == 0
+    assert seen_fourth == {False, True}
+
+
+def test_first_access_after_reset():
+    bench = Bench()
+    bench.step(rst_n=0)
+    for _ in range(9):
+        bench.step(rst_n=0)
+    bench.step()
+    bench.step()
+    assert bench.out["lk_ready"] == 0
+    read = {"s_axi_arvalid": 1, "s_axi_araddr": 0x10, "s_axi_awvalid": 1, "s_axi_awaddr": 0x00,
+            "s_axi_wvalid": 1, "s_axi_wdata": 0x5, "s_axi_wstrb": 0xF}
+    lanes = [(0, make_pc(0, 1, 1), 0, 1, 1), (2, make_pc(1, 1, 1), 0, 2, 2),
+             (3, make_pc(2, 1, 1), 0, 3, 3)]
+
+    # Edge R: nothing is taken
+    bench.step(lanes=lanes, **read)
+    release = bench.edge
+    assert bench.out["s_axi_arready"] == 1 and bench.out["s_axi_awready"] == 1
+    assert bench.model.counts["lookups"] == 0
+
+    # Edge R+1: lookups accepted, address and data handshakes
+    bench.step(lanes=lanes, **read)
+    assert bench.model.counts["lookups"] == 3
+    assert bench.out["s_axi_arready"] == 0 and bench.out["s_axi_awready"] == 0
+    bench.step(s_axi_rready=1, s_axi_bready=1)
+    out = bench.step(s_axi_rready=1, s_axi_bready=1)
+    assert bench.edge == release + 3
+    assert out["s_axi_rvalid"] == 1 and out["s_axi_rdata"] == 3 and out["s_axi_rresp"] == 0
+    assert out["s_axi_bvalid"] == 1 and out["s_axi_bresp"] == 0
+    assert bench.model.csr.ctrl == 0x5
+
+
+def test_test_mode_reset_follows_rst_n():
+    bench = Bench()
+    bench.reset_and_walk()
+    bench.model.csr.ctrl = 0x3
+    bench.step(test_mode=1)
+    assert bench.out["lk_ready"] == 1
+    bench.step(test_mode=1, rst_n=0)
+    assert bench.out["lk_ready"] == 0
+    assert bench.model.csr.ctrl == 0xF
+    assert not bench.model.walk_done
+    bench.step(test_mode=1, lanes=[(0, make_pc(0, 1, 1), 0, 1, 1)])
+    assert bench.out["lk_ready"] == 1
+    assert bench.model.counts["lookups"] == 1
 
 
 def test_lookup_before_walk_end_is_ineligible():
@@ -370,6 +529,27 @@ def test_rule9_write_buffer_drops_highest_port():
     assert [bench.model.last_macro[0][row] for row in range(6)] == [1, 2, 3, 4, 5, 0]
 
 
+def test_update_needs_an_enabled_component():
+    bench = Bench()
+    bench.reset_and_walk()
+    bench.model.csr.ctrl = 0x3
+    rob = 0
+    for _ in range(6):
+        bench.step(lanes=[(0, make_pc(0, rob, 1), 0, rob, rob)])
+        rob += 1
+    bench.idle(8)
+    assert len(bench.entries()) == 6
+
+    # Six validations to bank 0 would overflow the buffer if they made updates
+    bench.step(writebacks=[(0, 0, 1), (1, 1, 2), (2, 2, 3)])
+    bench.step(writebacks=[(0, 3, 4), (1, 4, 5), (2, 5, 6)])
+    bench.idle(10)
+    assert bench.entries() == []
+    assert bench.model.csr.counters["train_drops"] == 0
+    assert [bench.model.last_macro[0][row] for row in range(6)] == [0] * 6
+    assert all(bench.model.meta_macro[0][row] == 0 for row in range(6))
+
+
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
@@ -496,6 +676,43 @@ def test_vector_stimulus_obeys_core_duties():
     assert squash_count > 10
 
 
+def test_vector_reset_windows():
+    with open(VECTOR_FILE) as handle:
+        rows = [[int(word, 16) for word in line.split()] for line in handle.read().splitlines()[1:]]
+    readies = (53, 54, 57)
+    valids = (42, 51, 55, 58)
+    falls = [edge for edge in range(len(rows))
+             if not rows[edge][0] and (edge == 0 or rows[edge - 1][0])]
+    assert len(falls) == 3
+    cases = set()
+    for fall in falls:
+        rise = next(edge for edge in range(fall, len(rows)) if rows[edge][0])
+        release = rise + 2
+        if fall == 0:
+            start = fall + 3
+        else:
+            start = fall + 2 if rows[fall + 1][41] else fall + 3
+            cases.add((start - fall + 1, rise - fall))
+            assert all(rows[edge][40] == 1 for edge in range(fall, start))
+            assert any(rows[edge][3] for edge in range(fall, start + 1))
+        for edge in range(start, release):
+            row = rows[edge]
+            assert row[40] == 0, edge
+            assert all(row[column] == 0 for column in readies + valids), edge
+            assert all(row[61] >> (column - 40) & 1 for column in (40,) + readies + valids), edge
+        row = rows[release]
+        assert row[40] == 1 and all(row[column] == 1 for column in readies)
+
+        # Lookups, a write and a read in the first cycle after R
+        first = rows[release + 1]
+        assert first[3] and first[31] and first[33] and first[37]
+        assert rows[release + 1][41] == 0
+
+    # A at the third and at the fourth low edge, and one reset of the minimum length
+    assert {edge for edge, _ in cases} == {3, 4}
+    assert gen_vectors.MINIMUM_RESET in {length for _, length in cases}
+
+
 def test_vector_coverage():
     lines, model, statistics = gen_vectors.run()
     assert statistics["ew"] > 300
@@ -508,9 +725,31 @@ def test_vector_coverage():
 
 def test_model_masks_unknown_values():
     bench = Bench()
+    for _ in range(2):
+        bench.step(rst_n=0)
+        assert all(value is None for key, value in bench.out.items() if not isinstance(value, list))
+        assert bench.out["ew_value"] == [None] * 4
+
+    # The reset request sets phase_q at the third low edge
     bench.step(rst_n=0)
-    assert all(value is None for key, value in bench.out.items() if not isinstance(value, list))
+    assert bench.out["axi_phase"] == 1
+    assert all(value is None for key, value in bench.out.items()
+               if key != "axi_phase" and not isinstance(value, list))
+
+    # The reset register is known from the fourth low edge, whatever the divider phase
+    bench.step(rst_n=0)
+    assert bench.out["lk_ready"] == 0
+    assert bench.out["axi_phase"] == 1
+    assert all(bench.out[name] == 0 for name in READIES + VALIDS)
+    assert bench.out["ew_value"] == [None] * 4
     bench.reset()
-    assert bench.out["s_axi_awready"] == 0
+    assert bench.out["s_axi_awready"] == 1
+    assert bench.out["ew_valid"] == 0
     assert bench.out["ew_value"] == [None] * 4
     assert all(word is None for word in bench.model.last_macro[0])
+
+    # Without a reset nothing becomes known
+    bench = Bench()
+    for _ in range(20):
+        bench.step()
+    assert all(value is None for key, value in bench.out.items() if not isinstance(value, list))

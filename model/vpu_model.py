@@ -290,6 +290,10 @@ class CsrState:
         return bits(self.thresh, 10, 8)
 
 
+def axi_reset_state():
+    return AxiState(awready=1, wready=1, arready=1)
+
+
 def empty_counts():
     return {name: 0 for name in COUNTER_ADDRESSES.values()}
 
@@ -303,10 +307,13 @@ class VpuModel:
     def __init__(self, queue_depth=32):
         self.queue_depth = queue_depth
 
-        # Reset synchronizer and divider (unknown at power-up)
+        # Reset synchronizer, divider and reset register (unknown at power-up)
         self.sync_first = None
         self.sync_second = None
         self.phase = None
+        self.reset_q = None
+        self.test_mode = 0
+        self.test_rst_n = 1
         self.core_known = False
         self.axi_known = False
 
@@ -316,10 +323,9 @@ class VpuModel:
         self.meta_macro = [[None] * ROWS for _ in range(BANKS)]
 
         self.reset_registers()
-        self.axi = AxiState()
+        self.axi = axi_reset_state()
 
     def reset_registers(self):
-        self.lk_ready = 0
         self.stage0 = [None] * LANES
         self.stage1 = [None] * BANKS
         self.stage2 = [None] * BANKS
@@ -346,31 +352,70 @@ class VpuModel:
         signals = dict(INPUT_DEFAULTS)
         signals.update(inputs)
 
-        reset = self.reset_of_cycle(signals)
-        axi_edge = None if self.phase is None else bool(self.phase or signals["test_mode"])
-
-        if reset is None or not self.core_known and not reset:
-            # Power-up: registers stay unknown until a reset is applied
-            self.advance_synchronizer(signals)
-            return self.outputs()
+        # Control of the cycle before the edge
+        request = self.reset_request(signals)
+        reset = self.internal_reset(signals)
+        axi_edge = self.axi_edge_of_cycle(signals)
 
         read_result = self.read_register(self.axi.read_address)
-        if reset:
+        if reset is None:
+            self.core_known = False
+        elif reset:
             self.apply_core_reset()
-        else:
+        elif self.core_known:
             self.edge(signals)
 
         self.edge_axi(signals, reset, axi_edge, read_result)
-        self.phase = 1 if reset else 1 - self.phase
+        self.advance_divider(request, reset, axi_edge)
         self.advance_synchronizer(signals)
+        self.test_mode = signals["test_mode"]
+        self.test_rst_n = signals["rst_n"]
         return self.outputs()
 
-    def reset_of_cycle(self, signals):
+    # Synchronizer output; the synchronizer is bypassed in test mode
+    def reset_request(self, signals):
         if signals["test_mode"]:
             return not signals["rst_n"]
         if self.sync_second is None:
             return None
         return not self.sync_second
+
+    def internal_reset(self, signals):
+        if signals["test_mode"]:
+            return not signals["rst_n"]
+        if self.reset_q is None:
+            return None
+        return bool(self.reset_q)
+
+    def axi_edge_of_cycle(self, signals):
+        if signals["test_mode"]:
+            return True
+        if self.phase is None:
+            return None
+        return bool(self.phase)
+
+    # phase_q on core_clk and the internal reset register on axi_clk
+    def advance_divider(self, request, reset, axi_edge):
+        if request is True or reset is True:
+            forced = True
+        elif request is False and reset is False:
+            forced = False
+        else:
+            forced = None
+        if forced:
+            phase = 1
+        elif forced is None:
+            # Held at 1 or toggled from 0 both give 1
+            phase = 1 if self.phase == 0 else None
+        else:
+            phase = None if self.phase is None else 1 - self.phase
+
+        request_bit = None if request is None else int(request)
+        if axi_edge:
+            self.reset_q = request_bit
+        elif axi_edge is None and (request_bit is None or request_bit != self.reset_q):
+            self.reset_q = None
+        self.phase = phase
 
     def advance_synchronizer(self, signals):
         self.sync_second = self.sync_first
@@ -411,15 +456,14 @@ class VpuModel:
 
         # Lookup stage 0
         accepted = [None] * LANES
-        if self.lk_ready:
-            for lane in range(LANES):
-                if signals["lk_valid"] & (1 << lane):
-                    accepted[lane] = Lookup(
-                        pc=signals["lk_pc"][lane],
-                        ghist=signals["lk_ghist"][lane],
-                        ptag=signals["lk_ptag"][lane],
-                        rob=signals["lk_rob"][lane],
-                    )
+        for lane in range(LANES):
+            if signals["lk_valid"] & (1 << lane):
+                accepted[lane] = Lookup(
+                    pc=signals["lk_pc"][lane],
+                    ghist=signals["lk_ghist"][lane],
+                    ptag=signals["lk_ptag"][lane],
+                    rob=signals["lk_rob"][lane],
+                )
         counts["lookups"] = sum(1 for lookup in accepted if lookup is not None)
 
         # Validation stage 0
@@ -435,7 +479,6 @@ class VpuModel:
 
         # Commit
         self.apply_csr(axi_write)
-        self.lk_ready = 1
         self.stage0 = accepted
         self.stage1 = stage1
         self.stage2 = stage2
@@ -646,6 +689,8 @@ class VpuModel:
         updates = [None] * PORTS
         if not (csr.train_enable and self.walk_done):
             return updates
+        if not (csr.stride_enable or csr.context_enable):
+            return updates
         for port, record in enumerate(self.validate1):
             if record is None:
                 continue
@@ -780,11 +825,16 @@ class VpuModel:
     # ------------------------------------------------------------------------
 
     def edge_axi(self, signals, reset, axi_edge, read_result):
+        if axi_edge is None or axi_edge and reset is None:
+            self.axi_known = False
+            return
         if not axi_edge:
             return
         if reset:
-            self.axi = AxiState()
-            self.axi_known = self.core_known
+            self.axi = axi_reset_state()
+            self.axi_known = True
+            return
+        if not self.axi_known:
             return
         old = self.axi
         new = replace(old)
@@ -827,27 +877,49 @@ class VpuModel:
     # Outputs after the edge (None: not defined)
     # ------------------------------------------------------------------------
 
+    def output_reset(self):
+        # In test mode the reset follows rst_n, taken as held after the edge
+        if self.test_mode:
+            return not self.test_rst_n
+        if self.reset_q is None:
+            return None
+        return bool(self.reset_q)
+
     def outputs(self):
+        reset = self.output_reset()
         known = self.core_known
         axi_known = self.axi_known
         axi = self.axi
+
+        # Ready and valid outputs are gated by the internal reset
+        def gated(value, defined):
+            if reset is None:
+                return None
+            if reset:
+                return 0
+            return value if defined else None
+
+        ew_valid = gated(sum(bit << bank for bank, bit in enumerate(self.ew_valid)), known)
+        fl_valid = gated(self.fl_valid, known)
+        bvalid = gated(axi.bvalid, axi_known)
+        rvalid = gated(axi.rvalid, axi_known)
         out = {
-            "lk_ready": self.lk_ready if known else None,
-            "axi_phase": self.phase if known else None,
-            "ew_valid": sum(bit << bank for bank, bit in enumerate(self.ew_valid)) if known else None,
-            "ew_ptag": [self.ew_ptag[bank] if known and self.ew_valid[bank] else None
+            "lk_ready": None if reset is None else int(not reset),
+            "axi_phase": self.phase,
+            "ew_valid": ew_valid,
+            "ew_ptag": [self.ew_ptag[bank] if ew_valid and ew_valid & (1 << bank) else None
                         for bank in range(BANKS)],
-            "ew_value": [self.ew_value[bank] if known and self.ew_valid[bank] else None
+            "ew_value": [self.ew_value[bank] if ew_valid and ew_valid & (1 << bank) else None
                          for bank in range(BANKS)],
-            "fl_valid": self.fl_valid if known else None,
-            "fl_rob": self.fl_rob if known and self.fl_valid else None,
-            "s_axi_awready": axi.awready if axi_known else None,
-            "s_axi_wready": axi.wready if axi_known else None,
-            "s_axi_bvalid": axi.bvalid if axi_known else None,
-            "s_axi_bresp": axi.bresp if axi_known and axi.bvalid else None,
-            "s_axi_arready": axi.arready if axi_known else None,
-            "s_axi_rvalid": axi.rvalid if axi_known else None,
-            "s_axi_rdata": axi.rdata if axi_known and axi.rvalid else None,
-            "s_axi_rresp": axi.rresp if axi_known and axi.rvalid else None,
+            "fl_valid": fl_valid,
+            "fl_rob": self.fl_rob if fl_valid else None,
+            "s_axi_awready": gated(axi.awready, axi_known),
+            "s_axi_wready": gated(axi.wready, axi_known),
+            "s_axi_bvalid": bvalid,
+            "s_axi_bresp": axi.bresp if bvalid else None,
+            "s_axi_arready": gated(axi.arready, axi_known),
+            "s_axi_rvalid": rvalid,
+            "s_axi_rdata": axi.rdata if rvalid else None,
+            "s_axi_rresp": axi.rresp if rvalid else None,
         }
         return out
