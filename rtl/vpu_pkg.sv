@@ -9,7 +9,6 @@ package vpu_pkg;
   localparam int LANES       = 4;
   localparam int BANKS       = 4;
   localparam int PORTS       = 3;
-  localparam int ROWS        = 128;
   localparam int ROW_BITS    = 7;
   localparam int ROB_BITS    = 9;
   localparam int PTAG_BITS   = 8;
@@ -73,19 +72,6 @@ package vpu_pkg;
     queue_entry_t           entry;
   } validation_t;
 
-  // Table update for one bank
-  typedef struct packed {
-    logic                  valid;
-    logic [1:0]            bank;
-    logic [ROW_BITS-1:0]   row;
-    logic [VALUE_BITS-1:0] value;
-    logic                  write_last;
-    logic                  write_context_value;
-    logic                  write_stride_fields;
-    logic                  write_context_fields;
-    logic [VALUE_BITS-1:0] metadata;
-  } update_t;
-
   // Bank write port, one macro write per cycle
   typedef struct packed {
     logic                  valid;
@@ -108,7 +94,10 @@ package vpu_pkg;
   endfunction
 
   // PC tag from PC[47:2]
+  // PC[10:2] select the bank and row, so the tag folds PC[47:11] only
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [TAG_BITS-1:0] pc_tag_of(input logic [PC_BITS-1:0] pc);
+  /* verilator lint_on UNUSEDSIGNAL */
     return pc[21:9] ^ pc[34:22] ^ {2'b00, pc[45:35]};
   endfunction
 
