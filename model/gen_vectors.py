@@ -38,7 +38,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vpu_model import (LANES, PORTS, BANKS, ROB_MASK, MASK_64, VpuModel,  # noqa: E402
                        younger_or_equal)
 
-QUEUE_DEPTH = 32
+QUEUE_DEPTH = 24
 CYCLES = 4000
 SEED = 20240611
 OUTPUT_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",

@@ -14,7 +14,7 @@ import gen_vectors  # noqa: E402
 from vpu_model import (PROVIDER_CONTEXT, PROVIDER_NONE, PROVIDER_STRIDE,  # noqa: E402
                        VpuModel, context_tag_of, stride_word, context_word)
 
-DEPTH = 32
+DEPTH = gen_vectors.QUEUE_DEPTH
 VECTOR_FILE = os.path.normpath(gen_vectors.OUTPUT_FILE)
 
 

@@ -6,8 +6,8 @@
 module vpu
   import vpu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32,
-  parameter int SCAN_CHAINS = 32
+  parameter int QUEUE_DEPTH = 24,
+  parameter int SCAN_CHAINS = 28
 ) (
   input  logic                          core_clk,
   input  logic                          rst_n,
