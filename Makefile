@@ -1,0 +1,244 @@
+# ============================================================================
+# Makefile
+# Build of the vpu block from RTL to layout
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+BUILD    := build
+PLATFORM := $(BUILD)/platform/asap7_m7
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+RESULTS  := $(FLOW_DIR)/results/asap7/vpu/base
+LOGS     := $(FLOW_DIR)/logs/asap7/vpu/base
+STAMPS   := $(BUILD)/stamps
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Synthesis builds for the functional mode; the flow's own constraints leave
+# the test inputs free for hold repair, which gives false paths from
+# test_mode through the reset that would set the clock's aim.
+SYNTH_SDC := constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# The flow runs from the project root, so that the constraints find the
+# files that they source, and one step at a time, since its do- targets
+# name steps that depend on each other.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: all platform synth floorplan place ci-flow eqcheck clean-flow FORCE
+
+all: place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp takes the sums of a stage's inputs and changes only when one of
+# them does, so a stage is redone after an edit and not after a checkout.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(STAGE_INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+STAGE_INPUTS_platform := flow/derive_platform.py
+
+platform: $(PLATFORM)/CHANGES.txt
+
+$(PLATFORM)/CHANGES.txt: $(STAMPS)/platform.sha
+	python3 flow/derive_platform.py $(KIT_PLATFORM) $(PLATFORM)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+STAGE_INPUTS_synth := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+
+synth: $(SYNTH_DIR)/vpu.v
+
+$(SYNTH_DIR)/vpu.v: $(STAMPS)/synth.sha $(PLATFORM)/CHANGES.txt
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(PLATFORM) $(SYNTH_SDC) $(SYNTH_DIR) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	python3 flow/cell_report.py $(SYNTH_DIR)/vpu.v | tee $(SYNTH_DIR)/cell_report.txt
+
+# ============================================================================
+# Floorplan: outline, pins, scan swap, macros, taps and grid
+# ============================================================================
+
+STAGE_INPUTS_floorplan := flow/config.mk flow/floorplan_init.tcl flow/dont_use.tcl flow/pins.tcl \
+  flow/macro_row.tcl flow/macro_place.tcl flow/scan_replace.tcl flow/tapcell.tcl \
+  flow/pdn.tcl flow/supply_pins.tcl $(SDC_FILES)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/vpu.v $(STAMPS)/floorplan.sha
+	rm -rf $(FLOW_DIR)
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# ============================================================================
+# Placement: global placement, scan stitching, repair and detail placement
+# ============================================================================
+
+STAGE_INPUTS_global_place := flow/config.mk flow/scan_stitch.tcl
+STAGE_INPUTS_place := flow/config.mk flow/dont_use.tcl flow/place_done.tcl $(SDC_FILES)
+
+# Global placement with the chains stitched: the end of the CI flow
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(FLOW_DIR)/timing/func.rpt
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  do-3_6_place_repair_timing
+
+# Timing of the placed design in each mode at the slow corner, and a picture
+$(FLOW_DIR)/timing/func.rpt: $(RESULTS)/3_6_place_repair_timing.odb flow/timing_report.tcl \
+  flow/slow_corner.tcl flow/picture.tcl
+	mkdir -p $(FLOW_DIR)/timing
+	for mode in func shift; do \
+	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$< MODE=$$mode REPORT=$(FLOW_DIR)/timing/$$mode.rpt \
+	    $(PNR) flow/timing_report.tcl > $(FLOW_DIR)/timing/$$mode.log; \
+	done
+	grep -h "^mode" $(FLOW_DIR)/timing/func.rpt $(FLOW_DIR)/timing/shift.rpt
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(FLOW_DIR)/def/6_detail_place.def \
+	  IMAGE=$(FLOW_DIR)/placement.png openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log
+
+# ============================================================================
+# CI flow: through global placement, with its checks
+# ============================================================================
+
+ci-flow: $(FLOW_DIR)/ci/vpu.v
+
+$(FLOW_DIR)/ci/vpu.v: $(RESULTS)/3_3_place_gp.odb flow/ci_checks.tcl flow/slow_corner.tcl
+	mkdir -p $(FLOW_DIR)/ci
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$< SDC=$(RESULTS)/2_floorplan.sdc \
+	  NETLIST=$@.new REPORT=$(FLOW_DIR)/ci/checks.rpt \
+	  $(PNR) flow/ci_checks.tcl > $(FLOW_DIR)/ci/checks.log
+	if grep -n $(PNR_LOG_FAILURES) $(LOGS)/*.log $(FLOW_DIR)/ci/checks.log; then \
+	  echo "CI flow: constraint or timing faults in the logs above"; exit 1; fi
+	if grep -n "^FAIL" $(FLOW_DIR)/ci/checks.rpt; then \
+	  echo "CI flow: layout checks failed"; exit 1; fi
+	mv $@.new $@
+	echo "CI flow: pass"
+
+# ============================================================================
+# Equivalence of the CI flow's netlist with the RTL
+# ============================================================================
+
+# The checker refuses inputs behind a link and in its own folder, so it runs
+# in the real build folder with its inputs one folder below.
+EQUIV_DIR  := $(BUILD)/equiv
+EQUIV_LIBS := $(foreach flavour,LVT SLVT RVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib)) \
+  $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip \
+  $(foreach lib,$(EQUIV_LIBS),'in/lib/$(notdir $(lib:.gz=))')))
+
+export EQUIV_JOB = $(call equiv_job,in/reference.v,in/vpu.v,$(EQUIV_LIB_LIST),in/hints)
+
+eqcheck: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib
+	for lib in $(EQUIV_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(EQUIV_DIR)/in/lib/ ;; esac; \
+	done
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	python3 flow/netlist_without_port.py scan_out $(FLOW_DIR)/ci/vpu.v > $(EQUIV_DIR)/in/vpu.v
+	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/global_place.sha $(STAMPS)/place.sha
+
+# ============================================================================
+# Continuous integration and sign-off checks
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/vpu.toml
+PLACED_DEF     := $(FLOW_DIR)/def/5_stitched.def
+FLOORPLAN_DEF  := $(FLOW_DIR)/def/3_floorplan.def
+
+FLOORPLAN_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef
+FLOORPLAN_SETTINGS := flow/config.mk $(PLATFORM)/config.mk
+
+# The bad case is judged with the installed kit's views, so that it needs
+# no build.
+FLOORPLAN_BAD      := tests/cases/floorplan_bad
+FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
+
+CI_STEPS ?= check-lock-design-bench check-floorplan-selftest ci-flow early \
+  check-floorplan eqcheck
+
+.PHONY: ci check-lock-design-bench early check-floorplan check-floorplan-selftest
+
+# Every step runs even after a failure, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-lock-design-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+
+# Constraints and taps on the placed design with its chains stitched
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
+	  --settings $(FLOORPLAN_SETTINGS) --lef $(FLOORPLAN_LEFS)
+
+# The check must reject a mirrored macro, a pin on the wrong edge and M8
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \
+	    --settings $(FLOORPLAN_BAD)/settings.mk --lef $(FLOORPLAN_BAD_LEFS) \
+	    > $(BUILD)/floorplan_selftest.log; then \
+	  cat $(BUILD)/floorplan_selftest.log; \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	fi
+	grep -F "orientation FS (MX)" $(BUILD)/floorplan_selftest.log
+	grep -F "lk_valid[0] is on the south edge, not west" $(BUILD)/floorplan_selftest.log
+	grep -F "MAX_ROUTING_LAYER is M8, not M7" $(BUILD)/floorplan_selftest.log
+	@echo "floorplan check rejects the bad case"

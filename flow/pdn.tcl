@@ -1,0 +1,53 @@
+# ============================================================================
+# pdn.tcl
+# Power grid from M1 to M7 with macro grids
+# ============================================================================
+
+# M1 and M2 carry the cells' rails. M5 runs vertically over the rows and,
+# in each macro's own grid, over the macro, where it lands on the macro's
+# M4 supply stripes. M6 ties the columns together horizontally and M7 runs
+# the full height of the core to the north and south edges, where the
+# supply pins sit on its ends (supply_pins.tcl). M6 and M7 straps stay
+# under 20% of their layer's tracks: a VDD and a VSS strap of 0.544 um (the
+# widest that the layers allow) every 7.68 um cover about 19 of 120 tracks
+# at the 0.064 um pitch.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.296 -pitch 7.68 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.296 -pitch 7.68 -offset 1.0 \
+  -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default V6 array puts cuts 34 nm apart; the rules want 45 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+# Three to four VDD and VSS pairs cross each 8.36 um macro on M5, with
+# multi-cut vias down to its M4 stripes and up to M6.
+define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {0.54 0.54 0.54 0.54}
+
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
