@@ -26,6 +26,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # test_mode through the reset that would set the clock's aim.
 SYNTH_SDC := constraints/func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_SDC  := $(BUILD)/flow_sdc/flow.sdc
 
 # The flow runs from the project root, so that the constraints find the
 # files that they source, and one step at a time, since its do- targets
@@ -86,16 +87,27 @@ STAGE_INPUTS_floorplan := flow/config.mk flow/floorplan_init.tcl flow/dont_use.t
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/vpu.v $(STAMPS)/floorplan.sha
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/vpu.v $(STAMPS)/floorplan.sha $(FLOW_SDC)
 	rm -rf $(FLOW_DIR)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
+# The flow's constraints leave scan_en and test_mode free, so that shift
+# paths get hold repair too. Left free, test_mode also opens false paths
+# through the reset bypass to the ports, which no mode has. The flow
+# therefore reads a copy with test_mode held low, outside the sources.
+$(FLOW_SDC): constraints/flow.sdc
+	mkdir -p $(dir $@)
+	sed '/^source constraints\/common.tcl/i # Test mode off: the reset bypass is no functional path\nset_case_analysis 0 [get_ports test_mode]\n' $< > $@.new
+	grep -q "^set_case_analysis 0 \[get_ports test_mode\]" $@.new
+	mv $@.new $@
+
 # ============================================================================
-# Placement: global placement, scan stitching, repair and detail placement
+# Placement: global placement, scan stitching, setup repair and detail placement
 # ============================================================================
 
 STAGE_INPUTS_global_place := flow/config.mk flow/scan_stitch.tcl
-STAGE_INPUTS_place := flow/config.mk flow/dont_use.tcl flow/place_done.tcl $(SDC_FILES)
+STAGE_INPUTS_place := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/place_done.tcl \
+  $(SDC_FILES)
 
 # Global placement with the chains stitched: the end of the CI flow
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
@@ -103,9 +115,13 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.s
 
 place: $(FLOW_DIR)/timing/func.rpt
 
+# The flow's own repair after placement also pads hold under ideal clocks,
+# so setup alone is repaired here, and the clock tree step, which reads
+# 3_place.odb, takes the repaired placement.
 $(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
-	  do-3_6_place_repair_timing
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair_timing
+	cp $@ $(RESULTS)/3_place.odb
 
 # Timing of the placed design in each mode at the slow corner, and a picture
 $(FLOW_DIR)/timing/func.rpt: $(RESULTS)/3_6_place_repair_timing.odb flow/timing_report.tcl \
