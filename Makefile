@@ -189,6 +189,65 @@ eqcheck: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
 
 # ============================================================================
+# Own checks of targets that sign-off does not measure
+# ============================================================================
+
+OWN_CHECKS_LOG := $(BUILD)/own_checks
+FINAL_DEF      := $(RESULTS)/6_final.def
+FINAL_GDS      := $(RESULTS)/6_final.gds
+FINAL_SPEF     := $(RESULTS)/6_final.spef
+POWER_TABLE    := $(BUILD)/signoff/vpu/power/instances.tsv
+
+.PHONY: check-layers check-tracks check-vt check-clock-tree check-macro-power check-own-selftest
+
+# The kit's own layer map still names M8, M9, V7 and V8; the derived one does not.
+check-layers:
+	python3 scripts/check_layers.py --gds $(FINAL_GDS) --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+check-tracks:
+	python3 scripts/check_tracks.py --def $(FINAL_DEF) --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+check-vt:
+	python3 scripts/check_vt.py $(FINAL_DEF)
+
+check-clock-tree:
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc \
+	  openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+check-macro-power:
+	python3 scripts/check_macro_power.py $(POWER_TABLE)
+
+# Each check must miss on its bad case with exit status 1, not 2, which
+# would only mean that it could not run.
+expect_miss = status=0; $(1) > $(OWN_CHECKS_LOG)/$(2).log 2>&1 || status=$$?; \
+  if [ $$status -ne 1 ]; then cat $(OWN_CHECKS_LOG)/$(2).log; \
+    echo "$(2): exit status $$status on its bad case, not 1"; exit 1; fi; \
+  grep -F $(3) $(OWN_CHECKS_LOG)/$(2).log
+
+check-own-selftest:
+	@mkdir -p $(OWN_CHECKS_LOG)
+	@$(call expect_miss,python3 scripts/check_layers.py --gds tests/cases/check_layers/above_m7.txt \
+	  --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt,layers,"FAIL layers: shapes on 2 forbidden")
+	@$(call expect_miss,python3 scripts/check_tracks.py --def tests/cases/check_tracks/wide_straps.def \
+	  --tech-lef $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef,tracks,"FAIL tracks: straps take over 20% of the tracks on M7")
+	@$(call expect_miss,python3 scripts/check_vt.py tests/cases/check_vt/slvt_heavy.v,vt,"FAIL vt: SLVT is 37.5% of 8 cells")
+	@$(call expect_miss,python3 scripts/check_macro_power.py tests/cases/check_macro_power/low_macro.tsv,macro_power,\
+	  "gen_bank[3].u_bank.u_sram_meta.u_macro")
+	@status=0; python3 scripts/check_macro_power.py tests/cases/check_macro_power/garbled.tsv \
+	  > $(OWN_CHECKS_LOG)/macro_power_garbled.log || status=$$?; \
+	  grep -F "line 6 of" $(OWN_CHECKS_LOG)/macro_power_garbled.log; test $$status -eq 2
+	@$(call expect_miss,PLATFORM_DIR=$(KIT_PLATFORM) DESIGN_DEF=tests/cases/check_clock_tree/far_sinks.def \
+	  SPEF=tests/cases/check_clock_tree/far_sinks.spef SDC=tests/cases/check_clock_tree/far_sinks.sdc \
+	  openroad -no_splash -exit scripts/check_clock_tree.tcl,clock_tree,"core_clk skew 507.1 ps is over 80 ps")
+	@echo "own checks reject their bad cases"
+
+# ============================================================================
+# Own simulations: four-state reset check and scan shift
+# ============================================================================
+
+include tools/sim_checks.mk
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
