@@ -53,6 +53,23 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 # ============================================================================
+# Timing reports of a stage
+# ============================================================================
+
+# $(call stage_timing,STAGE,ODB,PARASITICS) times a stage behind the clock
+# tree in both modes at both corners and prints the summaries.
+define stage_timing
+	mkdir -p $(FLOW_DIR)/timing
+	for mode in func shift; do for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(2) MODE=$$mode CORNER=$$corner PARASITICS=$(3) TREE_BUILT=1 \
+	    REPORT=$(FLOW_DIR)/timing/$(1)_$${mode}_$$corner.rpt \
+	    $(PNR) flow/timing_report.tcl > $(FLOW_DIR)/timing/$(1)_$${mode}_$$corner.log; \
+	done; done
+	cp $(FLOW_DIR)/timing/$(1)_func_slow.rpt $(FLOW_DIR)/timing/$(1)_func.rpt
+	grep -h "^mode" $(FLOW_DIR)/timing/$(1)_*_*.rpt
+endef
+
+# ============================================================================
 # Platform
 # ============================================================================
 
@@ -134,6 +151,43 @@ $(FLOW_DIR)/timing/func.rpt: $(RESULTS)/3_6_place_repair_timing.odb flow/timing_
 	grep -h "^mode" $(FLOW_DIR)/timing/func.rpt $(FLOW_DIR)/timing/shift.rpt
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(FLOW_DIR)/def/6_detail_place.def \
 	  IMAGE=$(FLOW_DIR)/placement.png openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log
+
+# ============================================================================
+# Clock tree: trunk, balanced tree and repair behind it
+# ============================================================================
+
+STAGE_INPUTS_cts := flow/config.mk flow/cts.tcl flow/cts_done.tcl $(SDC_FILES)
+
+cts: $(FLOW_DIR)/timing/cts_func.rpt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_6_place_repair_timing.odb $(STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Timing behind the tree in each mode at both corners
+$(FLOW_DIR)/timing/cts_func.rpt: $(RESULTS)/4_cts.odb flow/timing_report.tcl flow/slow_corner.tcl
+	$(call stage_timing,cts,$<,placement)
+
+# ============================================================================
+# Routing: global route with repair, detailed route and fill cells
+# ============================================================================
+
+STAGE_INPUTS_grt   := flow/config.mk flow/fastroute.tcl flow/global_route_done.tcl
+STAGE_INPUTS_route := flow/config.mk flow/detail_route_done.tcl
+
+.PHONY: grt route gds views cts
+
+grt: $(FLOW_DIR)/timing/grt_func.rpt
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+
+$(FLOW_DIR)/timing/grt_func.rpt: $(RESULTS)/5_1_grt.odb flow/timing_report.tcl flow/slow_corner.tcl
+	$(call stage_timing,grt,$<,global_routing)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/timing/grt_func.rpt $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ============================================================================
 # CI flow: through global placement, with its checks
@@ -274,10 +328,10 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(KIT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
 
-CI_STEPS ?= check-lock-design-bench check-floorplan-selftest ci-flow early \
-  check-floorplan eqcheck
+CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
+  xcheck-rtl ci-flow early check-floorplan eqcheck scan-shift
 
-.PHONY: ci check-lock-design-bench early check-floorplan check-floorplan-selftest
+.PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest
 
 # Every step runs even after a failure, and the last line counts them
 ci:
@@ -293,8 +347,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-check-lock-design-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_ci
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
 
 # Constraints and taps on the placed design with its chains stitched
 early: $(RESULTS)/3_3_place_gp.odb
