@@ -1,0 +1,222 @@
+.. ============================================================================
+.. verification.rst
+.. Top-level testbench, its runs and its figures
+.. ============================================================================
+
+##########################
+VPU testbench and its runs
+##########################
+
+1 Testbench
+===========
+
+The top-level testbench (module ``vpu_tb``) drives the ``vpu`` block at its
+ports only and checks every output in every cycle against a reference written
+from the VPU interface specification. It has no access to the inside of the
+block, uses no DPI, writes no file and overrides no parameter. Its own copy of
+the queue depth is the single constant ``QUEUE_DEPTH`` of the bench package,
+which must follow the block's parameter.
+
+The bench is built from three files. The package holds the port records and
+the reference, a class that is advanced once per ``core_clk`` edge with the
+inputs sampled at that edge. The core package holds the core model, which
+plays rename, execution, flush reaction, squash and retirement, and the duty
+checker, which holds every input the bench applies to the duties of the core.
+The module holds the clock, the block, the AXI4-Lite master, the cycle loop
+and the runs.
+
+Inputs change on the falling edge of ``core_clk`` and are sampled by the block
+and by the reference at the next rising edge, so no race exists between the
+bench and the block, in RTL or in a netlist. On each falling edge the bench
+advances the reference, checks the inputs of that edge against the duties,
+compares the outputs and then computes the inputs for the next edge.
+
+1.1 Reference
+-------------
+
+The reference models every register that the specification names, cycle by
+cycle: the reset synchronizer, the internal reset register on ``axi_clk``,
+``phase_q``, the lookup pipeline with steering, the three macro words of each
+row with read-before-write, the squash kill of stages 1 and 2, provider choice
+and allocation, the queue with its three kinds of free, the validation
+pipeline with flush choice and masking, training, the four write buffers, the
+table walk, the registers and counters, and the AXI4-Lite slave. It keeps the
+table contents, so every early write value is predicted exactly.
+
+The outputs are compared as listed below. Values that the specification
+leaves free are not compared.
+
+=====================================  =========================================
+Output                                 Compared
+=====================================  =========================================
+``lk_ready``, ``axi_phase``            every cycle
+``ew_valid``                           every cycle, every bit
+``ew_ptag``, ``ew_value``              in cycles with the port's ``ew_valid`` high
+``fl_valid``                           every cycle
+``fl_rob``                             in cycles with ``fl_valid`` high
+AXI ready outputs, ``s_axi_bvalid``,   every cycle
+``s_axi_rvalid``
+``s_axi_bresp``                        with ``s_axi_bvalid`` high
+``s_axi_rdata``, ``s_axi_rresp``       with ``s_axi_rvalid`` high
+``scan_out``                           never (stitched during layout)
+=====================================  =========================================
+
+Comparison starts once the reference has seen the internal reset high for three
+edges, because the state before the first reset is unknown. In a four-state
+simulator an unknown output after that point is a mismatch.
+
+1.2 Core model and duties
+-------------------------
+
+The core model renames up to four instructions per cycle from a program of
+basic blocks, whose values are constant, strided, dependent on the global
+history or random. It writes back up to three instructions per cycle, never
+earlier than 5 edges after the lookup and early-written ones first. It
+retires in order, squashes from ``fl_rob`` + 1 after a flush, and after a
+reset squashes from the oldest unretired instruction that received an early
+write. A squash does not rewind the ROB index, so rename continues through
+it without reusing a squashed index. Instructions that received no early write
+may retire without a writeback, so one lookup in four is never validated.
+
+The duty checker follows the inputs captured at each edge and reports a
+``DUTY VIOLATION`` for every breach of the core duties of the interface
+specification (section 13): writeback before edge 5, writeback of a squashed
+or unknown instruction, two writebacks of one ROB index, tag or ROB index
+reused before S+2, two lookups with one tag, a ROB index in flight twice, a
+span of 256 or more, retirement moving back, retirement of an early-written
+instruction without validation or before edge 4 of its writeback, a flushed
+instruction replayed, a younger instruction retired without the squash from
+``fl_rob`` + 1, retirement after a reset without the squash, and ``rst_n``
+low for fewer than 8 cycles. The vector run declares a core that is reset
+with the block, and the checker then forgets the instructions at reset.
+
+The AXI4-Lite master changes its outputs only in the cycle after an
+``axi_clk`` edge and samples handshakes only at edges ending a cycle with
+``axi_phase`` high, as section 3.1 of the interface specification requires.
+It is reset with the block and abandons any transfer in progress.
+
+1.3 Pass and fail
+-----------------
+
+A run ends with ``BENCH PASS`` when it had no output mismatch, no failed check
+and no duty violation. Otherwise it prints the first mismatches (``MISMATCH``
+with the cycle, the port, the expected and the seen value), ``BENCH FAIL``
+and raises ``$error``. Every run also checks that the case it was written for
+occurred, so a run whose stimulus misses its case fails. A watchdog ends any
+run after 40,000 cycles with ``BENCH FAIL``.
+
+2 Running
+=========
+
+The clock period is taken from ``+period_ns`` (1.25 ns when absent) and the run
+from ``+test=NAME``, with ``+seed=N`` for the random run. ``+trace`` prints
+the ports and the reference for each cycle, and ``+mismatch_limit=N`` raises
+the number of mismatches printed. The bench is built and a run started as
+follows, from the root of the repository.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 2 --top-module vpu_tb -Mdir build/tb/obj \
+       rtl/vpu_pkg.sv rtl/vpu_sync.sv rtl/vpu_clock_gate.sv rtl/vpu_clock_reset.sv \
+       rtl/vpu_sram_128x64.sv rtl/vpu_csr.sv rtl/vpu_lookup.sv rtl/vpu_bank.sv \
+       rtl/vpu_queue.sv rtl/vpu_validate.sv rtl/vpu_train.sv rtl/vpu.sv \
+       tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv \
+       tb/vpu_tb_pkg.sv tb/vpu_tb_core.sv tb/vpu_tb.sv
+   build/tb/obj/Vvpu_tb +test=workload +period_ns=1.25
+
+3 Runs
+======
+
+The nine runs are listed below with the rule of the architecture plan
+(section 5) or the design review finding that each covers. Cycle counts are
+those of the present RTL.
+
+==================  ======  ====================================================  ===============================
+Run                 Cycles  Cases                                                 Rules and findings
+==================  ======  ====================================================  ===============================
+``workload``        6,279   four lookups every cycle and up to three              throughput, latency bounds,
+                            validations for 6,000 cycles after reset and the      DR-2, power activity
+                            walk, with predictions, mispredictions, flushes,
+                            squashes and training; counters read every 200
+                            cycles
+``rules``           895     both components installing, rising, saturating,       rules 1 to 10
+                            mismatching and lowering; context and stride
+                            provider; enables and thresholds; three lanes on
+                            one bank; queue filled to its depth, full for the
+                            highest banks; free by retirement and squash;
+                            oldest of three mismatches across the ROB wrap;
+                            flush masked by a squash at the next edge and not
+                            by one two edges later; writeback and retirement
+                            at one edge; squash against lookups accepted at
+                            S-3 to S; tag and ROB index reused at S+2; three
+                            trainings of one row at one edge; full write
+                            buffer with the place of its own write; no update
+                            with both components disabled; a row read and
+                            written at one edge
+``review``          1,811   minimum power-up reset and lookups during the walk    DR-1 to DR-8, DR-13, DR-14,
+                            (DR-7); stride prediction of a new strided PC and     DR-15, DR-16, DR-17
+                            context prediction of a constant (DR-1); early
+                            write at edge 3, earliest writeback at 5 and flush
+                            at 7 (DR-6, DR-14); early write at the squash edge
+                            and masked flush (DR-5); flushes at consecutive
+                            edges and 200 lookups counted (DR-8); tight loop
+                            learning the distance between updates (DR-13);
+                            retirement at edge 4 of a mispredicted writeback
+                            (DR-15); eight mispredictions with training off
+                            each retiring (DR-16); reset in mid-traffic with
+                            the core's squash, queue empty after draining, ROB
+                            wrap, write-buffer drop rate below 5% (DR-2, DR-4,
+                            DR-17); releases on both edge parities with AXI
+                            access after each (DR-3)
+``reset``           1,634   8-cycle reset from the power-up state; lookup and     reset requirements, rule 10
+                            AXI access in the first cycle after reset;
+                            lookups accepted at R+126 to R+128 and STATUS
+                            read across the walk's end; three resets alone in
+                            mid-traffic with lengths 8 to 10; reset asserted
+                            at each of 12 cycles of an AXI write and read,
+                            with reset values and access checked after each
+``axi``             2,351   every register's reset value; CTRL and THRESH under   section 7 of the plan, DR-8
+                            all 16 strobe patterns; counters under strobes;
+                            SLVERR for ten unmapped and misaligned addresses
+                            and for STATUS; address before data and data
+                            before address; slow response handshakes; a read
+                            and a write meeting on THRESH; counter writes at
+                            the edge of an increment; counter wrap; 120
+                            random transfers with core traffic
+``random +seed=1``  2,718   random core settings, lane masks, writeback rates,    all rules, DR-17
+``random +seed=2``  2,722   squash delays and random squashes, random register
+``random +seed=3``  2,716   writes and reads, one reset in mid-traffic
+``model_vectors``   4,005   the 4,000 edges of the reference model's vectors,     model agreement
+                            comparing every output the file marks as defined,
+                            with the bench's own reference checking every
+                            cycle as well
+==================  ======  ====================================================  ===============================
+
+Findings DR-9 to DR-12 concern clock skew, power, IR drop and the outline and
+have no simulation case. The case of a squash captured at the same edge as a
+writeback that it covers is not run, because duty 3 of the interface
+specification forbids that writeback.
+
+4 Figures
+=========
+
+The workload run prints the figures below. The throughput figures are
+measured over the 6,000 cycles after the walk, and the latency figures are the
+largest observed at the ports.
+
+===================================  =======  =====================================
+Figure                               Value    Meaning
+===================================  =======  =====================================
+``lookups_per_cycle``                4.000    accepted lookup lanes per cycle
+``validations_per_cycle``            2.913    writebacks presented per cycle
+``lookup_to_early_write_cycles``     3        from acceptance to ``ew_valid``
+``writeback_to_flush_cycles``        2        from writeback capture to ``fl_valid``
+``cycles``                           6,279    cycles of the whole run
+===================================  =======  =====================================
+
+The block has no ready on the validation ports, so it takes three writebacks
+in every cycle that the core offers them. The core model offers fewer for
+about five cycles after each squash, until the first instructions of the new
+path reach their earliest writeback, which costs about five writebacks for
+each of the 73 flushes of the run. The run fails below 2.75 and below 3.99
+lookups per cycle.
