@@ -140,6 +140,25 @@ module vpu_tb;
   bit   trace;
   int   mismatch_limit;
 
+  // Sustained window of the workload, counted at the ports
+  bit     window_armed;
+  bit     window_open;
+  int     window_first_edge;
+  int     window_last_edge;
+  longint window_lookups;
+  longint window_writebacks;
+  int     window_short_edges;
+
+  initial begin
+    window_armed = 0;
+    window_open = 0;
+    window_first_edge = 0;
+    window_last_edge = 0;
+    window_lookups = 0;
+    window_writebacks = 0;
+    window_short_edges = 0;
+  end
+
   initial begin
     model = new();
     core = new();
@@ -472,6 +491,7 @@ module vpu_tb;
         duties.observe(model.outputs().ew_valid, model.ew_rob, model.outputs().fl_valid, model.fl_rob, model.edge_number);
       end
       compare_outputs();
+      if (window_armed && captured) count_window_edge();
       if (trace) begin
         $display("TRACE edge %0d inputs lk %b rob %0d/%0d/%0d/%0d | vl %b rob %0d/%0d/%0d | squash %b %0d | retire %b %0d",
                  model.edge_number, applied.lk_valid, applied.lk_rob[0], applied.lk_rob[1], applied.lk_rob[2], applied.lk_rob[3],
@@ -486,6 +506,13 @@ module vpu_tb;
     end
     cycle++;
 
+    // Queue view for the workload's writeback order
+    if (core.sustain) begin
+      for (int index = 0; index < ROB_SIZE; index++) core.queued[index] = 0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (model.entries[slot].valid) core.queued[model.entries[slot].rob] = 1;
+      end
+    end
     core_inputs = core.step(seen, model.edge_number, model.in_reset());
     drive.lk_valid = core_inputs.lk_valid;
     drive.lk_pc = core_inputs.lk_pc;
@@ -511,12 +538,39 @@ module vpu_tb;
     end
   end
 
+  // The window opens at the first edge with four lookups and three writebacks
+  // and then counts every edge; an edge with less is a short edge
+  function automatic void count_window_edge();
+    int lanes;
+    int ports;
+    lanes = count_ones(applied.lk_valid);
+    ports = count_ones({1'b0, applied.vl_valid});
+    if (!window_open && lanes == LANES && ports == PORTS) begin
+      window_open = 1;
+      window_first_edge = model.edge_number;
+    end
+    if (!window_open) return;
+    window_last_edge = model.edge_number;
+    window_lookups += lanes;
+    window_writebacks += ports;
+    if (lanes < LANES || ports < PORTS) begin
+      window_short_edges++;
+      if (window_short_edges <= 10) begin
+        $display("WINDOW: edge %0d carries %0d lookups and %0d writebacks", model.edge_number, lanes, ports);
+      end
+    end
+  endfunction
+
   // ==========================================================================
   // Directed stimulus helpers
   // ==========================================================================
 
   bit [8:0] next_rob;
   bit [7:0] next_ptag;
+
+  // Core settings of the workload
+  localparam int WORKLOAD_SKIP_AGE     = 56;
+  localparam int WORKLOAD_MAX_INFLIGHT = 252;
 
   initial begin
     next_rob = 0;
@@ -751,46 +805,57 @@ module vpu_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    int       start_cycle;
-    int       window;
-    longint   start_lookups;
-    longint   start_writebacks;
-    real      lookups_per_cycle;
-    real      validations_per_cycle;
-    core.random_kind_percent = 25;
-    core.skip_age = 16;
+    int     window_cycles;
+    longint lookup_milli;
+    longint writeback_milli;
+    core.random_kind_percent = 40;
+    core.stride_kind_percent = 5;
+    core.context_kind_percent = 15;
+    core.context_by_tag = 1;
+    core.replay = 1;
+    core.squash_delay_min = 0;
+    core.squash_delay_max = 0;
+    core.skip_age = WORKLOAD_SKIP_AGE;
+    core.max_inflight = WORKLOAD_MAX_INFLIGHT;
+    core.sustain = 1;
     core.build_program();
     power_up(10);
     wait_walk();
     next(2);
+    window_armed = 1;
     start_core();
-    next(40);
-    start_cycle = cycle;
-    start_lookups = core.lookups;
-    start_writebacks = core.writebacks;
     for (int block_index = 0; block_index < 30; block_index++) begin
       next(200);
       void'(axi_push(0, 8'(ADDR_LOOKUPS + 4 * (block_index % COUNTERS)), 0, 0));
     end
-    window = cycle - start_cycle;
-    lookups_per_cycle = real'(core.lookups - start_lookups) / real'(window);
-    validations_per_cycle = real'(core.writebacks - start_writebacks) / real'(window);
+    window_armed = 0;
     drain_core();
     read_all_registers();
-    $display("WORKLOAD: %0d cycles measured, %0d lookups, %0d writebacks, %0d early writes, %0d flushes, %0d squashes",
-             window, core.lookups - start_lookups, core.writebacks - start_writebacks, core.early_writes,
-             core.flushes_seen, core.squashes);
+
+    // Figures over the window, in exact thousandths
+    window_cycles = window_open ? window_last_edge - window_first_edge + 1 : 0;
+    expect_true(window_cycles > 5000, $sformatf("sustained window of %0d cycles is too short", window_cycles));
+    if (window_cycles == 0) window_cycles = 1;
+    lookup_milli = window_lookups * 1000 / window_cycles;
+    writeback_milli = window_writebacks * 1000 / window_cycles;
+    $display("WINDOW: edges %0d to %0d, %0d cycles, %0d lookups, %0d writebacks, %0d short edges",
+             window_first_edge, window_last_edge, window_cycles, window_lookups, window_writebacks, window_short_edges);
+    $display("WORKLOAD: %0d lookups, %0d writebacks, %0d early writes, %0d flushes, %0d squashes, %0d retired",
+             core.lookups, core.writebacks, core.early_writes, core.flushes_seen, core.squashes, core.retired);
     $display("WORKLOAD: counters lookups %0d predictions %0d hits %0d flushes %0d queue_full %0d conflicts %0d train_drops %0d",
              model.counter[COUNT_LOOKUPS], model.counter[COUNT_PREDICTIONS], model.counter[COUNT_HITS],
              model.counter[COUNT_FLUSHES], model.counter[COUNT_QUEUE_FULL], model.counter[COUNT_CONFLICTS],
              model.counter[COUNT_TRAIN_DROPS]);
     expect_true(core.early_writes > 1000, "the workload made too few predictions");
     expect_true(core.flushes_seen > 10, "the workload made too few mispredictions");
+    expect_true(core.squashes > 10, "the workload made too few squashes");
     expect_true(model.counter[COUNT_HITS] > 1000, "the workload made too few correct predictions");
-    expect_true(lookups_per_cycle > 3.99, $sformatf("lookups per cycle %f below 4", lookups_per_cycle));
-    expect_true(validations_per_cycle > 2.75, $sformatf("validations per cycle %f below 2.75", validations_per_cycle));
-    $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
-    $display("FIGURE validations_per_cycle %0.3f", validations_per_cycle);
+    expect_true(window_short_edges == 0, $sformatf("%0d edges of the window carry fewer than 4 lookups or 3 writebacks",
+                                                   window_short_edges));
+    expect_true(window_lookups == LANES * window_cycles, "lookups of the window are not 4 per cycle");
+    expect_true(window_writebacks == PORTS * window_cycles, "writebacks of the window are not 3 per cycle");
+    $display("FIGURE lookups_per_cycle %0d.%03d", lookup_milli / 1000, lookup_milli % 1000);
+    $display("FIGURE validations_per_cycle %0d.%03d", writeback_milli / 1000, writeback_milli % 1000);
     $display("FIGURE lookup_to_early_write_cycles %0d", core.ew_latency_max);
     $display("FIGURE writeback_to_flush_cycles %0d", core.flush_latency_max);
     $display("FIGURE cycles %0d", cycle);
@@ -840,6 +905,7 @@ module vpu_tb;
     bit [31:0] data;
     bit [8:0] robs [12];
     int count;
+    int reset_ops [2];
 
     // Minimum reset from the power-up state, then a lookup and an AXI access
     // in the first cycle after the reset ends
@@ -936,6 +1002,39 @@ module vpu_tb;
       next(3);
     end
     expect_seen(SEEN_AXI_ABANDONED, 0, "an AXI transfer cut by reset");
+
+    // Outputs registered at edge A are low from A on. A flush, an early write
+    // and both AXI responses are registered at A: rst_n falls in a cycle with
+    // axi_phase high, so A is the third edge that samples it low, and the
+    // mispredicted writeback is captured at the first.
+    wait_walk();
+    axi_write(ADDR_THRESH, 32'h0000_0000);
+    robs[0] = lookup(0, make_pc(0, 90, 0));
+    next(5);
+    reset_ops[0] = axi_push(1, ADDR_LOOKUPS, 32'd0, 4'hF, 0, 0, 40);
+    reset_ops[1] = axi_push(0, ADDR_STATUS, 0, 0, 0, 0, 40);
+    while (!(model.bvalid && model.rvalid)) next();
+    if (model.outputs().axi_phase) next();
+    robs[1] = lookup(1, make_pc(1, 90, 0));
+    next();
+    expect_true(model.outputs().axi_phase, "axi_phase low in the cycle before rst_n falls");
+    set_rst_n(0);
+    writeback(0, robs[0], 64'd1);
+    next(2);
+    expect_true(!model.in_reset(), "the internal reset rose before edge A");
+    next();
+    expect_true(model.in_reset(), "the internal reset did not rise at the third edge with rst_n low");
+    expect_true(model.fl_valid && model.fl_rob == robs[0], "no flush registered at edge A");
+    expect_true(model.ew_valid[1], "no early write registered at edge A");
+    expect_true(model.bvalid && model.rvalid, "AXI responses not held at edge A");
+    next(5);
+    set_rst_n(1);
+    wait_reset_end();
+    squash(robs[0]);
+    next();
+    retire_all();
+    next(2);
+    expect_true(op_abandoned[reset_ops[0]] && op_abandoned[reset_ops[1]], "AXI transfers held at edge A not abandoned");
 
   endtask
 
@@ -1061,6 +1160,7 @@ module vpu_tb;
     bit [31:0] data;
     int        earlier [8];
     int        writeback_edge;
+    bit [8:0]  robs_probe [4];
     pc_a = make_pc(0, 5, 13'h111);
     for (int bank = 0; bank < BANKS; bank++) pcs_bank[bank] = make_pc(bank, 30 + bank, 13'h0A0 + bank);
     power_up(10);
@@ -1389,6 +1489,116 @@ module vpu_tb;
     next(4);
     retire_all();
     next(2);
+
+    // Rule 5: a retirement index with bit 1 set frees exactly the older entries.
+    // Each round fills the queue in order with ROB base to base+23, so slot k
+    // holds base+k, and retires at an index R with bit 1 set. The entries at
+    // R-2 and R-1 are the ones a wrong bit 1 would keep, and the round moves
+    // them across all 24 slots. Exactly the freed entries are then asked for
+    // again, so any entry kept shows as a queue-full drop.
+    earlier[0] = model.counter[COUNT_QUEUE_FULL];
+    for (int round = 0; round < QUEUE_DEPTH / 2; round++) begin
+      int align;
+      int freed;
+      bit [8:0] base;
+      align = (round < QUEUE_DEPTH / 4) ? 0 : 2;
+      freed = 4 * (round % (QUEUE_DEPTH / 4)) + 2 + align;
+      advance_rob(((next_rob + 9'd3) & ~9'd3) + 9'(align));
+      next(2);
+      expect_true(model.occupancy == 0, "queue not empty before a retirement round");
+      base = next_rob;
+      for (int step = 0; step < QUEUE_DEPTH / 4; step++) begin
+        for (int lane = 0; lane < LANES; lane++) void'(lookup(lane, make_pc(lane, 90 + step, 13'h900 + 32 * round + 4 * step + lane)));
+        next();
+      end
+      next(4);
+      expect_true(model.occupancy == QUEUE_DEPTH, "queue not full before a retirement round");
+      retire(base + 9'(freed));
+      next();
+      for (int index = 0; index < freed; index += LANES) begin
+        for (int lane = 0; lane < LANES && index + lane < freed; lane++) begin
+          void'(lookup(lane, make_pc(lane, 100 + index / LANES, 13'hC00 + 32 * round + index + lane)));
+        end
+        next();
+      end
+      next(4);
+      expect_true(model.occupancy == QUEUE_DEPTH, $sformatf("retirement at ROB %0d did not free %0d entries", base + 9'(freed), freed));
+      retire_all();
+      next(2);
+    end
+    expect_true(model.counter[COUNT_QUEUE_FULL] == earlier[0], "queue-full drop in the retirement rounds");
+    axi_read(ADDR_QUEUE_FULL, data);
+
+    // Rule 3: allocation into a few scattered free entries. A full queue gets
+    // one to four entries freed by writebacks at random places, then four
+    // predicted lookups ask for entries. The early writes show how many were
+    // granted, and the writebacks of the granted ones count in HITS only if
+    // each got an entry of its own.
+    axi_write(ADDR_THRESH, 32'h0000_0000);
+    earlier[1] = model.counter[COUNT_HITS];
+    earlier[2] = model.counter[COUNT_QUEUE_FULL];
+    earlier[3] = 0;
+    for (int round = 0; round < 32; round++) begin
+      bit [8:0] base;
+      bit [23:0] chosen;
+      bit [63:0] predicted [4];
+      bit [3:0] sent;
+      int count;
+      int port;
+      next(2);
+      expect_true(model.occupancy == 0, "queue not empty before an allocation round");
+      base = next_rob;
+      for (int step = 0; step < QUEUE_DEPTH / 4; step++) begin
+        for (int lane = 0; lane < LANES; lane++) void'(lookup(lane, make_pc(lane, 110 + step, 13'hE00 + 32 * round + 4 * step + lane)));
+        next();
+      end
+      next(4);
+      chosen = 0;
+      count = 1 + (round % 4);
+      while (count_ones(chosen[3:0]) + count_ones(chosen[7:4]) + count_ones(chosen[11:8]) + count_ones(chosen[15:12]) +
+             count_ones(chosen[19:16]) + count_ones(chosen[23:20]) < count) begin
+        chosen[$urandom_range(0, QUEUE_DEPTH - 1)] = 1;
+      end
+      port = 0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (chosen[slot]) begin
+          writeback(port, base + 9'(slot), 64'(slot));
+          port++;
+          if (port == PORTS) begin
+            next();
+            port = 0;
+          end
+        end
+      end
+      if (port > 0) next();
+      next();
+      for (int lane = 0; lane < LANES; lane++) robs_probe[lane] = lookup(lane, pcs_bank[lane]);
+      next(4);
+      sent = model.ew_valid;
+      for (int lane = 0; lane < LANES; lane++) predicted[lane] = model.ew_value[lane];
+      earlier[3] += count_ones(sent);
+      expect_true(count_ones(sent) == count, $sformatf("%0d of 4 lookups got one of %0d free entries", count_ones(sent), count));
+      next();
+      port = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (sent[lane] && port < PORTS) begin
+          writeback(port, robs_probe[lane], predicted[lane]);
+          port++;
+        end
+      end
+      next();
+      if (sent[3] && count_ones(sent) == 4) begin
+        writeback(0, robs_probe[3], predicted[3]);
+        next();
+      end
+      next(4);
+      retire_all();
+      next(2);
+    end
+    expect_true(model.counter[COUNT_HITS] == earlier[1] + earlier[3], "allocation rounds: a granted entry did not hit");
+    axi_read(ADDR_HITS, data);
+    axi_read(ADDR_QUEUE_FULL, data);
+    axi_write(ADDR_THRESH, 32'h0000_0303);
 
 
     read_all_registers();

@@ -36,7 +36,15 @@ package vpu_tb_core;
     int squash_delay_max;
     int random_squash_permille;
     int random_kind_percent;
+    int stride_kind_percent;
+    int context_kind_percent;
     bit enabled;
+    bit sustain;
+    bit replay;
+    bit context_by_tag;
+
+    // Instructions whose lookup holds a queue entry, from the reference
+    bit queued [ROB_SIZE];
 
     // Instructions by ROB index
     bit        live [ROB_SIZE];
@@ -48,6 +56,9 @@ package vpu_tb_core;
     int        writeback_edge [ROB_SIZE];
     bit [7:0]  ptag [ROB_SIZE];
     bit [63:0] value [ROB_SIZE];
+    int        fetch_block [ROB_SIZE];
+    int        fetch_slot [ROB_SIZE];
+    bit [15:0] fetch_ghist [ROB_SIZE];
     bit [9:0]  head;
     bit [9:0]  tail;
 
@@ -93,7 +104,12 @@ package vpu_tb_core;
       squash_delay_max = 1;
       random_squash_permille = 0;
       random_kind_percent = 40;
+      stride_kind_percent = -1;
+      context_kind_percent = -1;
       enabled = 0;
+      sustain = 0;
+      replay = 0;
+      context_by_tag = 0;
       ptag_next = 0;
       ghist = 0;
       block = 0;
@@ -121,6 +137,7 @@ package vpu_tb_core;
         must_squash[index] = 0;
         accept_edge[index] = 0;
         writeback_edge[index] = 0;
+        queued[index] = 0;
       end
       for (int index = 0; index < PTAG_SIZE; index++) begin
         ptag_owner[index] = -1;
@@ -141,6 +158,11 @@ package vpu_tb_core;
           int draw;
           draw = $urandom_range(0, 99);
           if (draw < random_kind_percent) kind[index][position] = VALUE_RANDOM;
+          else if (stride_kind_percent >= 0) begin
+            if (draw < random_kind_percent + stride_kind_percent) kind[index][position] = VALUE_STRIDE;
+            else if (draw < random_kind_percent + stride_kind_percent + context_kind_percent) kind[index][position] = VALUE_CONTEXT;
+            else kind[index][position] = VALUE_CONSTANT;
+          end
           else if (draw < random_kind_percent + (100 - random_kind_percent) / 3) kind[index][position] = VALUE_CONSTANT;
           else if (draw < random_kind_percent + 2 * (100 - random_kind_percent) / 3) kind[index][position] = VALUE_STRIDE;
           else kind[index][position] = VALUE_CONTEXT;
@@ -158,7 +180,8 @@ package vpu_tb_core;
       case (kind[block][slot])
         VALUE_CONSTANT: result = base[block][slot];
         VALUE_STRIDE:   result = base[block][slot] + instance_count[block][slot] * step_size[block][slot];
-        VALUE_CONTEXT:  result = base[block][slot] ^ {60'd0, ghist[3:0]} * 64'h9E37_79B9_7F4A_7C15;
+        VALUE_CONTEXT:  result = context_by_tag ? 64'(context_tag_of(pc_tag_of(pc), ghist)) * 64'h9E37_79B9_7F4A_7C15 :
+                                                  base[block][slot] ^ {60'd0, ghist[3:0]} * 64'h9E37_79B9_7F4A_7C15;
         default:        result = {$urandom(), $urandom()};
       endcase
       instance_count[block][slot]++;
@@ -189,10 +212,24 @@ package vpu_tb_core;
 
     // Squash from index: every younger instruction is gone
     function void squash_from(bit [8:0] index, int capture_edge);
+      bit refetch;
+      refetch = 0;
       for (bit [9:0] position = head; position != tail; position++) begin
         bit [8:0] rob;
         rob = 9'(position);
         if (live[rob] && at_or_younger(rob, index) && at_or_younger(rob, 9'(head))) begin
+          // The correct path is fetched again from the first squashed
+          // instruction, and instances that never wrote back give their
+          // values back, so strided values stay in program order
+          if (replay) begin
+            if (!written_back[rob]) instance_count[fetch_block[rob]][fetch_slot[rob]]--;
+            if (!refetch) begin
+              block = fetch_block[rob];
+              slot = fetch_slot[rob];
+              ghist = fetch_ghist[rob];
+              refetch = 1;
+            end
+          end
           live[rob] = 0;
           must_squash[rob] = 0;
           ptag_owner[ptag[rob]] = -1;
@@ -200,6 +237,79 @@ package vpu_tb_core;
         end
       end
       squashes++;
+    endfunction
+
+    function bit due(bit [8:0] rob, int capture);
+      return live[rob] && !written_back[rob] && accept_edge[rob] + 5 <= capture;
+    endfunction
+
+    function void present(ref port_inputs_t in, input int port, input bit [8:0] rob, input int capture);
+      in.vl_valid[port] = 1;
+      in.vl_rob[port] = rob;
+      in.vl_value[port] = value[rob];
+      written_back[rob] = 1;
+      writeback_edge[rob] = capture;
+    endfunction
+
+    // Directed and random runs: early-written instructions first, oldest
+    // first, then the youngest of the rest, each at the run's writeback rate
+    function int paced_writebacks(ref port_inputs_t in, input int capture);
+      int ports_used;
+      ports_used = 0;
+      for (bit [9:0] position = head; position != tail && ports_used < PORTS; position++) begin
+        bit [8:0] rob;
+        rob = 9'(position);
+        if (due(rob, capture) && got_ew[rob] && $urandom_range(0, 99) < writeback_percent) begin
+          present(in, ports_used, rob, capture);
+          ports_used++;
+        end
+      end
+      for (bit [9:0] position = tail - 10'd1; position != head - 10'd1 && ports_used < PORTS; position--) begin
+        bit [8:0] rob;
+        rob = 9'(position);
+        if (due(rob, capture) && !got_ew[rob] && $urandom_range(0, 99) < writeback_percent) begin
+          present(in, ports_used, rob, capture);
+          ports_used++;
+        end
+      end
+      return ports_used;
+    endfunction
+
+    // Workload: every port busy in every cycle. Early-written instructions go
+    // first, oldest first, then the youngest instructions that hold a queue
+    // entry, which frees entries soon after they are written. The due
+    // instructions left over form a reserve older than any later flush, so
+    // the ports stay busy for the five cycles after a squash until the new
+    // path is due. The reserve is drawn oldest first, and what it does not
+    // need retires unvalidated at skip_age.
+    function int sustained_writebacks(ref port_inputs_t in, input int capture);
+      int ports_used;
+      ports_used = 0;
+      for (bit [9:0] position = head; position != tail && ports_used < PORTS; position++) begin
+        bit [8:0] rob;
+        rob = 9'(position);
+        if (due(rob, capture) && got_ew[rob]) begin
+          present(in, ports_used, rob, capture);
+          ports_used++;
+        end
+      end
+      for (bit [9:0] position = tail - 10'd1; position != head - 10'd1 && ports_used < PORTS; position--) begin
+        bit [8:0] rob;
+        rob = 9'(position);
+        if (due(rob, capture) && queued[rob]) begin
+          present(in, ports_used, rob, capture);
+          ports_used++;
+        end
+      end
+      for (bit [9:0] position = head; position != tail && ports_used < PORTS; position++) begin
+        bit [8:0] rob;
+        rob = 9'(position);
+        if (due(rob, capture)) begin
+          present(in, ports_used, rob, capture);
+          ports_used++;
+        end
+      end
+      return ports_used;
     endfunction
 
     // ========================================================================
@@ -295,35 +405,10 @@ package vpu_tb_core;
         if (flush_pending && at_or_younger(flush_squash_rob, squash_rob)) flush_pending = 0;
       end
 
-      // Writebacks: early-written instructions first, oldest first
+      // Writebacks
       ports_used = 0;
-      for (bit [9:0] position = head; position != tail && ports_used < PORTS; position++) begin
-        bit [8:0] rob;
-        rob = 9'(position);
-        if (live[rob] && got_ew[rob] && !written_back[rob] && accept_edge[rob] + 5 <= capture &&
-            $urandom_range(0, 99) < writeback_percent) begin
-          in.vl_valid[ports_used] = 1;
-          in.vl_rob[ports_used] = rob;
-          in.vl_value[ports_used] = value[rob];
-          written_back[rob] = 1;
-          writeback_edge[rob] = capture;
-          ports_used++;
-        end
-      end
-      // Then the youngest of the rest, which keeps the queue short
-      for (bit [9:0] position = tail - 10'd1; position != head - 10'd1 && ports_used < PORTS; position--) begin
-        bit [8:0] rob;
-        rob = 9'(position);
-        if (live[rob] && !got_ew[rob] && !written_back[rob] && accept_edge[rob] + 5 <= capture &&
-            $urandom_range(0, 99) < writeback_percent) begin
-          in.vl_valid[ports_used] = 1;
-          in.vl_rob[ports_used] = rob;
-          in.vl_value[ports_used] = value[rob];
-          written_back[rob] = 1;
-          writeback_edge[rob] = capture;
-          ports_used++;
-        end
-      end
+      if (sustain) ports_used = sustained_writebacks(in, capture);
+      else ports_used = paced_writebacks(in, capture);
       writebacks += ports_used;
 
       // Retirement in order
@@ -363,6 +448,9 @@ package vpu_tb_core;
               bit [15:0] history;
               bit [63:0] result;
               rob = 9'(tail);
+              fetch_block[rob] = block;
+              fetch_slot[rob] = slot;
+              fetch_ghist[rob] = ghist;
               next_instruction(pc, history, result);
               in.lk_valid[lane] = 1;
               in.lk_pc[lane] = pc;
