@@ -171,7 +171,7 @@ $(FLOW_DIR)/timing/cts_func.rpt: $(RESULTS)/4_cts.odb flow/timing_report.tcl flo
 # Routing: global route with repair, detailed route and fill cells
 # ============================================================================
 
-STAGE_INPUTS_grt   := flow/config.mk flow/fastroute.tcl flow/global_route_done.tcl
+STAGE_INPUTS_grt   := flow/config.mk flow/fastroute.tcl flow/global_route_done.tcl $(SDC_FILES)
 STAGE_INPUTS_route := flow/config.mk flow/detail_route_done.tcl
 
 .PHONY: grt route gds views cts
@@ -188,6 +188,51 @@ route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(FLOW_DIR)/timing/grt_func.rpt $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ============================================================================
+# Finish: fill, final report with extraction, and the merged GDS
+# ============================================================================
+
+STAGE_INPUTS_final := flow/config.mk
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FLOW_DIR)/def/10_final.def
+	cp $(RESULTS)/6_final.odb $(FLOW_DIR)/def/10_final.odb
+	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+
+# ============================================================================
+# Hand-off views: abstract, Liberty per corner, netlist, parasitics, constraints
+# ============================================================================
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SDC := $(VIEWS_DIR)/constraints
+
+views: $(VIEWS_DIR)/vpu_fast.lib
+
+# The constraints without set_driving_cell: a model written with it counts
+# the port driver into every arc.
+$(VIEWS_SDC)/func.sdc: constraints/func.sdc constraints/common.tcl
+	mkdir -p $(VIEWS_SDC)
+	grep -v "^set_driving_cell" constraints/common.tcl > $(VIEWS_SDC)/common.tcl
+	sed 's|^source constraints/common.tcl|source $(VIEWS_SDC)/common.tcl|' constraints/func.sdc > $@.new
+	grep -q "^source $(VIEWS_SDC)/common.tcl" $@.new
+	! grep -q "set_driving_cell" $@.new $(VIEWS_SDC)/common.tcl
+	mv $@.new $@
+
+$(VIEWS_DIR)/vpu_fast.lib: $(RESULTS)/6_final.gds $(VIEWS_SDC)/func.sdc flow/views.tcl flow/slow_corner.tcl
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
+	    CORNER=$$corner SDC_DIR=$(VIEWS_SDC) OUT_DIR=$(VIEWS_DIR) \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/vpu.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/vpu.spef
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
 
 # ============================================================================
 # CI flow: through global placement, with its checks
@@ -306,7 +351,8 @@ include tools/sim_checks.mk
 # ============================================================================
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(STAMPS)/floorplan.sha $(STAMPS)/global_place.sha $(STAMPS)/place.sha
+	rm -rf $(FLOW_DIR) $(FLOW_SDC) $(VIEWS_DIR)
+	rm -f $(foreach stage,floorplan global_place place cts grt route final,$(STAMPS)/$(stage).sha)
 
 # ============================================================================
 # Continuous integration and sign-off checks

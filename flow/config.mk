@@ -19,7 +19,11 @@ export FLOW_VARIANT    = base
 
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/vpu.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/flow.sdc
+# The flow's constraints with test_mode held low (see the Makefile). The
+# name of our own survives the steps that unset SDC_FILE.
+export SDC_FILE            = $(PROJECT_ROOT)/build/flow_sdc/flow.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
+export SHIFT_SDC_FILE      = $(PROJECT_ROOT)/constraints/shift.sdc
 
 # Every stage keeps every setting, so that the pins placed with the
 # floorplan are not placed again with the cells.
@@ -63,10 +67,13 @@ export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_replace.tcl
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_CHANNEL_UM    = 10.0
 export MACRO_PLACE_HALO    = 1 1
 
+# Rows stop 1.08 um short of the macros' sides, which leaves the router
+# room to reach the pins on M4.
 export TAPCELL_TCL       = $(FLOW_SCRIPTS)/tapcell.tcl
-export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 export PDN_TCL      = $(FLOW_SCRIPTS)/pdn.tcl
@@ -76,14 +83,50 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_pins.tcl
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.60
+# A target density at the starting utilization spreads the logic evenly;
+# at 0.60 the middle of the core overflowed horizontally at global route.
+export PLACE_DENSITY          = 0.52
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_SCRIPTS)/dont_use.tcl
+# Setup alone is repaired after placement (place_repair.tcl); hold waits
+# for the clock tree. The margins are in ps.
+export TNS_END_PERCENT    = 100
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+
+# Wires were estimated up to a quarter faster than extraction finds them:
+# a hold buffer that met its 320 ps slew limit on global routes reached
+# 402 ps at sign-off. Slew and capacitance are repaired with that margin.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/place_done.tcl
 
 # Layouts saved after each stage
 export FLOW_DEF_DIR = $(WORK_HOME)/def
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tree is built by cts.tcl; the flow's own step keeps it. Timing is
+# repaired in cts_done.tcl, once the constraints are read again for the
+# built tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_done.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals on M2 to M7; the tree's upper nets on M5 and above
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_done.tcl

@@ -106,6 +106,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Connections
 # ----------------------------------------------------------------------------
 
+set core [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffers 0
+
 set report [open $::env(WORK_HOME)/scan_chains.txt w]
 puts $report "# chain, place in shift order, port or flop (each flop inverts its bit)"
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -149,11 +153,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $buffer_input disconnect
     $buffer_input connect $source
   } else {
+    # A tied output gets no port buffer from the flow, and every port that
+    # switches needs one: the last flop drives the port through a buffer
+    # placed at the pin.
     set old_net $port_net
     if {$port_net != "NULL"} {
       $scan_out disconnect
     }
-    $scan_out connect $source
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_out_port_$chain]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $buffered
+    $scan_out connect $buffered
+    set pin_box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
   }
 
   # Tie cell that held the output low
@@ -176,7 +192,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-utl::info FLW 950 "Scan: $flop_count flops stitched into $chains chains of at most $per_chain."
+# Supplies of the new port buffers
+global_connect
+
+utl::info FLW 950 "Scan: $flop_count flops stitched into $chains chains of at most $per_chain,\
+  $port_buffers scan outputs given a port buffer."
 
 write_def $def_dir/5_stitched.def
 write_db  $def_dir/5_stitched.odb

@@ -16,7 +16,7 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 
 # ----------------------------------------------------------------------------
-# Blockages between the backs of the pairs
+# Blockages between the backs of the pairs and in the pin channels
 # ----------------------------------------------------------------------------
 
 set macros {}
@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort -integer -index 0 $macros]
+set channel_mouth_um 4.0
 for {set index 1} {$index < [llength $macros]} {incr index} {
   lassign [lindex $macros [expr {$index - 1}]] west_llx west_lly west_urx west_ury west_orient
   lassign [lindex $macros $index] east_llx east_lly east_urx east_ury east_orient
@@ -34,6 +35,16 @@ for {set index 1} {$index < [llength $macros]} {incr index} {
     create_blockage -region [list \
       [expr {double($west_urx) / $dbu}] [expr {double($west_lly) / $dbu - $halo_y}] \
       [expr {double($east_llx) / $dbu}] [expr {double($west_ury) / $dbu + $halo_y}]]
+  }
+
+  # The pins of both macros of a pair enter their channel on M4, and the
+  # channel's wires leave it at its mouth. A soft blockage keeps global
+  # placement out of the band below the mouth, so that the logic does not
+  # crowd it; repair and legalization may still place cells there.
+  if {$west_orient == "MY" && $east_orient == "R0"} {
+    create_blockage -soft -region [list \
+      [expr {double($west_urx) / $dbu - $channel_mouth_um}] [expr {double($west_lly) / $dbu - $channel_mouth_um}] \
+      [expr {double($east_llx) / $dbu + $channel_mouth_um}] [expr {double($west_lly) / $dbu}]]
   }
 }
 
