@@ -167,7 +167,7 @@ Run                 Cycles  Cases                                               
                             with predictions, mispredictions, flushes,
                             squashes and training; counters read every 200
                             cycles
-``rules``           2,065   both components installing, rising, saturating,       rules 1 to 10
+``rules``           4,173   both components installing, rising, saturating,       rules 1 to 10
                             mismatching and lowering; context and stride
                             provider; enables and thresholds; three lanes on
                             one bank; queue filled to its depth, full for the
@@ -187,7 +187,15 @@ Run                 Cycles  Cases                                               
                             the freed entries; 32 allocations of four
                             predicted lookups into one to four free entries
                             scattered by writebacks, with the grants seen on
-                            ``ew_valid`` and the entries in HITS
+                            ``ew_valid`` and the entries in HITS; 75
+                            allocations of four predicted lookups into four
+                            free entries split in every way between the lower
+                            half of an aligned block of 2 to 32 entries and
+                            its upper half up to any entry, for every block
+                            and end entry within the depth, with the entry
+                            after the end also free where the depth allows
+                            and taken by one more lookup at the next edge,
+                            checked on ``ew_valid`` and QUEUE_FULL
 ``review``          1,811   minimum power-up reset and lookups during the walk    DR-1 to DR-8, DR-13, DR-14,
                             (DR-7); stride prediction of a new strided PC and     DR-15, DR-16, DR-17
                             context prediction of a constant (DR-1); early

@@ -1152,6 +1152,88 @@ module vpu_tb;
     next(4);
   endtask
 
+  // One split round: the queue is filled in slot order, then writebacks free
+  // low_count entries from low_first up, the other entries of the four up to
+  // and including last, and the entry after last. Predicted lookups on all
+  // four banks and then one on bank 0 show the grants on ew_valid.
+  int split_round;
+
+  task automatic allocate_split(int low_first, int low_count, int last);
+    bit [8:0]  base;
+    bit [QUEUE_DEPTH-1:0] chosen;
+    bit [8:0]  robs [5];
+    bit [63:0] predicted [5];
+    bit [4:0]  sent;
+    int        port;
+    chosen = '0;
+    for (int slot = low_first; slot < low_first + low_count; slot++) chosen[slot] = 1;
+    for (int slot = last - (LANES - low_count) + 1; slot <= last; slot++) chosen[slot] = 1;
+    if (last + 1 < QUEUE_DEPTH) chosen[last + 1] = 1;
+
+    // Fill
+    next(2);
+    expect_true(model.occupancy == 0, "queue not empty before a split round");
+    base = next_rob;
+    for (int step = 0; step < QUEUE_DEPTH / 4; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(lookup(lane, make_pc(lane, 120 + step, 13'h1000 + 32 * split_round + 4 * step + lane)));
+      end
+      next();
+    end
+    next(4);
+    expect_true(model.occupancy == QUEUE_DEPTH, "queue not full before a split round");
+
+    // Free the chosen slots
+    port = 0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (chosen[slot]) begin
+        writeback(port, base + 9'(slot), 64'(slot));
+        port++;
+        if (port == PORTS) begin
+          next();
+          port = 0;
+        end
+      end
+    end
+    if (port > 0) next();
+    next();
+
+    // Four banks at one edge, then bank 0 alone
+    for (int lane = 0; lane < LANES; lane++) robs[lane] = lookup(lane, make_pc(lane, 30 + lane, 13'h0A0 + lane));
+    next();
+    robs[4] = lookup(0, make_pc(0, 30, 13'h0A0));
+    next(3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sent[lane] = model.ew_valid[lane];
+      predicted[lane] = model.ew_value[lane];
+    end
+    next();
+    sent[4] = model.ew_valid[0];
+    predicted[4] = model.ew_value[0];
+    expect_true(sent[3:0] == 4'hF, $sformatf("split round at slots %0d and %0d: grants %b, expected all four",
+                                             low_first, last, sent[3:0]));
+    expect_true(sent[4] == (last + 1 < QUEUE_DEPTH),
+                $sformatf("split round at slots %0d and %0d: the next lookup's grant is %0b", low_first, last, sent[4]));
+
+    // Validate what was sent, then retire everything
+    port = 0;
+    for (int index = 0; index < 5; index++) begin
+      if (sent[index]) begin
+        writeback(port, robs[index], predicted[index]);
+        port++;
+        if (port == PORTS) begin
+          next();
+          port = 0;
+        end
+      end
+    end
+    if (port > 0) next();
+    next(4);
+    retire_all();
+    next(2);
+    split_round++;
+  endtask
+
   task automatic run_rules();
     bit [45:0] pc_a;
     bit [45:0] pcs_bank [4];
@@ -1597,6 +1679,36 @@ module vpu_tb;
     end
     expect_true(model.counter[COUNT_HITS] == earlier[1] + earlier[3], "allocation rounds: a granted entry did not hit");
     axi_read(ADDR_HITS, data);
+    axi_read(ADDR_QUEUE_FULL, data);
+
+    // Rule 3: four free entries split in every way between the lower half of
+    // an aligned block of 2 to 32 entries and its upper half up to an end
+    // entry, for every block and end entry within the depth. The entry after
+    // the end is free as well. Four lookups must take the four, so that entry
+    // is still free for one more lookup at the next edge.
+    earlier[1] = model.counter[COUNT_QUEUE_FULL];
+    earlier[2] = 0;
+    earlier[3] = 0;
+    for (int level = 1; level <= $clog2(QUEUE_DEPTH); level++) begin
+      for (int last = 0; last < QUEUE_DEPTH; last++) begin
+        int half;
+        int low_first;
+        int high_first;
+        half = 1 << (level - 1);
+        low_first = (last >> level) << level;
+        high_first = low_first + half;
+        if (last < high_first) continue;
+        for (int low_count = 1; low_count < LANES; low_count++) begin
+          if (low_count > half || LANES - low_count > last - high_first + 1) continue;
+          allocate_split(low_first, low_count, last);
+          earlier[3]++;
+          if (last == QUEUE_DEPTH - 1) earlier[2]++;
+        end
+      end
+    end
+    expect_true(earlier[3] > 0, "no split round");
+    expect_true(model.counter[COUNT_QUEUE_FULL] == earlier[1] + earlier[2],
+                "split rounds: a lookup found no entry where one was free");
     axi_read(ADDR_QUEUE_FULL, data);
     axi_write(ADDR_THRESH, 32'h0000_0303);
 
