@@ -397,7 +397,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
 
 check-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Constraints and taps on the placed design with its chains stitched
 early: $(RESULTS)/3_3_place_gp.odb

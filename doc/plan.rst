@@ -252,19 +252,27 @@ Total cells                about 50,000        about 58,000
 6.4 Measured at the first synthesis
 -----------------------------------
 
-The figures of this section are not yet measured, and until they are the
-estimates above stand. They are entered in the table below after the first
-synthesis.
+The first synthesis of the whole RTL at the planned depth of 32 gave the
+figures of the first column below, and its placement gave 60,692 cells,
+about 10,700 above the planned 50,000. At about 1,060 cells for each queue
+entry, ``QUEUE_DEPTH`` was set to 24, the lower end of the accepted range,
+and ``SCAN_CHAINS`` to 28, which puts about 383 flops in each chain. The
+record is run 01 of the run table.
 
-=====================================  =====================================
-Figure                                 Value
-=====================================  =====================================
-Cells after synthesis                  not yet measured
-Flops after synthesis                  not yet measured
-Chosen ``QUEUE_DEPTH``                 not yet chosen (RTL default 32)
-Chosen ``SCAN_CHAINS``                 not yet chosen (RTL default 32)
-Core outline                           not yet sized (estimate in 7.1)
-=====================================  =====================================
+=====================================  ===============  ===============
+Figure                                 Depth 32         Depth 24
+=====================================  ===============  ===============
+Cells after synthesis                  51,257           42,579
+Flops after synthesis                  12,440           10,712
+Placed cells, taps apart               60,692           50,123
+Chosen ``QUEUE_DEPTH``                                  24
+Chosen ``SCAN_CHAINS``                                  28
+=====================================  ===============  ===============
+
+The depth-24 placement count comes from the scratch run that chose the
+depth, and the depth-24 cell count from the whole sign-off run of run 02.
+The outline from the depth-24 netlist is a core of 211.68 x 105.84 um in a
+die of 220.32 x 110.16 um, both 2:1.
 
 7 Floorplan
 ===========

@@ -6,7 +6,8 @@
 """Copy the installed ASAP7 platform and take M8, M9, V7 and V8 out of it.
 
 The technology LEF loses the four layers and every via or via rule that
-names one of them.  Nothing else in it changes.  The other files are edited
+names one of them, and with them V9 and the bump layer Pad, which only M9
+reached.  Nothing else in it changes.  The other files are edited
 only where a tool would stop on a removed layer, or where the GDS merge
 could still map a shape onto one.  Every change is written to CHANGES.txt
 in the derived platform.
@@ -21,6 +22,12 @@ import shutil
 import sys
 
 REMOVED_LAYERS = ("M8", "M9", "V7", "V8")
+
+# Layers that only M9 reached: the cut V9 and the bump layer above it. With
+# M9 gone no via joins them, and the router refuses a cut layer without a
+# via (DRT-0233), so they go too. They hold no shape in any layout.
+ORPHANED_LAYERS = ("V9", "Pad")
+DROPPED_LAYERS = REMOVED_LAYERS + ORPHANED_LAYERS
 
 # Files that name the removed layers and are not read by the flow
 SKIPPED = ("openlane",)
@@ -49,7 +56,7 @@ def lef_blocks(text):
 
 def names_removed_layer(block):
     layers = re.findall(r"^\s*LAYER\s+(\S+)\s*;", block, re.MULTILINE)
-    return [layer for layer in layers if layer in REMOVED_LAYERS]
+    return [layer for layer in layers if layer in DROPPED_LAYERS]
 
 
 def derive_tech_lef(path, log):
@@ -57,8 +64,9 @@ def derive_tech_lef(path, log):
         text = handle.read()
     kept = []
     for name, kind, block in lef_blocks(text):
-        if kind == "LAYER" and name in REMOVED_LAYERS:
-            log.append(f"{os.path.basename(path)}: removed LAYER {name}")
+        if kind == "LAYER" and name in DROPPED_LAYERS:
+            reason = " (joined only M9)" if name in ORPHANED_LAYERS else ""
+            log.append(f"{os.path.basename(path)}: removed LAYER {name}{reason}")
             continue
         if kind in ("VIA", "VIARULE"):
             named = names_removed_layer(block)
@@ -78,7 +86,7 @@ def derive_tech_lef(path, log):
         if index < 0:
             sys.exit(f"derive_platform: {path}: kept text differs from the kit")
         check = check[index + len(piece):]
-    for layer in REMOVED_LAYERS:
+    for layer in DROPPED_LAYERS:
         if re.search(rf"\b{layer}\b", derived):
             sys.exit(f"derive_platform: {path}: {layer} still named after derivation")
 
@@ -102,7 +110,7 @@ def drop_lines(path, pattern, log):
 def derive_klayout_tech(path, log):
     with open(path) as handle:
         text = handle.read()
-    layer = "|".join(REMOVED_LAYERS)
+    layer = "|".join(DROPPED_LAYERS)
 
     # LEF/DEF layer map entries used by the GDS merge
     entry = re.compile(rf"'(?:{layer})(?:\.LABEL|\.PIN)? : \d+/\d+';?")
@@ -151,8 +159,8 @@ def main():
     log.append(f"lef/asap7_tech_1x_201209.lef: sha256 {before} -> {digest(tech_lef)}")
 
     # Routing tracks and RC values that name the removed layers
-    drop_lines(os.path.join(ROOT, "openRoad", "make_tracks.tcl"), r"make_tracks\s+M[89]\b", log)
-    drop_lines(os.path.join(ROOT, "setRC.tcl"), r"-(layer|via)\s+(M8|M9|V7|V8)\b", log)
+    drop_lines(os.path.join(ROOT, "openRoad", "make_tracks.tcl"), r"make_tracks\s+(M8|M9|Pad)\b", log)
+    drop_lines(os.path.join(ROOT, "setRC.tcl"), r"-(layer|via)\s+(M8|M9|V7|V8|V9|Pad)\b", log)
 
     # KLayout technology for the GDS merge
     derive_klayout_tech(os.path.join(ROOT, "KLayout", "asap7.lyt"), log)
@@ -170,7 +178,7 @@ def main():
                 continue
             with open(path, errors="replace") as handle:
                 text = handle.read()
-            for layer in REMOVED_LAYERS:
+            for layer in DROPPED_LAYERS:
                 if re.search(rf"\bLAYER\s+{layer}\b|make_tracks\s+{layer}\b|-via\s+{layer}\b|'{layer} :", text):
                     sys.exit(f"derive_platform: {relative} still names {layer}")
 
