@@ -347,6 +347,27 @@ check-own-selftest:
 include tools/sim_checks.mk
 
 # ============================================================================
+# Whole sign-off: every stage to GDS, the sign-off command, the own checks
+# ============================================================================
+
+SIGNOFF_OUT  := $(BUILD)/signoff/vpu
+FINAL_NETLIST := $(RESULTS)/6_final.v
+OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-macro-power
+
+.PHONY: signoff
+
+# The sign-off run writes the power table that the macro power check reads,
+# so the own checks follow it. Every step runs, and any failure fails.
+signoff: views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	for step in $(OWN_FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 

@@ -36,7 +36,7 @@ ID     Severity  Failing case                    Fix                            
 =====  ========  ==============================  ==============================  ========================
 DR-1   serious   Only the provider was trained,  The queue entry keeps both      ``+test=rules``,
                  and a component provides only   candidates (216 bits), and      ``+test=model_vectors``
-                 at its threshold, so a new PC   every component whose tag hit   (planned)
+                 at its threshold, so a new PC   every component whose tag hit   (passed) 
                  with a constant stride never    is trained against its own
                  left confidence 0. The context  candidate. The context value
                  value was rewritten at every    changes only on install or on
@@ -45,7 +45,7 @@ DR-1   serious   Only the provider was trained,  The queue entry keeps both     
                                                  confidence.
 DR-2   serious   At four lookups and three       A retirement input frees every  ``+test=workload``,
                  validations a cycle, one entry  entry older than the oldest     ``+test=rules``
-                 a cycle is never validated.     unretired instruction. The      (planned)
+                 a cycle is never validated.     unretired instruction. The      (passed) 
                  The queue fills with dead       core validates every
                  entries in about 40 cycles,     instruction that received an
                  and a reused ROB index later    early write.
@@ -53,7 +53,7 @@ DR-2   serious   At four lookups and three       A retirement input frees every 
                  raises a false flush.
 DR-3   serious   The release of the              The block drives ``axi_phase``  ``+test=axi``,
                  asynchronous reset falls on     from a ``core_clk`` register,   ``+test=reset``,
-                 either of two core edges, so    with its own 625 ps budget,     sign-off run (planned)
+                 either of two core edges, so    with its own 625 ps budget,     sign-off run (passed) 
                  the phase of ``axi_clk`` can    and ``axi_clk`` runs through
                  move by 1.25 ns between resets  reset.
                  without any port showing it. A
@@ -62,13 +62,13 @@ DR-3   serious   The release of the              The block drives ``axi_phase`` 
                  1.5 ns.
 DR-4   serious   Three trainings a cycle over    Each bank buffer holds four     ``+test=rules``,
                  four banks lose 7.7% of         updates (about 1.3% lost at an  ``+test=workload``
-                 updates with a buffer of two.   even spread). Drops are         (planned)
+                 updates with a buffer of two.   even spread). Drops are         (passed) 
                  Program order cannot be kept,   counted, and updates take
                  because a table row holds no    effect in validation order,
                  ROB index.                      lower port first.
 DR-5   serious   A squash cannot stop ``ew_*``   Tags and ROB indices freed by   ``+test=review``,
                  or ``fl_*`` registered at its   a squash are not reused for     ``+test=rules``
-                 own capture edge. If rename     two cycles, and the core        (planned)
+                 own capture edge. If rename     two cycles, and the core        (passed) 
                  reuses the destination tag or   ignores ``ew_*`` and ``fl_*``
                  ROB index at once, the stale    of squashed instructions in
                  early write lands in a new      that window. A squash captured
@@ -77,13 +77,13 @@ DR-5   serious   A squash cannot stop ``ew_*``   Tags and ROB indices freed by  
                  instruction.
 DR-6   serious   With writebacks allowed four    A writeback comes no earlier    ``+test=review``, duty
                  cycles after the lookup, the    than the early-write latency    asserted in every run
-                 real writeback and a wrong      plus 2 (5 cycles), and the      (planned)
+                 real writeback and a wrong      plus 2 (5 cycles), and the      (passed) 
                  early write can reach the       queue entry is written at edge
                  register file at the same       3 whatever that latency.
                  edge, and the wrong value can
                  become architectural.
 DR-7   serious   The macros have no reset, so    After every reset a 128-cycle   ``+test=reset``,
-                 after power-up a lookup reads   walk writes zeros to every      sign-off run (planned)
+                 after power-up a lookup reads   walk writes zeros to every      sign-off run (passed) 
                  unknown tags and the            row, with no prediction or
                  four-state simulation shows     training until it ends.
                  ``ew_valid`` unknown. A         ``axi_clk`` runs through
@@ -93,18 +93,18 @@ DR-7   serious   The macros have no reset, so    After every reset a 128-cycle  
                  reset.
 DR-8   serious   Counters on ``axi_clk`` see     Registers and counters live on  ``+test=axi``,
                  only every other core cycle,    ``core_clk`` and are reached    ``+test=workload``
-                 so flushes and lookups in the   over timed paths. A write wins  (planned)
+                 so flushes and lookups in the   over timed paths. A write wins  (passed) 
                  other cycles are lost.          over an increment at the same
                                                  edge, and counters wrap.
 DR-9   serious   Clocking the macros 50 ps       The macro clock pins are        first route, sign-off
-                 early spends the whole 80 ps    balanced with the registers,    run (planned)
+                 early spends the whole 80 ps    balanced with the registers,    run (passed) 
                  skew budget, and at FF the      and hold is met with delay
                  offset shrinks to about 30 ps   cells on the macro inputs,
                  while the macros' 50 ps hold    placed in the pin channels.
                  does not, so hold into the
                  macros fails.
 DR-10  serious   Sign-off takes the macro power  The IR budget uses sign-off's   first placement,
-                 from the Liberty clock-pin      own macro power with the extra  sign-off run (planned)
+                 from the Liberty clock-pin      own macro power with the extra  sign-off run (passed) 
                  energy (about 4.3 mW a macro)   setting unused. A script
                  and adds the extra macro        confirms that each macro
                  setting on top, so the planned  counts at 2 mW or more. The
@@ -112,32 +112,32 @@ DR-10  serious   Sign-off takes the macro power  The IR budget uses sign-off's  
                  half to a third of what the IR  M7 run near their 20% caps and
                  check sees.                     M5 is widened.
 DR-11  serious   With the macros south of the    At least three VDD and VSS      first placement,
-                 north feed and one thin M5      pairs of M5 over each macro,    sign-off run (planned)
+                 north feed and one thin M5      pairs of M5 over each macro,    sign-off run (open)   
                  strap each, the largest drop    multi-cut vias from V4 to V6,
                  sits at the south edge of the   and the drop judged at the
                  macro row, about 19 to 20 mV    macro pins on the first placed
                  before vias against 21 mV.      grid.
 DR-12  serious   The outline was sized before    The outline is sized from the   first placement
-                 the scan swap, which adds       netlist with the scan flops     (planned)
+                 the scan swap, which adds       netlist with the scan flops     (passed) 
                  0.073 square microns a flop,    counted.
                  so the placed design reads
                  about 56% instead of the
                  starting 52%.
 DR-13  minor     With several instances of one   The behaviour is stated in the  ``+test=rules``,
                  instruction in flight, each     VPU interface specification,    ``+test=model_vectors``
-                 lookup reads the row as last    section 8.2, and the reference  (planned)
+                 lookup reads the row as last    section 8.2, and the reference  (passed) 
                  written, so the stride learned  model follows it.
                  is the distance between
                  updates, not between
                  instances.
 DR-14  minor     The plan claimed two spare      Covered by DR-6. The queue      ``+test=review``
-                 cycles on the lookup path, but  write stays at edge 3, and the  (planned)
+                 cycles on the lookup path, but  write stays at edge 3, and the  (passed) 
                  a writeback allowed at edge 4   writeback distance moves with
                  would miss a queue entry        the early-write latency.
                  written later than edge 3.
 DR-15  serious   The core retires an             The core retires such an        ``+test=review``,
                  instruction that received a     instruction and any younger     ``+test=random``
-                 wrong early write, with         one only after sampling         (planned)
+                 wrong early write, with         one only after sampling         (passed) 
                  younger instructions that used  ``fl_*`` for its writeback, at
                  it, before it samples the       edge 3 of the writeback, so
                  flush for its writeback. The    the covering retirement is
@@ -145,7 +145,7 @@ DR-15  serious   The core retires an             The core retires such an       
                  wrong value has become
                  architectural.
 DR-16  serious   If the core squashes from       The instruction named by        ``+test=review``
-                 ``fl_rob`` and replays the      ``fl_rob`` completes with its   (planned)
+                 ``fl_rob`` and replays the      ``fl_rob`` completes with its   (passed) 
                  flushed instruction while       written-back value and is not
                  training is disabled (or its    replayed. The core squashes
                  update was dropped), the        from ``fl_rob`` + 1.
@@ -155,7 +155,7 @@ DR-16  serious   If the core squashes from       The instruction named by       
                  end.
 DR-17  serious   A reset of the block in         Asserting ``rst_n`` while the   ``+test=reset``,
                  mid-traffic empties the queue.  core runs requires the core     ``+test=random``
-                 Early-written instructions      reset as well, or a squash of   (planned)
+                 Early-written instructions      reset as well, or a squash of   (passed) 
                  still in flight then match no   every unretired early-written
                  entry at writeback, and a       instruction and all younger
                  wrong early write retires       ones before any of them
@@ -168,8 +168,9 @@ DR-17  serious   A reset of the block in         Asserting ``rst_n`` while the  
 3 Coverage status
 =================
 
-No testbench run and no layout run has been made yet, so every entry in the
-last column is planned. The runs that cover the duties of the core (DR-5,
-DR-6 and DR-15 to DR-17) also assert those duties on the stimulus, so that a
-testbench that breaks a duty fails instead of hiding the case. Each entry is
-changed from planned to the run's result once the run has passed.
+Every testbench run named above passed in the whole sign-off run of run 03,
+and the layout figures come from that run and the project's own checks on
+the same layout. DR-11 stays open: the drop at the macro row reads 3.79% on
+VDD and 4.56% on VSS against 3%. The runs that cover the duties of the core
+(DR-5, DR-6 and DR-15 to DR-17) also assert those duties on the stimulus, so
+that a testbench that breaks a duty fails instead of hiding the case.

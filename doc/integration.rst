@@ -159,8 +159,8 @@ block, not across it.
 8 Hand-off views
 ================
 
-None of the views has been built yet. Those handed to chip integration are
-listed below.
+``make views`` builds the views below into ``build/views`` from the final
+layout. They come from a layout that is not signed off (section 10).
 
 ==========  ================================================================
 View        Content
@@ -179,27 +179,29 @@ SDC         the block's constraints for the ``func`` and ``shift`` modes
 
 The Makefile builds each stage from its own checkout and the installed
 tools, and derives the seven-layer platform first where it is missing. The
-targets are listed below, and every one of them is planned and not yet
-built.
+targets are listed below, with the state each has reached.
 
 =================  ===========================================  ============
 Target             Result                                       Status
 =================  ===========================================  ============
-``make synth``     synthesized netlist on the SS libraries      planned
-``make place``     floorplan, power grid, scan flops,           planned
+``make synth``     synthesized netlist on the SS libraries      built
+``make place``     floorplan, power grid, scan flops,           built
                    placement and stitched chains
-``make route``     clock tree and routed layout                 planned
-``make gds``       merged GDS, with the check for M8, M9, V7    planned
-                   and V8
-``make views``     LEF, Liberty, netlist, SPEF and SDC          planned
-``make signoff``   rebuild from a clean checkout to GDS and     planned
-                   the full sign-off with the project's own
-                   checks
+``make route``     clock tree and routed layout                 built
+``make gds``       merged GDS (the check for M8, M9, V7 and V8  built
+                   is ``make check-layers``)
+``make views``     LEF, Liberty, netlist, SPEF and SDC          built
+``make signoff``   rebuild from a clean checkout to GDS and     written, not
+                   the full sign-off with the project's own     run as one
+                   checks                                       command
 =================  ===========================================  ============
 
 10 Status
 =========
 
-No layout has been made yet, and no view exists. The outline, pin positions,
-chain count and every timing and power figure above are planned values, to be
-replaced by the figures of the first signed-off layout.
+The block has been routed and signed off as a whole once (run 03 of the
+project's run table). Every check passed except the static IR drop, which
+reads 3.79% on VDD and 4.56% on VSS against 3%, so the block is not signed
+off and its views are for trial integration only. Sign-off's feed points
+are the ends of the M7 straps on the north and south edges, which is where
+the chip's grid must meet the block.

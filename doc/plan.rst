@@ -630,5 +630,15 @@ checks pass.
 13 Status
 =========
 
-No layout has been made yet. The figures of section 6.4, the outline and
-every layout figure of this plan are still estimates.
+The block has been laid out, routed and signed off as a whole once (run 03
+of the run table, commit 140fcf2). The run ended SIGNOFF OPEN with every
+check passed except the static IR drop, which reads 3.79% on VDD and 4.56%
+on VSS against the 3% of section 10, so the block is not signed off. The IR
+estimate of section 10 (about 2.5%) was therefore too low: the drop is
+largest in the middle of the macro row, where the macros' 43.6 mW enters
+the grid.
+
+The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
+and 99.3% of branches covered and every drawn mutant caught. A later change
+of the RTL needs a reason from a report, a review or a failing test, named
+in its commit message.
