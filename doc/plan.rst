@@ -483,6 +483,14 @@ most 20% of their layer's tracks each, counted by a project script, and the
 plan uses close to that on both. M5 has no cap and is widened as the drop
 requires.
 
+The grid as built has these straps. M5 straps of 0.408 um at a 2.16 um pitch
+run over the core and over the macros, tied to the M2 rails by vias of three
+cuts. M6 pairs of 0.544 um, 0.096 um apart, stand every 7.424 um from just
+inside the south edge of the core to just inside its north edge, with one
+pair inside the top of the macro row and one more just above it. M7 pairs of
+0.544 um run every 7.04 um over the full height. M6 then takes 19.5% and M7
+19.2% of their tracks.
+
 9.2 Macro power
 ---------------
 
@@ -524,13 +532,30 @@ current from the south feed. It is therefore judged at the macro pins as well
 as at the middle row. Without the M5 straps the strap drop would be 30 mV,
 so the M5 straps over and between the macros carry the margin.
 
+9.4 IR drop as measured
+-----------------------
+
+The estimate proved low. On the first routed grid (thin M5, M6 pairs spread
+over the core, M7 every 7.68 um) sign-off read 3.79% on VDD and 4.56% on VSS
+(run 03). The macro current left the row through M7 alone above the last M6
+strap below the macros' M5 ends, and most of the drop built up on the M7
+straps between the macro row and the north edge. Making one layer at a time
+near ideal in sign-off's own solver showed that M7 and M5 carry the drop and
+the vias hardly matter. The grid of section 9.1 therefore puts M6 pairs just
+inside and above the top of the macro row, so that M5 shares the path to the
+edge, and widens M5. Sign-off's drop check on that grid read 2.54% on VDD and
+2.49% on VSS in a trial build; the whole run on it is recorded in the run
+table. The M6 pairs at the macro row are placed by offset from the row's
+position and must move with it.
+
 10 Metal stack
 ==============
 
 The cost-down stack drops M8 and M9. A script (``flow/derive_platform.py``)
 derives the seven-layer platform from the installed kit at build time. It removes M8, M9, V7 and V8
-and changes nothing else, so the kit's design rule and LVS decks still
-apply. The derived platform lives in the build folder and is never
+and every via that names them. It also removes V9 and the bump layer, which
+only M9 reached, because the router refuses a cut layer without a via. No
+other rule changes, so the kit's design rule deck still applies. The derived platform lives in the build folder and is never
 committed. The use of the remaining layers is listed below.
 
 =====  ==========  ======  ===================================================

@@ -7,10 +7,16 @@
 # in each macro's own grid, over the macro, where it lands on the macro's
 # M4 supply stripes. M6 ties the columns together horizontally and M7 runs
 # the full height of the core to the north and south edges, where the
-# supply pins sit on its ends (supply_pins.tcl). M6 and M7 straps stay
-# under 20% of their layer's tracks: a VDD and a VSS strap of 0.544 um (the
-# widest that the layers allow) every 7.68 um cover about 19 of 120 tracks
-# at the 0.064 um pitch.
+# supply pins sit on its ends (supply_pins.tcl).
+#
+# The supply enters only at those M7 ends, so the drop is set by the
+# vertical path from the macro row to the north edge. M5 carries part of
+# that current only between two M6 straps that it meets, and its straps
+# break at each macro's grid. M6 pairs therefore sit just inside the top of
+# the macro row, just above it, and just inside the north and south edges
+# of the core. M6 and M7 straps (0.544 um, the widest that the layers
+# allow) stay under 20% of their layer's tracks. M5 has no cap and is
+# widened instead.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -26,13 +32,23 @@ define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.296 -pitch 7.68 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.296 -pitch 7.68 -offset 1.0 \
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.3
+
+# M6 pairs 7.424 um apart, from just inside the south edge of the core to
+# just inside its north edge, with one pair inside the top of the macro
+# row. One more pair joins the M5 straps above the macro row to M7.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 7.424 -offset 0.424
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 20.0 -offset 100.264 \
+  -number_of_straps 1
+
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.976 -pitch 7.04 -offset 1.0 \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+
+# A via array as wide as the M5 strap would put a pad across 11 M3 tracks
+# in every row, so the rail vias keep three cuts.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 3
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default V6 array puts cuts 34 nm apart; the rules want 45 nm.
@@ -47,7 +63,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
 
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.5
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

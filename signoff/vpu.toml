@@ -83,39 +83,41 @@ reason = "rst_n is asynchronous and enters only the two-flop reset synchronizer,
 # ----------------------------------------------------------------------------
 
 # Feed points: the ends of the M7 straps on the north and south die edges,
-# written by flow/power_sources.py from the final DEF of run 02. They move
+# written by flow/power_sources.py from the final DEF of run 04. They move
 # with the grid, so the script is run again after each change of it.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M7", 9.160, 0.100], ["M7", 16.840, 0.100], ["M7", 24.520, 0.100], ["M7", 32.200, 0.100],
-  ["M7", 39.880, 0.100], ["M7", 47.560, 0.100], ["M7", 55.240, 0.100], ["M7", 62.920, 0.100],
-  ["M7", 70.600, 0.100], ["M7", 78.280, 0.100], ["M7", 85.960, 0.100], ["M7", 93.640, 0.100],
-  ["M7", 101.320, 0.100], ["M7", 109.000, 0.100], ["M7", 116.680, 0.100], ["M7", 124.360, 0.100],
-  ["M7", 132.040, 0.100], ["M7", 139.720, 0.100], ["M7", 147.400, 0.100], ["M7", 155.080, 0.100],
-  ["M7", 162.760, 0.100], ["M7", 170.440, 0.100], ["M7", 178.120, 0.100], ["M7", 185.800, 0.100],
-  ["M7", 193.480, 0.100], ["M7", 201.160, 0.100], ["M7", 208.840, 0.100], ["M7", 9.160, 110.060],
-  ["M7", 16.840, 110.060], ["M7", 24.520, 110.060], ["M7", 32.200, 110.060], ["M7", 39.880, 110.060],
-  ["M7", 47.560, 110.060], ["M7", 55.240, 110.060], ["M7", 62.920, 110.060], ["M7", 70.600, 110.060],
-  ["M7", 78.280, 110.060], ["M7", 85.960, 110.060], ["M7", 93.640, 110.060], ["M7", 101.320, 110.060],
-  ["M7", 109.000, 110.060], ["M7", 116.680, 110.060], ["M7", 124.360, 110.060], ["M7", 132.040, 110.060],
-  ["M7", 139.720, 110.060], ["M7", 147.400, 110.060], ["M7", 155.080, 110.060], ["M7", 162.760, 110.060],
-  ["M7", 170.440, 110.060], ["M7", 178.120, 110.060], ["M7", 185.800, 110.060], ["M7", 193.480, 110.060],
-  ["M7", 201.160, 110.060], ["M7", 208.840, 110.060],
+  ["M7", 8.840, 0.100], ["M7", 15.880, 0.100], ["M7", 22.920, 0.100], ["M7", 29.960, 0.100],
+  ["M7", 37.000, 0.100], ["M7", 44.040, 0.100], ["M7", 51.080, 0.100], ["M7", 58.120, 0.100],
+  ["M7", 65.160, 0.100], ["M7", 72.200, 0.100], ["M7", 79.240, 0.100], ["M7", 86.280, 0.100],
+  ["M7", 93.320, 0.100], ["M7", 100.360, 0.100], ["M7", 107.400, 0.100], ["M7", 114.440, 0.100],
+  ["M7", 121.480, 0.100], ["M7", 128.520, 0.100], ["M7", 135.560, 0.100], ["M7", 142.600, 0.100],
+  ["M7", 149.640, 0.100], ["M7", 156.680, 0.100], ["M7", 163.720, 0.100], ["M7", 170.760, 0.100],
+  ["M7", 177.800, 0.100], ["M7", 184.840, 0.100], ["M7", 191.880, 0.100], ["M7", 198.920, 0.100],
+  ["M7", 205.960, 0.100], ["M7", 213.000, 0.100], ["M7", 8.840, 110.060], ["M7", 15.880, 110.060],
+  ["M7", 22.920, 110.060], ["M7", 29.960, 110.060], ["M7", 37.000, 110.060], ["M7", 44.040, 110.060],
+  ["M7", 51.080, 110.060], ["M7", 58.120, 110.060], ["M7", 65.160, 110.060], ["M7", 72.200, 110.060],
+  ["M7", 79.240, 110.060], ["M7", 86.280, 110.060], ["M7", 93.320, 110.060], ["M7", 100.360, 110.060],
+  ["M7", 107.400, 110.060], ["M7", 114.440, 110.060], ["M7", 121.480, 110.060], ["M7", 128.520, 110.060],
+  ["M7", 135.560, 110.060], ["M7", 142.600, 110.060], ["M7", 149.640, 110.060], ["M7", 156.680, 110.060],
+  ["M7", 163.720, 110.060], ["M7", 170.760, 110.060], ["M7", 177.800, 110.060], ["M7", 184.840, 110.060],
+  ["M7", 191.880, 110.060], ["M7", 198.920, 110.060], ["M7", 205.960, 110.060], ["M7", 213.000, 110.060],
 ]
 sources.VSS = [
-  ["M7", 5.320, 0.100], ["M7", 13.000, 0.100], ["M7", 20.680, 0.100], ["M7", 28.360, 0.100],
-  ["M7", 36.040, 0.100], ["M7", 43.720, 0.100], ["M7", 51.400, 0.100], ["M7", 59.080, 0.100],
-  ["M7", 66.760, 0.100], ["M7", 74.440, 0.100], ["M7", 82.120, 0.100], ["M7", 89.800, 0.100],
-  ["M7", 97.480, 0.100], ["M7", 105.160, 0.100], ["M7", 112.840, 0.100], ["M7", 120.520, 0.100],
-  ["M7", 128.200, 0.100], ["M7", 135.880, 0.100], ["M7", 143.560, 0.100], ["M7", 151.240, 0.100],
-  ["M7", 158.920, 0.100], ["M7", 166.600, 0.100], ["M7", 174.280, 0.100], ["M7", 181.960, 0.100],
-  ["M7", 189.640, 0.100], ["M7", 197.320, 0.100], ["M7", 205.000, 0.100], ["M7", 212.680, 0.100],
-  ["M7", 5.320, 110.060], ["M7", 13.000, 110.060], ["M7", 20.680, 110.060], ["M7", 28.360, 110.060],
-  ["M7", 36.040, 110.060], ["M7", 43.720, 110.060], ["M7", 51.400, 110.060], ["M7", 59.080, 110.060],
-  ["M7", 66.760, 110.060], ["M7", 74.440, 110.060], ["M7", 82.120, 110.060], ["M7", 89.800, 110.060],
-  ["M7", 97.480, 110.060], ["M7", 105.160, 110.060], ["M7", 112.840, 110.060], ["M7", 120.520, 110.060],
-  ["M7", 128.200, 110.060], ["M7", 135.880, 110.060], ["M7", 143.560, 110.060], ["M7", 151.240, 110.060],
-  ["M7", 158.920, 110.060], ["M7", 166.600, 110.060], ["M7", 174.280, 110.060], ["M7", 181.960, 110.060],
-  ["M7", 189.640, 110.060], ["M7", 197.320, 110.060], ["M7", 205.000, 110.060], ["M7", 212.680, 110.060],
+  ["M7", 5.320, 0.100], ["M7", 12.360, 0.100], ["M7", 19.400, 0.100], ["M7", 26.440, 0.100],
+  ["M7", 33.480, 0.100], ["M7", 40.520, 0.100], ["M7", 47.560, 0.100], ["M7", 54.600, 0.100],
+  ["M7", 61.640, 0.100], ["M7", 68.680, 0.100], ["M7", 75.720, 0.100], ["M7", 82.760, 0.100],
+  ["M7", 89.800, 0.100], ["M7", 96.840, 0.100], ["M7", 103.880, 0.100], ["M7", 110.920, 0.100],
+  ["M7", 117.960, 0.100], ["M7", 125.000, 0.100], ["M7", 132.040, 0.100], ["M7", 139.080, 0.100],
+  ["M7", 146.120, 0.100], ["M7", 153.160, 0.100], ["M7", 160.200, 0.100], ["M7", 167.240, 0.100],
+  ["M7", 174.280, 0.100], ["M7", 181.320, 0.100], ["M7", 188.360, 0.100], ["M7", 195.400, 0.100],
+  ["M7", 202.440, 0.100], ["M7", 209.480, 0.100], ["M7", 5.320, 110.060], ["M7", 12.360, 110.060],
+  ["M7", 19.400, 110.060], ["M7", 26.440, 110.060], ["M7", 33.480, 110.060], ["M7", 40.520, 110.060],
+  ["M7", 47.560, 110.060], ["M7", 54.600, 110.060], ["M7", 61.640, 110.060], ["M7", 68.680, 110.060],
+  ["M7", 75.720, 110.060], ["M7", 82.760, 110.060], ["M7", 89.800, 110.060], ["M7", 96.840, 110.060],
+  ["M7", 103.880, 110.060], ["M7", 110.920, 110.060], ["M7", 117.960, 110.060], ["M7", 125.000, 110.060],
+  ["M7", 132.040, 110.060], ["M7", 139.080, 110.060], ["M7", 146.120, 110.060], ["M7", 153.160, 110.060],
+  ["M7", 160.200, 110.060], ["M7", 167.240, 110.060], ["M7", 174.280, 110.060], ["M7", 181.320, 110.060],
+  ["M7", 188.360, 110.060], ["M7", 195.400, 110.060], ["M7", 202.440, 110.060], ["M7", 209.480, 110.060],
 ]
