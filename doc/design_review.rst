@@ -112,7 +112,7 @@ DR-10  serious   Sign-off takes the macro power  The IR budget uses sign-off's  
                  half to a third of what the IR  M7 run near their 20% caps and
                  check sees.                     M5 is widened.
 DR-11  serious   With the macros south of the    At least three VDD and VSS      first placement,
-                 north feed and one thin M5      pairs of M5 over each macro,    sign-off run (open)   
+                 north feed and one thin M5      pairs of M5 over each macro,    sign-off run (passed) 
                  strap each, the largest drop    multi-cut vias from V4 to V6,
                  sits at the south edge of the   and the drop judged at the
                  macro row, about 19 to 20 mV    macro pins on the first placed
@@ -168,9 +168,10 @@ DR-17  serious   A reset of the block in         Asserting ``rst_n`` while the  
 3 Coverage status
 =================
 
-Every testbench run named above passed in the whole sign-off run of run 03,
-and the layout figures come from that run and the project's own checks on
-the same layout. DR-11 stays open: the drop at the macro row reads 3.79% on
-VDD and 4.56% on VSS against 3%. The runs that cover the duties of the core
+Every testbench run named above passed in the whole sign-off runs of runs
+03 and 04, and the layout figures come from those runs and the project's own
+checks on the same layouts. DR-11 was open in run 03 (3.79% on VDD and 4.56%
+on VSS at the macro row) and passed in run 04 after the grid change (2.54%
+and 2.49%). The runs that cover the duties of the core
 (DR-5, DR-6 and DR-15 to DR-17) also assert those duties on the stimulus, so
 that a testbench that breaks a duty fails instead of hiding the case.

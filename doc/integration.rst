@@ -199,9 +199,9 @@ Target             Result                                       Status
 10 Status
 =========
 
-The block has been routed and signed off as a whole once (run 03 of the
-project's run table). Every check passed except the static IR drop, which
-reads 3.79% on VDD and 4.56% on VSS against 3%, so the block is not signed
-off and its views are for trial integration only. Sign-off's feed points
-are the ends of the M7 straps on the north and south edges, which is where
-the chip's grid must meet the block.
+The block has been routed and signed off as a whole (run 04 of the
+project's run table). Every check passed except hold at FF on one endpoint,
+which misses by 0.135 ps, so the block is not signed off and its views are
+for trial integration only. Sign-off's feed points are the ends of the M7
+straps on the north and south edges, which is where the chip's grid must
+meet the block.

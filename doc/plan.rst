@@ -543,9 +543,8 @@ straps between the macro row and the north edge. Making one layer at a time
 near ideal in sign-off's own solver showed that M7 and M5 carry the drop and
 the vias hardly matter. The grid of section 9.1 therefore puts M6 pairs just
 inside and above the top of the macro row, so that M5 shares the path to the
-edge, and widens M5. Sign-off's drop check on that grid read 2.54% on VDD and
-2.49% on VSS in a trial build; the whole run on it is recorded in the run
-table. The M6 pairs at the macro row are placed by offset from the row's
+edge, and widens M5. The whole sign-off run on that grid (run 04) read 2.54%
+on VDD and 2.49% on VSS. The M6 pairs at the macro row are placed by offset from the row's
 position and must move with it.
 
 10 Metal stack
@@ -655,13 +654,12 @@ checks pass.
 13 Status
 =========
 
-The block has been laid out, routed and signed off as a whole once (run 03
-of the run table, commit 140fcf2). The run ended SIGNOFF OPEN with every
-check passed except the static IR drop, which reads 3.79% on VDD and 4.56%
-on VSS against the 3% of section 10, so the block is not signed off. The IR
-estimate of section 10 (about 2.5%) was therefore too low: the drop is
-largest in the middle of the macro row, where the macros' 43.6 mW enters
-the grid.
+The block has been laid out, routed and signed off as a whole (runs 03 and
+04 of the run table). Run 04, on the grid of section 9.1 (commit ae8cc52),
+passed every check, the static drop included (2.54% on VDD, 2.49% on VSS),
+except hold at FF on one endpoint, which misses by 0.135 ps in both modes.
+The block is therefore not signed off. The miss stands in the pending file,
+and a delay cell by an ECO stage on the routed database is the next work.
 
 The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
 and 99.3% of branches covered and every drawn mutant caught. A later change

@@ -18,6 +18,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 01    dbd8b23   detailed placement         +80.9      0       +15.8     n/a       n/a     222.9 x 112.3   ``01_first_placement.rst``
 02    bbf0ca1   GDS, whole sign-off        +50.6      0       +1.8      45        0       211.7 x 105.8   ``02_first_route.rst``
 03    140fcf2   whole sign-off, OPEN       +50.6      0       +1.8      45        0       211.7 x 105.8   ``03_whole_signoff.rst``
+04    ae8cc52   whole sign-off, FAIL       +62.8      0       -0.135    102       0       211.7 x 105.8   ``04_grid_fix.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02 and 03
