@@ -99,3 +99,12 @@ max = 5
 [[goal]]
 figure = "bench_writeback_to_flush_cycles"
 max = 4
+
+# Outline, from the frozen netlist: about 11,340 um2 of cells after scan
+# replacement, plus macros, at 52% starting utilization give a 2:1 core of
+# about 208.8 x 104.4 um. The die adds the pin margins of 4.32 um (east,
+# west) and 2.16 um (north, south). The bar is that die at 51.5%, which
+# leaves half a point for rounding the core to the row and track grids.
+[[goal]]
+figure = "die_area_um2"
+max = 23850
