@@ -301,6 +301,32 @@ A 2:1 core of 20,204 um\ :sup:`2` measures 201 by 100.5 um, so the first
 estimate is a core of about 200 by 100 um, at the queue depth of 24 that
 section 6.1 expects. The first synthesis replaces it.
 
+The outline of the frozen netlist is derived below by the floorplan script.
+The core height lies on the 0.27 um row grid, and the width is twice the
+height, so it lies on the 0.054 um site grid too. Of the two heights on the
+grid next to the exact one, the one whose utilization lies nearer 52% is
+taken. The die adds the pin margins of 4.32 um on the east and west sides and
+2.16 um on the north and south sides, so it stays 2:1. Tap cells are added by
+the floorplan itself and are not counted.
+
+==========================================  ==========================
+Item                                        Value
+==========================================  ==========================
+Cells of the synthesized netlist            7,178.3 um\ :sup:`2`
+Scan swap, 10,712 flops at 0.073            782.0 um\ :sup:`2`
+Macros                                      3,370.8 um\ :sup:`2`
+Total                                       11,331.1 um\ :sup:`2`
+Exact core at 52%, 2:1                      208.76 x 104.38 um
+Core of 386 rows                            208.44 x 104.22 um, 52.16%
+Core of 387 rows (taken)                    208.98 x 104.49 um, 51.89%
+Die                                         217.62 x 108.81 um
+Die area                                    23,679 um\ :sup:`2`
+==========================================  ==========================
+
+The floorplan check holds the starting utilization to 52% within 0.5
+points, and the specification's goal holds the die to at most 23,850
+um\ :sup:`2`.
+
 7.2 Macros
 ----------
 
@@ -360,10 +386,10 @@ West       ``lk_*``                                            321
 North      ``ew_*``, port ``b`` above bank ``b``               292
 East       ``vl_*`` and ``fl_*``                               252
 South      ``s_axi_*``                                         98
-South      ``scan_en``, ``test_mode``, ``scan_in``,            66
-           ``scan_out`` (32 chains)
+South      ``scan_en``, ``test_mode``, ``scan_in``,            58
+           ``scan_out`` (28 chains)
 Southwest  ``core_clk``, ``rst_n``, ``axi_phase``              3
-Total                                                          1,032
+Total                                                          1,024
 =========  ==================================================  =====
 
 The west edge has about 58 um below the macro row, so the 321 lookup pins sit
@@ -387,7 +413,15 @@ Interface              External delay      Inside the block
 ``vl_*`` in            680 ps              532 ps to the writeback registers
 ``fl_*`` out           500 ps              712 ps from the flush registers
 ``s_axi_*``            1.0 ns each way     1,462 ps against ``axi_clk``
+``scan_*`` in func     625 ps each way     587 ps to and from the scan
+                                           ports' registers
 =====================  ==================  ==================================
+
+The specification also gives the scan ports a budget of 625 ps each way in
+the functional mode. ``scan_out`` is driven by the last flop of its chain,
+which is a functional register, so it switches in the functional mode and
+would load the core's test logic with a late edge without such a budget.
+In the shift mode every port has 2.5 ns each way against ``scan_clk``.
 
 Every port meets a register placed at its own edge, so these budgets cover
 little more than the wire to the pin. Inside, the cycle from edge 1 to edge 2
@@ -485,11 +519,14 @@ requires.
 
 The grid as built has these straps. M5 straps of 0.408 um at a 2.16 um pitch
 run over the core and over the macros, tied to the M2 rails by vias of three
-cuts. M6 pairs of 0.544 um, 0.096 um apart, stand every 7.424 um from just
-inside the south edge of the core to just inside its north edge, with one
-pair inside the top of the macro row and one more just above it. M7 pairs of
-0.544 um run every 7.04 um over the full height. M6 then takes 19.5% and M7
-19.2% of their tracks.
+cuts. M6 pairs of 0.544 um, 0.096 um apart, stand from just inside the south
+edge of the core to just inside its north edge, with one pair inside the top
+of the macro row and one more just above it. The grid script finds the top
+of the macro row and the core's edges in the database. The pairs are spread
+evenly, about 7.4 um apart (7.256 um on the present outline), from the one
+inside the south edge to the one inside the top of the row, and the last two
+pairs stand just above the row and just inside the north edge. M7 pairs of 0.544 um run every 7.04 um over the full height.
+On the layout of run 05, M6 takes 19.9% and M7 19.4% of their tracks.
 
 9.2 Macro power
 ---------------
@@ -579,10 +616,9 @@ The block has full scan. Every flop is replaced with a scan flop right after
 the floorplan is made, and the outline already counts the scan flops' area.
 The chains are stitched by location after the first global placement. No
 chain holds more than 450 flops, against the limit of 500, so that a chain
-can grow in repair without a new stitch. At about 12,700 flops (depth 32)
-that needs at least 29 chains, and the RTL default of 32 chains gives about
-400 flops each.
-The chain count is set from the first synthesis (section 6.4).
+can grow in repair without a new stitch. The chain count was set from the
+first synthesis (section 6.4): the 10,712 flops at a queue depth of 24 take
+28 chains of 382 or 383 flops.
 
 Every clock gate takes ``scan_en`` as its test enable, and the divider gate
 takes ``test_mode``, so every register shifts on ``scan_clk``. The reset

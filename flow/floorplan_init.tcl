@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] dont_use.tcl]
 
 # The core holds the standard cells as they will be after the scan swap,
 # plus the macros, at the target utilization. Core and die are both 2:1
-# rectangles, long side east-west. The core height lies on the grid of rows
-# (0.27 um) and M4 tracks (0.048 um), and the width is twice the height, so
-# it lies on the grid of sites (0.054 um) and M5 tracks (0.048 um) too.
+# rectangles, long side east-west. The core height lies on the row grid
+# (0.27 um), so the width, twice the height, lies on the site grid (0.054
+# um). Of the two heights on the grid next to the exact one, the one whose
+# utilization lies nearer the target is taken.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -32,12 +33,22 @@ foreach inst [$block getInsts] {
 }
 
 set scan_area [expr {$flops * $::env(FLOORPLAN_SCAN_AREA)}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
+set used_area [expr {$cell_area + $scan_area + $macro_area}]
+set core_area [expr {$used_area / $::env(FLOORPLAN_UTILIZATION)}]
 
-# Core rounded up to the grids
-set y_grid 2.16
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $y_grid) * $y_grid}]
-set core_width  [expr {2.0 * $core_height}]
+# Core height on the row grid, nearest the target utilization
+set row_height 0.27
+set exact_height [expr {sqrt($core_area / 2.0)}]
+set best_error 1.0
+foreach rows [list [expr {floor($exact_height / $row_height)}] [expr {ceil($exact_height / $row_height)}]] {
+  set height [expr {$rows * $row_height}]
+  set error [expr {abs($used_area / (2.0 * $height * $height) - $::env(FLOORPLAN_UTILIZATION))}]
+  if {$error < $best_error} {
+    set best_error  $error
+    set core_height $height
+  }
+}
+set core_width [expr {2.0 * $core_height}]
 
 # Pins sit on the die edge outside the core. The margin in x is twice the
 # margin in y, so that the die keeps the core's 2:1 ratio.
@@ -54,4 +65,4 @@ puts "Floorplan: cells [format %.1f $cell_area] um2, $flops flops\
   (+[format %.1f $scan_area] um2 scan), macros [format %.1f $macro_area] um2"
 puts "Floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um,\
   die [format %.3f $die_width] x [format %.3f $die_height] um,\
-  utilization [format %.1f [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]%"
+  utilization [format %.2f [expr {100.0 * $used_area / ($core_width * $core_height)}]]%"

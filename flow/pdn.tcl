@@ -34,12 +34,42 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.3
 
-# M6 pairs 7.424 um apart, from just inside the south edge of the core to
-# just inside its north edge, with one pair inside the top of the macro
-# row. One more pair joins the M5 straps above the macro row to M7.
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 7.424 -offset 0.424
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 20.0 -offset 100.264 \
-  -number_of_straps 1
+# M6 pairs: one just inside the south edge of the core, evenly spaced pairs
+# about 7.4 um apart up to one just inside the top of the macro row, one
+# just above the row, and one just inside the north edge. The row and the
+# core edges are found in the database, so the pairs follow the outline.
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+set row_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set row_top [expr {max($row_top, double([[$inst getBBox] yMax]) / $dbu)}]
+  }
+}
+
+set m6_width       0.544
+set m6_spacing     0.096
+set m6_south       0.424
+set m6_pitch_aim   7.424
+set m6_below_row   1.464
+set m6_above_row   1.864
+set m6_below_north 1.48
+
+set row_pair [expr {$row_top - $m6_below_row - $core_bottom}]
+set m6_pitches [expr {max(1, round(($row_pair - $m6_south) / $m6_pitch_aim))}]
+set m6_pitch [expr {round(($row_pair - $m6_south) / $m6_pitches / 0.004) * 0.004}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $m6_south -number_of_straps [expr {$m6_pitches + 1}]
+
+foreach offset [list [expr {$row_top + $m6_above_row - $core_bottom}] \
+                     [expr {$core_top - $m6_below_north - $core_bottom}]] {
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch 20.0 \
+    -offset [format %.3f $offset] -number_of_straps 1
+}
+utl::info FLW 970 "M6: [expr {$m6_pitches + 3}] pairs, $m6_pitch um apart up to the macro row top at $row_top um."
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.976 -pitch 7.04 -offset 1.0 \
   -extend_to_boundary

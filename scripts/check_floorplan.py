@@ -11,7 +11,9 @@ from collections import defaultdict
 
 # Targets and tolerances
 UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE_PCT = 3.0
+# The core height is rounded to the nearest row of the 0.27 um grid, which
+# moves the utilization of a core near 21,800 um2 by up to 0.14 points
+UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.1
 MACRO_COUNT = 12
@@ -309,7 +311,8 @@ def check_outline(report, design, masters):
 
 
 def check_utilization(report, design, masters, settings, stage):
-    # Judged on the floorplan with its scan flops and taps, where given
+    # Judged on the floorplan with its scan flops, where given. Tap cells
+    # are added by the floorplan itself and are not counted.
     group = "utilization"
     report.check(group)
     core = core_box(design, masters)
@@ -322,12 +325,13 @@ def check_utilization(report, design, masters, settings, stage):
         if master is None:
             report.fail(group, f"no LEF for {master_name} ({name})")
             continue
-        area += master.width * master.height
+        if not master_name.startswith("TAPCELL"):
+            area += master.width * master.height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     percent = 100.0 * area / core_area
-    print(f"  {stage}: cells and macros {area:.1f} um2 over a core of {core_area:.1f} um2, {percent:.1f}%")
+    print(f"  {stage}: cells and macros {area:.1f} um2 over a core of {core_area:.1f} um2, {percent:.2f}%")
     if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        report.fail(group, f"{stage} utilization {percent:.1f}% is not within {UTILIZATION_TOLERANCE_PCT:.0f} points of {UTILIZATION_PCT:.0f}%")
+        report.fail(group, f"{stage} utilization {percent:.2f}% is not within {UTILIZATION_TOLERANCE_PCT:.1f} points of {UTILIZATION_PCT:.0f}%")
     for name, scale in (("CORE_UTILIZATION", 1.0), ("FLOORPLAN_UTILIZATION", 100.0)):
         if name in settings:
             setting = float(settings[name]) * scale

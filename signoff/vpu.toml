@@ -10,10 +10,15 @@ design  = "design.json"
 # Build outputs
 # ----------------------------------------------------------------------------
 
+# A copy of a layout's results can be judged while the flow runs again, with
+# -D results=FOLDER.
+[vars]
+results = "build/flow/results/asap7/vpu/base"
+
 [files]
-synth = "build/flow/results/asap7/vpu/base/1_2_yosys.v"
-def   = "build/flow/results/asap7/vpu/base/6_final.def"
-gds   = "build/flow/results/asap7/vpu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def   = "$results/6_final.def"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Seven-layer platform
@@ -83,7 +88,7 @@ reason = "rst_n is asynchronous and enters only the two-flop reset synchronizer,
 # ----------------------------------------------------------------------------
 
 # Feed points: the ends of the M7 straps on the north and south die edges,
-# written by flow/power_sources.py from the final DEF of run 04. They move
+# written by flow/power_sources.py from the final DEF of run 05. They move
 # with the grid, so the script is run again after each change of it.
 [power]
 mode = "func"
@@ -95,14 +100,14 @@ sources.VDD = [
   ["M7", 121.480, 0.100], ["M7", 128.520, 0.100], ["M7", 135.560, 0.100], ["M7", 142.600, 0.100],
   ["M7", 149.640, 0.100], ["M7", 156.680, 0.100], ["M7", 163.720, 0.100], ["M7", 170.760, 0.100],
   ["M7", 177.800, 0.100], ["M7", 184.840, 0.100], ["M7", 191.880, 0.100], ["M7", 198.920, 0.100],
-  ["M7", 205.960, 0.100], ["M7", 213.000, 0.100], ["M7", 8.840, 110.060], ["M7", 15.880, 110.060],
-  ["M7", 22.920, 110.060], ["M7", 29.960, 110.060], ["M7", 37.000, 110.060], ["M7", 44.040, 110.060],
-  ["M7", 51.080, 110.060], ["M7", 58.120, 110.060], ["M7", 65.160, 110.060], ["M7", 72.200, 110.060],
-  ["M7", 79.240, 110.060], ["M7", 86.280, 110.060], ["M7", 93.320, 110.060], ["M7", 100.360, 110.060],
-  ["M7", 107.400, 110.060], ["M7", 114.440, 110.060], ["M7", 121.480, 110.060], ["M7", 128.520, 110.060],
-  ["M7", 135.560, 110.060], ["M7", 142.600, 110.060], ["M7", 149.640, 110.060], ["M7", 156.680, 110.060],
-  ["M7", 163.720, 110.060], ["M7", 170.760, 110.060], ["M7", 177.800, 110.060], ["M7", 184.840, 110.060],
-  ["M7", 191.880, 110.060], ["M7", 198.920, 110.060], ["M7", 205.960, 110.060], ["M7", 213.000, 110.060],
+  ["M7", 205.960, 0.100], ["M7", 213.000, 0.100], ["M7", 8.840, 108.710], ["M7", 15.880, 108.710],
+  ["M7", 22.920, 108.710], ["M7", 29.960, 108.710], ["M7", 37.000, 108.710], ["M7", 44.040, 108.710],
+  ["M7", 51.080, 108.710], ["M7", 58.120, 108.710], ["M7", 65.160, 108.710], ["M7", 72.200, 108.710],
+  ["M7", 79.240, 108.710], ["M7", 86.280, 108.710], ["M7", 93.320, 108.710], ["M7", 100.360, 108.710],
+  ["M7", 107.400, 108.710], ["M7", 114.440, 108.710], ["M7", 121.480, 108.710], ["M7", 128.520, 108.710],
+  ["M7", 135.560, 108.710], ["M7", 142.600, 108.710], ["M7", 149.640, 108.710], ["M7", 156.680, 108.710],
+  ["M7", 163.720, 108.710], ["M7", 170.760, 108.710], ["M7", 177.800, 108.710], ["M7", 184.840, 108.710],
+  ["M7", 191.880, 108.710], ["M7", 198.920, 108.710], ["M7", 205.960, 108.710], ["M7", 213.000, 108.710],
 ]
 sources.VSS = [
   ["M7", 5.320, 0.100], ["M7", 12.360, 0.100], ["M7", 19.400, 0.100], ["M7", 26.440, 0.100],
@@ -112,12 +117,12 @@ sources.VSS = [
   ["M7", 117.960, 0.100], ["M7", 125.000, 0.100], ["M7", 132.040, 0.100], ["M7", 139.080, 0.100],
   ["M7", 146.120, 0.100], ["M7", 153.160, 0.100], ["M7", 160.200, 0.100], ["M7", 167.240, 0.100],
   ["M7", 174.280, 0.100], ["M7", 181.320, 0.100], ["M7", 188.360, 0.100], ["M7", 195.400, 0.100],
-  ["M7", 202.440, 0.100], ["M7", 209.480, 0.100], ["M7", 5.320, 110.060], ["M7", 12.360, 110.060],
-  ["M7", 19.400, 110.060], ["M7", 26.440, 110.060], ["M7", 33.480, 110.060], ["M7", 40.520, 110.060],
-  ["M7", 47.560, 110.060], ["M7", 54.600, 110.060], ["M7", 61.640, 110.060], ["M7", 68.680, 110.060],
-  ["M7", 75.720, 110.060], ["M7", 82.760, 110.060], ["M7", 89.800, 110.060], ["M7", 96.840, 110.060],
-  ["M7", 103.880, 110.060], ["M7", 110.920, 110.060], ["M7", 117.960, 110.060], ["M7", 125.000, 110.060],
-  ["M7", 132.040, 110.060], ["M7", 139.080, 110.060], ["M7", 146.120, 110.060], ["M7", 153.160, 110.060],
-  ["M7", 160.200, 110.060], ["M7", 167.240, 110.060], ["M7", 174.280, 110.060], ["M7", 181.320, 110.060],
-  ["M7", 188.360, 110.060], ["M7", 195.400, 110.060], ["M7", 202.440, 110.060], ["M7", 209.480, 110.060],
+  ["M7", 202.440, 0.100], ["M7", 209.480, 0.100], ["M7", 5.320, 108.710], ["M7", 12.360, 108.710],
+  ["M7", 19.400, 108.710], ["M7", 26.440, 108.710], ["M7", 33.480, 108.710], ["M7", 40.520, 108.710],
+  ["M7", 47.560, 108.710], ["M7", 54.600, 108.710], ["M7", 61.640, 108.710], ["M7", 68.680, 108.710],
+  ["M7", 75.720, 108.710], ["M7", 82.760, 108.710], ["M7", 89.800, 108.710], ["M7", 96.840, 108.710],
+  ["M7", 103.880, 108.710], ["M7", 110.920, 108.710], ["M7", 117.960, 108.710], ["M7", 125.000, 108.710],
+  ["M7", 132.040, 108.710], ["M7", 139.080, 108.710], ["M7", 146.120, 108.710], ["M7", 153.160, 108.710],
+  ["M7", 160.200, 108.710], ["M7", 167.240, 108.710], ["M7", 174.280, 108.710], ["M7", 181.320, 108.710],
+  ["M7", 188.360, 108.710], ["M7", 195.400, 108.710], ["M7", 202.440, 108.710], ["M7", 209.480, 108.710],
 ]
