@@ -35,7 +35,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: all platform synth floorplan place ci-flow eqcheck clean-flow FORCE
+.PHONY: all platform synth floorplan place ci-flow equivalence clean-flow FORCE
 
 all: place
 
@@ -184,10 +184,62 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 $(FLOW_DIR)/timing/grt_func.rpt: $(RESULTS)/5_1_grt.odb flow/timing_report.tcl flow/slow_corner.tcl
 	$(call stage_timing,grt,$<,global_routing)
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(FLOW_DIR)/timing/grt_func.rpt $(STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/timing/grt_func.rpt $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# ============================================================================
+# ECO: delay cells on the hold endpoints that remain after routing
+# ============================================================================
+
+STAGE_INPUTS_eco := flow/config.mk flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl \
+  flow/slow_corner.tcl $(SDC_FILES)
+
+ECO_DIR    := $(FLOW_DIR)/eco
+ECO_ROUNDS := 3
+
+.PHONY: eco
+
+eco: $(RESULTS)/5_route.odb
+
+# $(call eco_timing,ODB,FOLDER) extracts a routed step and lists its hold
+# endpoints under the target in each mode at each corner, a session each.
+define eco_timing
+	mkdir -p $(2)
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef \
+	  $(PNR) flow/eco_extract.tcl > $(2)/extract.log
+	pids=""; \
+	for mode in func shift; do for corner in fast slow; do \
+	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef MODE=$$mode CORNER=$$corner \
+	    HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ENDPOINTS=$(2)/$${mode}_$$corner.txt \
+	    $(PNR) flow/eco_hold.tcl > $(2)/$${mode}_$$corner.log & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid; done
+	grep -h "^ECO timing" $(2)/*.log
+endef
+
+# Round one always runs, so that the log of each layout tells what the ECO
+# added. A further round follows only while endpoints stay under the target.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
+	rm -rf $(ECO_DIR)
+	input=5_3_fillcell.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-timing ECO_ODB=$(RESULTS)/$$input ECO_TIMING_DIR=$(ECO_DIR)/round$$round; \
+	  if [ $$round -gt 1 ] && ! cat $(ECO_DIR)/round$$round/*.txt | grep -q .; then break; fi; \
+	  ECO_INPUT=$$input ECO_OUTPUT=5_4_eco_$$round.odb HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) \
+	    ECO_ENDPOINTS="$$(ls $(ECO_DIR)/round$$round/*.txt)" \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round; \
+	  grep -h "ECO: " $(LOGS)/5_4_eco_$$round.log; \
+	  input=5_4_eco_$$round.odb; \
+	  if ! cat $(ECO_DIR)/round$$round/*.txt | grep -q .; then break; fi; \
+	done; \
+	cp $(RESULTS)/$$input $@
+	$(ORFS) do-5_route.sdc
+
+.PHONY: eco-timing
+eco-timing:
+	$(call eco_timing,$(ECO_ODB),$(ECO_TIMING_DIR))
 
 # ============================================================================
 # Finish: fill, final report with extraction, and the merged GDS
@@ -273,7 +325,7 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip \
 
 export EQUIV_JOB = $(call equiv_job,in/reference.v,in/vpu.v,$(EQUIV_LIB_LIST),in/hints)
 
-eqcheck: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
+equivalence: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
 	for lib in $(EQUIV_LIBS); do \
@@ -396,7 +448,7 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
 
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
-  xcheck-rtl ci-flow early check-floorplan eqcheck scan-shift
+  xcheck-rtl ci-flow early check-floorplan equivalence scan-shift
 
 .PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest
 
@@ -428,15 +480,18 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
 	  --settings $(FLOORPLAN_SETTINGS) --lef $(FLOORPLAN_LEFS)
 
-# The check must reject a mirrored macro, a pin on the wrong edge and M8
+# The check must reject a core 1.4 points too large, a mirrored macro, a
+# pin on the wrong edge and M8
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \
+	    --floorplan $(FLOORPLAN_BAD)/floorplan.def \
 	    --settings $(FLOORPLAN_BAD)/settings.mk --lef $(FLOORPLAN_BAD_LEFS) \
 	    > $(BUILD)/floorplan_selftest.log; then \
 	  cat $(BUILD)/floorplan_selftest.log; \
 	  echo "floorplan check passed a bad floorplan"; exit 1; \
 	fi
+	grep -F "floorplan utilization 50.65% is not within 0.5 points of 52%" $(BUILD)/floorplan_selftest.log
 	grep -F "orientation FS (MX)" $(BUILD)/floorplan_selftest.log
 	grep -F "lk_valid[0] is on the south edge, not west" $(BUILD)/floorplan_selftest.log
 	grep -F "MAX_ROUTING_LAYER is M8, not M7" $(BUILD)/floorplan_selftest.log

@@ -130,3 +130,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL         = $(FLOW_SCRIPTS)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_done.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Hold slack in ps that each endpoint keeps after the ECO, in each mode at
+# each corner, on the layout's own extraction
+export ECO_HOLD_TARGET_PS = 2
