@@ -98,9 +98,11 @@ $(SYNTH_DIR)/vpu.v: $(STAMPS)/synth.sha $(PLATFORM)/CHANGES.txt
 # Floorplan: outline, pins, scan swap, macros, taps and grid
 # ============================================================================
 
+# The routing layers and capacities of fastroute.tcl are set with the
+# floorplan and kept in the database, so they are inputs of this stage.
 STAGE_INPUTS_floorplan := flow/config.mk flow/floorplan_init.tcl flow/dont_use.tcl flow/pins.tcl \
   flow/macro_row.tcl flow/macro_place.tcl flow/scan_replace.tcl flow/tapcell.tcl \
-  flow/pdn.tcl flow/supply_pins.tcl $(SDC_FILES)
+  flow/pdn.tcl flow/supply_pins.tcl flow/fastroute.tcl $(SDC_FILES)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
