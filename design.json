@@ -33,7 +33,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=model_vectors"
+      "+test=model_vectors",
+      "+test=sustained +seed=10",
+      "+test=sustained +seed=11",
+      "+test=sustained +seed=19"
     ]
   },
   "spec": "doc/plan.rst",

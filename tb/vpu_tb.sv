@@ -43,6 +43,7 @@ module vpu_tb;
   port_inputs_t  drive;
   port_inputs_t  applied;
   port_outputs_t seen;
+  port_outputs_t compared;
 
   logic        axi_phase;
   logic        lk_ready;
@@ -100,7 +101,7 @@ module vpu_tb;
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (drive.test_mode),
     .scan_in         ('0),
     .scan_out        ()
   );
@@ -137,6 +138,7 @@ module vpu_tb;
   int   mismatches;
   int   failures;
   bit   rst_n_level;
+  bit   test_mode_level;
   bit   trace;
   int   mismatch_limit;
 
@@ -147,7 +149,13 @@ module vpu_tb;
   int     window_last_edge;
   longint window_lookups;
   longint window_writebacks;
+  longint window_validations;
+  bit     window_searching;
   int     window_short_edges;
+  int     window_squash_edge;
+  int     window_refill_edges;
+  longint window_refill_loss;
+  int     window_unvalidated_edges;
 
   initial begin
     window_armed = 0;
@@ -156,7 +164,13 @@ module vpu_tb;
     window_last_edge = 0;
     window_lookups = 0;
     window_writebacks = 0;
+    window_validations = 0;
+    window_searching = 0;
     window_short_edges = 0;
+    window_squash_edge = -100;
+    window_refill_edges = 0;
+    window_refill_loss = 0;
+    window_unvalidated_edges = 0;
   end
 
   initial begin
@@ -170,6 +184,7 @@ module vpu_tb;
     mismatches = 0;
     failures = 0;
     rst_n_level = 0;
+    test_mode_level = 0;
     trace = $test$plusargs("trace");
     model.trace_writes = trace;
     if (!$value$plusargs("mismatch_limit=%d", mismatch_limit)) mismatch_limit = 30;
@@ -481,16 +496,19 @@ module vpu_tb;
 
   always @(negedge core_clk) begin
     port_inputs_t core_inputs;
+    port_outputs_t core_view;
     if (started) begin
       bit captured;
-      captured = !model.in_reset();
-      duties.check_reset(applied.rst_n, model.edge_number + 1);
+      captured = !model.reset_at(applied);
+      duties.check_reset(applied.rst_n || applied.test_mode, model.edge_number + 1);
       if (model.known) duties.check_inputs(applied, model.edge_number + 1, captured);
       model.step(applied);
       if (model.known) begin
         duties.observe(model.outputs().ew_valid, model.ew_rob, model.outputs().fl_valid, model.fl_rob, model.edge_number);
       end
       compare_outputs();
+      compared = seen;
+      if (window_searching) count_window_validations();
       if (window_armed && captured) count_window_edge();
       if (trace) begin
         $display("TRACE edge %0d inputs lk %b rob %0d/%0d/%0d/%0d | vl %b rob %0d/%0d/%0d | squash %b %0d | retire %b %0d",
@@ -513,7 +531,11 @@ module vpu_tb;
         if (model.entries[slot].valid) core.queued[model.entries[slot].rob] = 1;
       end
     end
-    core_inputs = core.step(seen, model.edge_number, model.in_reset());
+    // lk_ready follows rst_n at once in test mode, so the core sees the level
+    // that the coming edge samples
+    core_view = seen;
+    if (test_mode_level) core_view.lk_ready = rst_n_level;
+    core_inputs = core.step(core_view, model.edge_number, test_mode_level ? !rst_n_level : model.in_reset());
     drive.lk_valid = core_inputs.lk_valid;
     drive.lk_pc = core_inputs.lk_pc;
     drive.lk_ghist = core_inputs.lk_ghist;
@@ -527,7 +549,11 @@ module vpu_tb;
     drive.vl_retire_valid = core_inputs.vl_retire_valid;
     drive.vl_retire_rob = core_inputs.vl_retire_rob;
     axi_master_step();
+    if (test_mode_level && (write_busy || read_busy || write_queue.size() > 0 || read_queue.size() > 0)) begin
+      fail("an AXI transfer in test mode, where the AXI port has no defined behaviour");
+    end
     drive.rst_n = rst_n_level;
+    drive.test_mode = test_mode_level;
     -> tick;
 
     if (cycle > watchdog_cycles) begin
@@ -553,10 +579,37 @@ module vpu_tb;
     window_last_edge = model.edge_number;
     window_lookups += lanes;
     window_writebacks += ports;
-    if (lanes < LANES || ports < PORTS) begin
+    window_searching = 1;
+    if (applied.vl_squash_valid) window_squash_edge = model.edge_number;
+    if (lanes < LANES) begin
       window_short_edges++;
       if (window_short_edges <= 10) begin
-        $display("WINDOW: edge %0d carries %0d lookups and %0d writebacks", model.edge_number, lanes, ports);
+        $display("WINDOW: edge %0d carries %0d lookups", model.edge_number, lanes);
+      end
+    end
+  endfunction
+
+  // Writebacks of a window edge are searched in the cycle after it, and a
+  // validation is one that found its queue entry. In the five edges from a
+  // squash only instructions older than the squash are due. Their entries
+  // shared the queue with the 12 validated in the four edges before, so at
+  // most 12 of the 15 needed can be there. The queue then regains one entry
+  // a cycle at best, so edges up to REFILL_EDGES after a squash are counted
+  // apart.
+  function automatic void count_window_validations();
+    int capture;
+    capture = model.edge_number - 1;
+    window_searching = 0;
+    window_validations += model.validations;
+    if (model.validations >= PORTS) return;
+    if (capture - window_squash_edge < REFILL_EDGES) begin
+      window_refill_edges++;
+      window_refill_loss += PORTS - model.validations;
+    end else begin
+      window_unvalidated_edges++;
+      if (window_unvalidated_edges <= 10) begin
+        $display("WINDOW: edge %0d validates %0d writebacks, %0d edges after the last squash",
+                 capture, model.validations, capture - window_squash_edge);
       end
     end
   endfunction
@@ -571,6 +624,8 @@ module vpu_tb;
   // Core settings of the workload
   localparam int WORKLOAD_SKIP_AGE     = 56;
   localparam int WORKLOAD_MAX_INFLIGHT = 252;
+  localparam int WORKLOAD_PHASED_SLOTS = 4;
+  localparam int REFILL_EDGES          = QUEUE_DEPTH;
 
   initial begin
     next_rob = 0;
@@ -620,9 +675,16 @@ module vpu_tb;
     retire(next_rob);
   endfunction
 
+  // In test mode rst_n acts at the next edge without the synchronizer, so
+  // the level is applied at the next falling edge, after the core has seen
+  // it, and the core presents nothing to an edge in reset
   function automatic void set_rst_n(bit level);
     rst_n_level = level;
-    drive.rst_n = level;
+    if (!test_mode_level) drive.rst_n = level;
+  endfunction
+
+  function automatic void set_test_mode(bit level);
+    test_mode_level = level;
   endfunction
 
   task automatic wait_reset_end();
@@ -807,10 +869,11 @@ module vpu_tb;
   task automatic run_workload();
     int     window_cycles;
     longint lookup_milli;
-    longint writeback_milli;
+    longint validation_milli;
     core.random_kind_percent = 40;
     core.stride_kind_percent = 5;
     core.context_kind_percent = 15;
+    core.phased_slots = WORKLOAD_PHASED_SLOTS;
     core.context_by_tag = 1;
     core.replay = 1;
     core.squash_delay_min = 0;
@@ -837,9 +900,12 @@ module vpu_tb;
     expect_true(window_cycles > 5000, $sformatf("sustained window of %0d cycles is too short", window_cycles));
     if (window_cycles == 0) window_cycles = 1;
     lookup_milli = window_lookups * 1000 / window_cycles;
-    writeback_milli = window_writebacks * 1000 / window_cycles;
-    $display("WINDOW: edges %0d to %0d, %0d cycles, %0d lookups, %0d writebacks, %0d short edges",
-             window_first_edge, window_last_edge, window_cycles, window_lookups, window_writebacks, window_short_edges);
+    validation_milli = window_validations * 1000 / window_cycles;
+    $display("WINDOW: edges %0d to %0d, %0d cycles, %0d lookups, %0d writebacks, %0d validations, %0d short edges",
+             window_first_edge, window_last_edge, window_cycles, window_lookups, window_writebacks, window_validations,
+             window_short_edges);
+    $display("WINDOW: %0d validations missing in %0d refill edges after squashes, %0d edges short of validations elsewhere",
+             window_refill_loss, window_refill_edges, window_unvalidated_edges);
     $display("WORKLOAD: %0d lookups, %0d writebacks, %0d early writes, %0d flushes, %0d squashes, %0d retired",
              core.lookups, core.writebacks, core.early_writes, core.flushes_seen, core.squashes, core.retired);
     $display("WORKLOAD: counters lookups %0d predictions %0d hits %0d flushes %0d queue_full %0d conflicts %0d train_drops %0d",
@@ -850,15 +916,25 @@ module vpu_tb;
     expect_true(core.flushes_seen > 10, "the workload made too few mispredictions");
     expect_true(core.squashes > 10, "the workload made too few squashes");
     expect_true(model.counter[COUNT_HITS] > 1000, "the workload made too few correct predictions");
-    expect_true(window_short_edges == 0, $sformatf("%0d edges of the window carry fewer than 4 lookups or 3 writebacks",
-                                                   window_short_edges));
+    expect_true(window_short_edges == 0, $sformatf("%0d edges of the window carry fewer than 4 lookups", window_short_edges));
     expect_true(window_lookups == LANES * window_cycles, "lookups of the window are not 4 per cycle");
-    expect_true(window_writebacks == PORTS * window_cycles, "writebacks of the window are not 3 per cycle");
-    $display("FIGURE lookups_per_cycle %0d.%03d", lookup_milli / 1000, lookup_milli % 1000);
-    $display("FIGURE validations_per_cycle %0d.%03d", writeback_milli / 1000, writeback_milli % 1000);
-    $display("FIGURE lookup_to_early_write_cycles %0d", core.ew_latency_max);
-    $display("FIGURE writeback_to_flush_cycles %0d", core.flush_latency_max);
-    $display("FIGURE cycles %0d", cycle);
+    expect_true(window_unvalidated_edges == 0, $sformatf("%0d edges of the window outside refills validate fewer than 3 writebacks",
+                                                         window_unvalidated_edges));
+    expect_true(window_validations + window_refill_loss == PORTS * window_cycles,
+                "validations and refill losses of the window do not add up to 3 per cycle");
+
+    // Sign-off reads its figures from the workload run alone
+    if (test_name == "workload") begin
+      $display("FIGURE lookups_per_cycle %0d.%03d", lookup_milli / 1000, lookup_milli % 1000);
+      $display("FIGURE validations_per_cycle %0d.%03d", validation_milli / 1000, validation_milli % 1000);
+      $display("FIGURE lookup_to_early_write_cycles %0d", core.ew_latency_max);
+      $display("FIGURE writeback_to_flush_cycles %0d", core.flush_latency_max);
+      $display("FIGURE cycles %0d", cycle);
+    end else begin
+      $display("SUSTAINED seed %0d: %0d.%03d lookups and %0d.%03d validations per cycle, latencies %0d and %0d",
+               seed, lookup_milli / 1000, lookup_milli % 1000, validation_milli / 1000, validation_milli % 1000,
+               core.ew_latency_max, core.flush_latency_max);
+    end
   endtask
 
   // ==========================================================================
@@ -1036,6 +1112,70 @@ module vpu_tb;
     next(2);
     expect_true(op_abandoned[reset_ops[0]] && op_abandoned[reset_ops[1]], "AXI transfers held at edge A not abandoned");
 
+    run_test_mode_reset();
+  endtask
+
+  // Reset through the test-mode bypass in mid-traffic, with scan_en low: one
+  // edge low, then eight. Each acts on the ports at once, every register
+  // takes its reset value, and the walk starts at the first edge that
+  // samples rst_n high. CTRL and THRESH hold other values before the first.
+  task automatic run_test_mode_reset();
+    bit [31:0] data;
+    int reset_edges_before;
+    int sent_before;
+    wait_walk();
+    axi_write(ADDR_CTRL, 32'hE);
+    axi_write(ADDR_THRESH, 32'h0000_0101);
+    axi_write(ADDR_LOOKUPS, 32'hABCD_0000);
+    core.lane_percent = 100;
+    core.build_program();
+    start_core();
+    next(120);
+    set_test_mode(1);
+    next(20);
+    for (int round = 0; round < 2; round++) begin
+      int low;
+      int release_edge;
+      low = (round == 0) ? 1 : 8;
+      reset_edges_before = seen_count(SEEN_TEST_MODE_RESET);
+      set_rst_n(0);
+      next();
+      expect_true(!model.in_reset(), "test-mode reset before the first edge that samples rst_n low");
+      if (low == 1) set_rst_n(1);
+      next();
+      expect_true(model.in_reset() && compared.lk_ready === 1'b0 && compared.awready === 1'b0,
+                  "lk_ready or awready high after the first edge that samples rst_n low in test mode");
+      if (low > 1) begin
+        next(low - 2);
+        set_rst_n(1);
+        next();
+      end
+      next();
+      expect_true(seen_count(SEEN_TEST_MODE_RESET) - reset_edges_before == low,
+                  $sformatf("%0d edges in test-mode reset for %0d edges of rst_n low", seen_count(SEEN_TEST_MODE_RESET) - reset_edges_before, low));
+      release_edge = model.edge_number;
+      expect_true(!model.in_reset() && compared.lk_ready === 1'b1, "lk_ready low at the first edge that samples rst_n high in test mode");
+      expect_true(model.lookup_valid != 0, "no lookup accepted at the first edge that samples rst_n high in test mode");
+      expect_true(!model.walk_done && model.walk_row == 1, "the walk did not write row 0 at the first edge that samples rst_n high");
+      while (model.edge_number < release_edge + 126) next();
+      expect_true(!model.walk_done, "the walk ended before R+128 in test mode");
+      next();
+      expect_true(model.walk_done, "the walk did not end at R+128 in test mode");
+      sent_before = model.sent_total;
+      for (int step = 0; step < 400 && model.sent_total == sent_before; step++) next();
+      expect_true(model.sent_total > sent_before, "no early write after a test-mode reset, so CTRL kept predict_enable low");
+      next(20 + 17 * round);
+    end
+    drain_core();
+    set_test_mode(0);
+    next(4);
+    axi_read(ADDR_CTRL, data);
+    expect_true(data == 32'hF, $sformatf("CTRL reads %h after a test-mode reset", data));
+    axi_read(ADDR_THRESH, data);
+    expect_true(data == 32'h0303, $sformatf("THRESH reads %h after a test-mode reset", data));
+    axi_read(ADDR_LOOKUPS, data);
+    expect_true(data < 32'h0001_0000, $sformatf("LOOKUPS reads %h, not counted from zero after a test-mode reset", data));
+    read_all_registers();
   endtask
 
   // ==========================================================================
@@ -2099,6 +2239,7 @@ module vpu_tb;
     next();
     case (test_name)
       "workload":      run_workload();
+      "sustained":     run_workload();
       "rules":         run_rules();
       "review":        run_review();
       "reset":         run_reset();

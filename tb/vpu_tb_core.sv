@@ -17,7 +17,8 @@ package vpu_tb_core;
     VALUE_CONSTANT,
     VALUE_STRIDE,
     VALUE_CONTEXT,
-    VALUE_RANDOM
+    VALUE_RANDOM,
+    VALUE_PHASED
   } value_kind_t;
 
   // ==========================================================================
@@ -38,6 +39,7 @@ package vpu_tb_core;
     int random_kind_percent;
     int stride_kind_percent;
     int context_kind_percent;
+    int phased_slots;
     bit enabled;
     bit sustain;
     bit replay;
@@ -80,9 +82,17 @@ package vpu_tb_core;
     bit [63:0] base [BLOCKS][BLOCK_SLOTS];
     bit [63:0] step_size [BLOCKS][BLOCK_SLOTS];
     bit [63:0] instance_count [BLOCKS][BLOCK_SLOTS];
+    int        phase_length [BLOCKS][BLOCK_SLOTS];
     int        block;
     int        slot;
     bit [15:0] ghist;
+
+    // Dynamic path: the branch outcome at each block end, kept so that a
+    // refetch after a squash follows the path that was squashed
+    bit        path_jump [$];
+    int        path_target [$];
+    int        path_position;
+    int        fetch_path [ROB_SIZE];
 
     // Measurements
     longint lookups;
@@ -106,6 +116,7 @@ package vpu_tb_core;
       random_kind_percent = 40;
       stride_kind_percent = -1;
       context_kind_percent = -1;
+      phased_slots = 0;
       enabled = 0;
       sustain = 0;
       replay = 0;
@@ -114,6 +125,7 @@ package vpu_tb_core;
       ghist = 0;
       block = 0;
       slot = 0;
+      path_position = 0;
       lookups = 0;
       writebacks = 0;
       flushes_seen = 0;
@@ -171,6 +183,22 @@ package vpu_tb_core;
           instance_count[index][position] = 0;
         end
       end
+
+      // Values constant over runs of instances, so each change of run
+      // is a misprediction of a confident entry
+      for (int count = 0; count < phased_slots; count++) begin
+        int index;
+        int position;
+        do begin
+          index = $urandom_range(0, BLOCKS - 1);
+          position = $urandom_range(0, block_length[index] - 1);
+        end while (kind[index][position] == VALUE_PHASED);
+        kind[index][position] = VALUE_PHASED;
+        phase_length[index][position] = $urandom_range(24, 72);
+      end
+      path_jump.delete();
+      path_target.delete();
+      path_position = 0;
     endfunction
 
     // Next instruction of the dynamic stream
@@ -182,15 +210,27 @@ package vpu_tb_core;
         VALUE_STRIDE:   result = base[block][slot] + instance_count[block][slot] * step_size[block][slot];
         VALUE_CONTEXT:  result = context_by_tag ? 64'(context_tag_of(pc_tag_of(pc), ghist)) * 64'h9E37_79B9_7F4A_7C15 :
                                                   base[block][slot] ^ {60'd0, ghist[3:0]} * 64'h9E37_79B9_7F4A_7C15;
+        VALUE_PHASED:   result = base[block][slot] ^
+                                 64'(instance_count[block][slot] / 64'(phase_length[block][slot])) * 64'h9E37_79B9_7F4A_7C15;
         default:        result = {$urandom(), $urandom()};
       endcase
       instance_count[block][slot]++;
       slot++;
       if (slot >= block_length[block]) begin
         bit jump;
-        jump = ($urandom_range(0, 7) == 0);
+        int target;
+        if (path_position < path_jump.size()) begin
+          jump = path_jump[path_position];
+          target = path_target[path_position];
+        end else begin
+          jump = ($urandom_range(0, 7) == 0);
+          target = jump ? $urandom_range(0, BLOCKS - 1) : (block + 1) % BLOCKS;
+          path_jump.push_back(jump);
+          path_target.push_back(target);
+        end
+        path_position++;
         ghist = {ghist[14:0], jump ^ ghist[15]};
-        block = jump ? $urandom_range(0, BLOCKS - 1) : (block + 1) % BLOCKS;
+        block = target;
         slot = 0;
       end
     endfunction
@@ -227,6 +267,7 @@ package vpu_tb_core;
               block = fetch_block[rob];
               slot = fetch_slot[rob];
               ghist = fetch_ghist[rob];
+              path_position = fetch_path[rob];
               refetch = 1;
             end
           end
@@ -451,6 +492,7 @@ package vpu_tb_core;
               fetch_block[rob] = block;
               fetch_slot[rob] = slot;
               fetch_ghist[rob] = ghist;
+              fetch_path[rob] = path_position;
               next_instruction(pc, history, result);
               in.lk_valid[lane] = 1;
               in.lk_pc[lane] = pc;

@@ -71,6 +71,7 @@ package vpu_tb_pkg;
     bit                 arvalid;
     bit [7:0]           araddr;
     bit                 rready;
+    bit                 test_mode;
   } port_inputs_t;
 
   typedef struct packed {
@@ -240,6 +241,7 @@ package vpu_tb_pkg;
     SEEN_READ_WRITE_REGISTER,
     SEEN_SLVERR,
     SEEN_AXI_ABANDONED,
+    SEEN_TEST_MODE_RESET,
     SEEN_COUNT
   } seen_t;
 
@@ -257,6 +259,8 @@ package vpu_tb_pkg;
     bit known;
     int reset_edges;
     int edge_number;
+    bit test_mode;
+    bit rst_n_level;
 
     // Lookup stage 0
     bit [3:0]       lookup_valid;
@@ -332,6 +336,7 @@ package vpu_tb_pkg;
     int drop_total;
     int occupancy;
     int occupancy_peak;
+    int validations;
 
     function new();
       sync_first = 0;
@@ -339,6 +344,8 @@ package vpu_tb_pkg;
       internal_reset = 1;
       phase = 1;
       known = 0;
+      test_mode = 0;
+      rst_n_level = 0;
       reset_edges = 0;
       edge_number = 0;
       for (int kind = 0; kind < SEEN_COUNT; kind++) begin
@@ -406,9 +413,15 @@ package vpu_tb_pkg;
       rvalid = 0;
     endfunction
 
-    // The internal reset register, on axi_clk; lk_ready is its inverse
+    // The internal reset register, on axi_clk; lk_ready is its inverse. In
+    // test mode the reset is the inverse of rst_n, with no register between.
     function bit in_reset();
-      return internal_reset;
+      return test_mode ? !rst_n_level : internal_reset;
+    endfunction
+
+    // The reset that the edge with these inputs sees
+    function bit reset_at(port_inputs_t in);
+      return in.test_mode ? !in.rst_n : internal_reset;
     endfunction
 
     // Register read as seen by the AXI port
@@ -494,9 +507,10 @@ package vpu_tb_pkg;
       bit write_counter [COUNTERS];
       bit [31:0] written_value;
 
-      reset = internal_reset;
-      axi_edge = phase;
+      reset = reset_at(in);
+      axi_edge = phase || in.test_mode;
       edge_number++;
+      if (reset && in.test_mode) seen[SEEN_TEST_MODE_RESET]++;
 
       // ----------------------------------------------------------------------
       // Lookup stage 0: steering
@@ -574,6 +588,7 @@ package vpu_tb_pkg;
         free_slot[slot] = 0;
       end
       hits = 0;
+      validations = 0;
       for (int port = 0; port < PORTS; port++) begin
         hit[port] = 0;
         hit_slot[port] = -1;
@@ -586,7 +601,8 @@ package vpu_tb_pkg;
               hit_entry[port] = entries[slot];
             end
           end
-          if (!hit[port]) seen[SEEN_WRITEBACK_NO_ENTRY]++;
+          if (hit[port]) validations++;
+          else seen[SEEN_WRITEBACK_NO_ENTRY]++;
         end
         next_check[port] = '0;
         next_check[port].hit = hit[port];
@@ -995,15 +1011,17 @@ package vpu_tb_pkg;
       // ----------------------------------------------------------------------
       // Synchronizer, divider and the internal reset register
       // ----------------------------------------------------------------------
-      phase = (!sync_second || internal_reset) ? 1'b1 : !phase;
+      phase = (!sync_second || reset) ? 1'b1 : !phase;
       if (axi_edge) internal_reset = !sync_second;
       sync_second = sync_first;
       sync_first = in.rst_n;
+      test_mode = in.test_mode;
+      rst_n_level = in.rst_n;
     endfunction
 
     // Lanes accepted at this edge: lk_ready is the inverse of the reset
     function bit [3:0] accepted_lanes(port_inputs_t in);
-      return in_reset() ? 4'd0 : in.lk_valid;
+      return reset_at(in) ? 4'd0 : in.lk_valid;
     endfunction
 
     // Port values of the cycle after the last step
@@ -1011,18 +1029,18 @@ package vpu_tb_pkg;
       port_outputs_t out;
       out = '0;
       out.axi_phase = phase;
-      out.lk_ready = !internal_reset;
-      out.ew_valid = internal_reset ? 4'd0 : ew_valid;
+      out.lk_ready = !in_reset();
+      out.ew_valid = in_reset() ? 4'd0 : ew_valid;
       out.ew_ptag = ew_ptag;
       out.ew_value = ew_value;
-      out.fl_valid = fl_valid && !internal_reset;
+      out.fl_valid = fl_valid && !in_reset();
       out.fl_rob = fl_rob;
-      out.awready = !internal_reset && !aw_held && !bvalid;
-      out.wready = !internal_reset && !w_held && !bvalid;
-      out.bvalid = bvalid && !internal_reset;
+      out.awready = !in_reset() && !aw_held && !bvalid;
+      out.wready = !in_reset() && !w_held && !bvalid;
+      out.bvalid = bvalid && !in_reset();
       out.bresp = bresp;
-      out.arready = !internal_reset && !ar_held && !rvalid;
-      out.rvalid = rvalid && !internal_reset;
+      out.arready = !in_reset() && !ar_held && !rvalid;
+      out.rvalid = rvalid && !in_reset();
       out.rdata = rdata;
       out.rresp = rresp;
       return out;
