@@ -277,8 +277,39 @@ With ``test_mode`` at 1 the synchronizer is bypassed and the internal reset is
 the inverse of ``rst_n``, so the tester controls it directly. The divider gate
 passes every edge, so every register, including the AXI side, runs on
 ``scan_clk``. Every clock gate takes ``scan_en`` as its test enable, so all
-gates are open during shift. The functional behaviour of this document holds
-only with ``test_mode`` and ``scan_en`` at 0.
+gates are open during shift. Apart from the reset below, the functional
+behaviour of this document holds only with ``test_mode`` and ``scan_en`` at 0.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the registers capture as in
+functional operation, and ``axi_clk`` rises at every ``core_clk`` edge. A reset
+in this state acts as listed below. An edge that samples ``rst_n`` low is a low
+edge, and R is the last low edge of the reset.
+
+====================  ========================================================
+Time                  Event
+====================  ========================================================
+``rst_n`` low         The internal reset is high from the fall of ``rst_n``,
+                      with no edge between. ``lk_ready``, the three AXI ready
+                      outputs and every valid output are low while ``rst_n``
+                      is low, and no lane is accepted at a low edge.
+Each low edge         Every register with a reset value takes it, so one low
+                      edge is a complete reset and the minimum length of
+                      section 3.2 does not apply.
+``rst_n`` high        The internal reset falls with ``rst_n``. ``lk_ready``
+                      and the three AXI ready outputs rise.
+R+1                   The first lookup can be accepted and ``vl_*`` is
+                      captured again.
+R+1 to R+128          The table walk writes row k at edge R+1+k and ends at
+                      R+128, as after a functional reset.
+====================  ========================================================
+
+The synchronizer still follows ``rst_n``, and its reset request still sets
+``phase_q`` (section 3.2). ``axi_phase`` is therefore high after each edge at
+which the request or the internal reset is high and toggles at the others. It
+does not mark the ``axi_clk`` edges, since ``axi_clk`` rises at every edge. The
+AXI port has no defined behaviour in test mode, so ``test_mode`` changes only
+while no AXI transfer is in progress, and the reset duty of section 13 applies
+as after a functional reset.
 
 4 Tables
 ========
@@ -767,5 +798,5 @@ are not defined.
    The queue entries of those instructions are lost at reset, so their
    predictions would never be checked.
 #. ``core_clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at
-   least 8 cycles. The AXI master is reset with the block and aligns its
-   transfers to ``axi_phase``.
+   least 8 cycles, or for one edge in test mode (section 3.3). The AXI master
+   is reset with the block and aligns its transfers to ``axi_phase``.
