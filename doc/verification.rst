@@ -41,7 +41,11 @@ row with read-before-write, the squash kill of stages 1 and 2, provider choice
 and allocation, the queue with its three kinds of free, the validation
 pipeline with flush choice and masking, training, the four write buffers, the
 table walk, the registers and counters, and the AXI4-Lite slave. It keeps the
-table contents, so every early write value is predicted exactly.
+table contents, so every early write value is predicted exactly. It also
+models the reset through the test-mode bypass (section 3.3 of the interface
+specification), in which the internal reset follows ``rst_n`` and ``axi_clk``
+rises at every edge, and it counts the writebacks of each edge that found
+their queue entry.
 
 The outputs are compared as listed below. Values that the specification
 leaves free are not compared.
@@ -78,8 +82,8 @@ write. A squash does not rewind the ROB index, so rename continues through
 it without reusing a squashed index. Instructions that received no early write
 may retire without a writeback, so one lookup in four is never validated.
 
-In the workload run the core keeps every writeback port busy in every cycle.
-Its writebacks go in this order:
+In the workload run the core presents three writebacks in every cycle while it
+has due instructions. Its writebacks go in this order:
 
 #. instructions that received an early write, oldest first
 #. instructions whose lookup holds a queue entry, youngest first, so that
@@ -91,20 +95,28 @@ Four instructions arrive and three leave in every cycle, so the due
 instructions left over build a reserve of about one per cycle of age. It is
 older than any later flush and is not squashed, and it fills the ports in the
 five edges after a squash, before the first instructions of the new path are
-due. What the reserve does not need retires without a writeback at an age of
-56 cycles, and at most 252 instructions are in flight, under the span of 256.
-After a squash the core fetches the correct path again from the first
-squashed instruction, and squashed instances that never wrote back give
-their values back, so strided values stay in program order. The flush
-reaction has no delay, so the squash is captured at the edge after the one
-that registers ``fl_valid``.
+due. Only the part of the reserve that holds queue entries gives validations
+there (section 4). What the reserve does not need retires without a writeback
+at an age of 56 cycles, and at most 252 instructions are in flight, under the
+span of 256. The flush reaction has no delay, so the squash is captured at the
+edge after the one that registers ``fl_valid``.
+
+After a squash the core fetches again from the first squashed instruction,
+along the same path. A value flush does not redirect the program, so the core
+keeps the outcome of every block end and replays it, and history-dependent
+values come out as before the squash. Squashed instances that never wrote
+back give their values back, so strided values stay in program order.
 
 The workload's program holds 40% random, 40% constant, 5% strided and 15%
 history-dependent values, where a history-dependent value is a function of the
-context tag. Each flush costs the reserve about 20 writebacks and the reserve
-grows by one per cycle, so a program with more strided values raises chains
-of flushes about 9 cycles apart that empty the reserve. With this mix the run
-still makes about 26 flushes and squashes.
+context tag. Four more instructions of the program, at random places, hold
+values that are constant over runs of 24 to 72 instances. Each change of run
+is a misprediction of a confident entry, so every program makes flushes of
+its own, whatever its random mix gives. A strided instance written back just
+before its squash trains the table too late for the refetched instance, which
+takes the next value, so that instance can be mispredicted in turn. This gives
+chains of flushes about 9 cycles apart. The workload run makes 40 flushes and
+squashes, and programs 1 to 25 make 22 to 60.
 
 The duty checker follows the inputs captured at each edge and reports a
 ``DUTY VIOLATION`` for every breach of the core duties of the interface
@@ -137,10 +149,13 @@ run after 40,000 cycles with ``BENCH FAIL``.
 =========
 
 The clock period is taken from ``+period_ns`` (1.25 ns when absent) and the run
-from ``+test=NAME``, with ``+seed=N`` for the random run. ``+trace`` prints
-the ports and the reference for each cycle, and ``+mismatch_limit=N`` raises
-the number of mismatches printed. The bench is built and a run started as
-follows, from the root of the repository.
+from ``+test=NAME``. ``+seed=N`` seeds the random run and the program of the
+workload (1 when absent). ``+test=sustained`` is the workload on the program of
+its seed, and prints its figures as a ``SUSTAINED`` line instead of ``FIGURE``
+lines, so that sign-off reads its figures from the workload run alone.
+``+trace`` prints the ports and the reference for each cycle, and
+``+mismatch_limit=N`` raises the number of mismatches printed. The bench is
+built and a run started as follows, from the root of the repository.
 
 .. code-block:: sh
 
@@ -155,87 +170,99 @@ follows, from the root of the repository.
 3 Runs
 ======
 
-The nine runs are listed below with the rule of the architecture plan
-(section 5) or the design review finding that each covers. Cycle counts are
-those of the present RTL.
+The twelve runs are listed below with the rule of the architecture plan
+(section 5) or the design review finding that each covers. Twelve is the most
+that sign-off takes. Cycle counts are those of the present RTL, and the
+workload's is its ``cycles`` figure.
 
-==================  ======  ====================================================  ===============================
-Run                 Cycles  Cases                                                 Rules and findings
-==================  ======  ====================================================  ===============================
-``workload``        6,249   four lookups and three validations in every cycle     throughput, latency bounds,
-                            of a 5,994-cycle window after reset and the walk,     DR-2, power activity
-                            with predictions, mispredictions, flushes,
-                            squashes and training; counters read every 200
-                            cycles
-``rules``           4,173   both components installing, rising, saturating,       rules 1 to 10
-                            mismatching and lowering; context and stride
-                            provider; enables and thresholds; three lanes on
-                            one bank; queue filled to its depth, full for the
-                            highest banks; free by retirement and squash;
-                            oldest of three mismatches across the ROB wrap;
-                            flush masked by a squash at the next edge and not
-                            by one two edges later; writeback and retirement
-                            at one edge; squash against lookups accepted at
-                            S-3 to S; tag and ROB index reused at S+2; three
-                            trainings of one row at one edge; full write
-                            buffer with the place of its own write; no update
-                            with both components disabled; a row read and
-                            written at one edge; 12 retirements at indices
-                            with bit 1 set in a full queue, which together
-                            put the two entries just older than the index in
-                            every slot, each followed by lookups for exactly
-                            the freed entries; 32 allocations of four
-                            predicted lookups into one to four free entries
-                            scattered by writebacks, with the grants seen on
-                            ``ew_valid`` and the entries in HITS; 75
-                            allocations of four predicted lookups into four
-                            free entries split in every way between the lower
-                            half of an aligned block of 2 to 32 entries and
-                            its upper half up to any entry, for every block
-                            and end entry within the depth, with the entry
-                            after the end also free where the depth allows
-                            and taken by one more lookup at the next edge,
-                            checked on ``ew_valid`` and QUEUE_FULL
-``review``          1,811   minimum power-up reset and lookups during the walk    DR-1 to DR-8, DR-13, DR-14,
-                            (DR-7); stride prediction of a new strided PC and     DR-15, DR-16, DR-17
-                            context prediction of a constant (DR-1); early
-                            write at edge 3, earliest writeback at 5 and flush
-                            at 7 (DR-6, DR-14); early write at the squash edge
-                            and masked flush (DR-5); flushes at consecutive
-                            edges and 200 lookups counted (DR-8); tight loop
-                            learning the distance between updates (DR-13);
-                            retirement at edge 4 of a mispredicted writeback
-                            (DR-15); eight mispredictions with training off
-                            each retiring (DR-16); reset in mid-traffic with
-                            the core's squash, queue empty after draining, ROB
-                            wrap, write-buffer drop rate below 5% (DR-2, DR-4,
-                            DR-17); releases on both edge parities with AXI
-                            access after each (DR-3)
-``reset``           1,766   8-cycle reset from the power-up state; lookup and     reset requirements, rule 10
-                            AXI access in the first cycle after reset;
-                            lookups accepted at R+126 to R+128 and STATUS
-                            read across the walk's end; three resets alone in
-                            mid-traffic with lengths 8 to 10; reset asserted
-                            at each of 12 cycles of an AXI write and read,
-                            with reset values and access checked after each;
-                            a flush, an early write and both AXI responses
-                            registered at edge A and low from A on
-``axi``             2,351   every register's reset value; CTRL and THRESH under   section 7 of the plan, DR-8
-                            all 16 strobe patterns; counters under strobes;
-                            SLVERR for ten unmapped and misaligned addresses
-                            and for STATUS; address before data and data
-                            before address; slow response handshakes; a read
-                            and a write meeting on THRESH; counter writes at
-                            the edge of an increment; counter wrap; 120
-                            random transfers with core traffic
-``random +seed=1``  2,718   random core settings, lane masks, writeback rates,    all rules, DR-17
-``random +seed=2``  2,722   squash delays and random squashes, random register
-``random +seed=3``  2,716   writes and reads, one reset in mid-traffic
-``model_vectors``   4,005   the 4,000 edges of the reference model's vectors,     model agreement
-                            comparing every output the file marks as defined,
-                            with the bench's own reference checking every
-                            cycle as well
-==================  ======  ====================================================  ===============================
+======================  ======  ====================================================  ===============================
+Run                     Cycles  Cases                                                 Rules and findings
+======================  ======  ====================================================  ===============================
+``workload``            6,253   four lookups in every cycle of a 5,994-cycle window   throughput, latency bounds,
+                                after reset and the walk, and three validations in    DR-2, power activity
+                                every cycle outside the refills after squashes,
+                                with predictions, mispredictions, flushes,
+                                squashes and training; counters read every 200
+                                cycles
+``rules``               4,173   both components installing, rising, saturating,       rules 1 to 10
+                                mismatching and lowering; context and stride
+                                provider; enables and thresholds; three lanes on
+                                one bank; queue filled to its depth, full for the
+                                highest banks; free by retirement and squash;
+                                oldest of three mismatches across the ROB wrap;
+                                flush masked by a squash at the next edge and not
+                                by one two edges later; writeback and retirement
+                                at one edge; squash against lookups accepted at
+                                S-3 to S; tag and ROB index reused at S+2; three
+                                trainings of one row at one edge; full write
+                                buffer with the place of its own write; no update
+                                with both components disabled; a row read and
+                                written at one edge; 12 retirements at indices
+                                with bit 1 set in a full queue, which together
+                                put the two entries just older than the index in
+                                every slot, each followed by lookups for exactly
+                                the freed entries; 32 allocations of four
+                                predicted lookups into one to four free entries
+                                scattered by writebacks, with the grants seen on
+                                ``ew_valid`` and the entries in HITS; 75
+                                allocations of four predicted lookups into four
+                                free entries split in every way between the lower
+                                half of an aligned block of 2 to 32 entries and
+                                its upper half up to any entry, for every block
+                                and end entry within the depth, with the entry
+                                after the end also free where the depth allows
+                                and taken by one more lookup at the next edge,
+                                checked on ``ew_valid`` and QUEUE_FULL
+``review``              1,811   minimum power-up reset and lookups during the walk    DR-1 to DR-8, DR-13, DR-14,
+                                (DR-7); stride prediction of a new strided PC and     DR-15, DR-16, DR-17
+                                context prediction of a constant (DR-1); early
+                                write at edge 3, earliest writeback at 5 and flush
+                                at 7 (DR-6, DR-14); early write at the squash edge
+                                and masked flush (DR-5); flushes at consecutive
+                                edges and 200 lookups counted (DR-8); tight loop
+                                learning the distance between updates (DR-13);
+                                retirement at edge 4 of a mispredicted writeback
+                                (DR-15); eight mispredictions with training off
+                                each retiring (DR-16); reset in mid-traffic with
+                                the core's squash, queue empty after draining, ROB
+                                wrap, write-buffer drop rate below 5% (DR-2, DR-4,
+                                DR-17); releases on both edge parities with AXI
+                                access after each (DR-3)
+``reset``               2,748   8-cycle reset from the power-up state; lookup and     reset requirements, rule 10,
+                                AXI access in the first cycle after reset;            test-mode reset
+                                lookups accepted at R+126 to R+128 and STATUS
+                                read across the walk's end; three resets alone in
+                                mid-traffic with lengths 8 to 10; reset asserted
+                                at each of 12 cycles of an AXI write and read,
+                                with reset values and access checked after each;
+                                a flush, an early write and both AXI responses
+                                registered at edge A and low from A on; resets of
+                                one and of eight edges through the test-mode
+                                bypass in mid-traffic, with ``lk_ready`` and the
+                                AXI readies low from the first low edge, the walk
+                                from the first high edge, early writes after it,
+                                and CTRL, THRESH and the counters at their reset
+                                values
+``axi``                 2,351   every register's reset value; CTRL and THRESH under   section 7 of the plan, DR-8
+                                all 16 strobe patterns; counters under strobes;
+                                SLVERR for ten unmapped and misaligned addresses
+                                and for STATUS; address before data and data
+                                before address; slow response handshakes; a read
+                                and a write meeting on THRESH; counter writes at
+                                the edge of an increment; counter wrap; 120
+                                random transfers with core traffic
+``random +seed=1``      2,717   random core settings, lane masks, writeback rates,    all rules, DR-17
+``random +seed=2``      2,722   squash delays and random squashes, random register
+``random +seed=3``      2,716   writes and reads, one reset in mid-traffic
+``model_vectors``       4,005   the 4,000 edges of the reference model's vectors,     model agreement
+                                comparing every output the file marks as defined,
+                                with the bench's own reference checking every
+                                cycle as well
+``sustained +seed=10``  6,257   the workload on programs 10, 11 and 19, which         throughput, DR-2
+``sustained +seed=11``  6,255   failed its criteria before the refetch kept the
+``sustained +seed=19``  6,251   squashed path and the program had values of its
+                                own to mispredict (section 1.2); no figures
+======================  ======  ====================================================  ===============================
 
 Findings DR-9 to DR-12 concern clock skew, power, IR drop and the outline and
 have no simulation case. The case of a squash captured at the same edge as a
@@ -246,27 +273,69 @@ specification forbids that writeback.
 =========
 
 The workload run prints the figures below. The throughput figures are
-counted at the ports over the sustained window. The window opens at the first
-edge after the table walk that captures four lookups and three writebacks,
-which is 5 edges after the first lookup, and closes at the last edge of traffic
-before the core drains. The run prints the window's first and last edge and
-its counts (``WINDOW: edges 151 to 6144, 5994 cycles``). The figures are
-computed in whole thousandths and truncated, so they can never round up. The
-latency figures are the largest observed at the ports.
+counted over the sustained window. The window opens at the first edge after
+the table walk that captures four lookups and three writebacks, which is 5
+edges after the first lookup, and closes at the last edge of traffic before
+the core drains. A validation is a writeback of a window edge that found its
+queue entry in the cycle after that edge, as the reference's search shows. A
+writeback whose instruction got no entry (bank conflict, full queue) or lost
+it (squash, retirement) is presented but not validated. The run prints the
+window's first and last edge and its counts (``WINDOW: edges 151 to 6144,
+5994 cycles``). The figures are computed in whole thousandths and truncated,
+so they can never round up. The latency figures are the largest observed at
+the ports. The values below are those of ``signoff run signoff/vpu.toml
+--only design,bench`` on the present RTL and bench.
 
-===================================  =======  =====================================
+===================================  =======  =========================================
 Figure                               Value    Meaning
-===================================  =======  =====================================
+===================================  =======  =========================================
 ``lookups_per_cycle``                4.000    accepted lookup lanes per cycle
-``validations_per_cycle``            3.000    writebacks presented per cycle
+``validations_per_cycle``            2.954    writebacks that found their queue entry,
+                                              per cycle
 ``lookup_to_early_write_cycles``     3        from acceptance to ``ew_valid``
 ``writeback_to_flush_cycles``        2        from writeback capture to ``fl_valid``
-``cycles``                           6,249    cycles of the whole run
-===================================  =======  =====================================
+``cycles``                           6,253    cycles of the whole run
+===================================  =======  =========================================
 
-The run fails when any edge of the window carries fewer than four lookups or
-three writebacks, when the window is shorter than 5,000 cycles, or when it
-makes fewer than 1,000 predictions, 1,000 correct predictions, 10 flushes or
-10 squashes. The window of the present RTL holds 23,976 lookups and 17,982
-writebacks, and the run makes 7,237 predictions, 26 flushes and 2,519
-queue-full drops.
+The run fails when any edge of the window carries fewer than four lookups,
+when an edge more than 24 edges (``REFILL_EDGES``, one queue depth) after the
+last squash validates fewer than three writebacks, when the window is shorter
+than 5,000 cycles, or when it makes fewer than 1,000 predictions, 1,000
+correct predictions, 10 flushes or 10 squashes. The window of the present RTL
+holds 23,976 lookups, 17,975 writebacks and 17,711 validations, and the run
+makes 7,362 predictions, 41 flushes and 2,428 queue-full drops. The 271
+validations missing from three a cycle all fall in 97 edges within 24 edges
+of one of the 40 squashes. The runs ``sustained +seed=10``, ``11`` and ``19``
+read 2.948, 2.977 and 2.918 validations a cycle.
+
+4.1 Validations after a squash
+------------------------------
+
+The figure stays below the specification's three validations in every cycle
+because a queue of 24 entries cannot carry them across a squash. Let a
+mispredicted writeback be captured at edge W. Its flush is registered at W+2
+and the squash from the next instruction is captured at W+3. The lookups of
+the new path are accepted from W+3 on and may be written back from W+8, so the
+15 writebacks captured at W+3 to W+7 must belong to instructions older than
+the mispredicted one, whose entries were all written by edge W. An entry
+validated at edge V was written at V-2 or earlier and can be allocated again
+at V+2, so the 12 entries validated at W-1 to W+2 are also held at the
+allocation edge W. Three validations in every cycle therefore need 27 entries
+at that edge, and at least three validations are lost at every flush with
+``QUEUE_DEPTH`` at 24. The core model does not reach that bound at every
+squash, because the entries left over from younger instructions share the
+queue and chains of flushes leave no time to rebuild the reserve. The run
+loses 6.8 validations per squash on average, and 3 at an isolated squash at
+best.
+
+In the workload run, for example, ROB index 159 is written back at edge 702
+with a mispredicted value. ``fl_valid`` with ``fl_rob`` 159 is registered at
+704 and the squash from 160 is captured at 705. The queue then holds 12
+entries of instructions older than 160, which are validated at 705 to 708.
+The three writebacks captured at 709 (ROB indices 491, 492 and 496) find no
+entry, and the lookups accepted at 705 are written back from 710 on.
+
+The goal ``bench_validations_per_cycle`` of at least 3.0 therefore fails, and
+stands as a miss in ``tb/pending``. A depth of 27 entries is the least with
+which three validations through a flush are possible, within the accepted
+range of 24 to 40.
