@@ -258,35 +258,161 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
 
 # ============================================================================
-# Hand-off views: abstract, Liberty per corner, netlist, parasitics, constraints
+# Hand-off views: GDS, abstract, netlist, parasitics, Liberty, constraints
 # ============================================================================
 
-VIEWS_DIR := $(BUILD)/views
-VIEWS_SDC := $(VIEWS_DIR)/constraints
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_WORK    := $(BUILD)/views_work
+VIEWS_CORNERS := slow fast
+VIEWS_MODES   := func shift
+VIEWS_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-views: $(VIEWS_DIR)/vpu_fast.lib
+# The views' slack is held to the sign-off run of the same layout; another
+# run's record can be named for trials.
+VIEWS_RECORD ?= $(BUILD)/signoff/vpu/report.json
 
-# The constraints without set_driving_cell: a model written with it counts
-# the port driver into every arc.
-$(VIEWS_SDC)/func.sdc: constraints/func.sdc constraints/common.tcl
-	mkdir -p $(VIEWS_SDC)
-	grep -v "^set_driving_cell" constraints/common.tcl > $(VIEWS_SDC)/common.tcl
-	sed 's|^source constraints/common.tcl|source $(VIEWS_SDC)/common.tcl|' constraints/func.sdc > $@.new
-	grep -q "^source $(VIEWS_SDC)/common.tcl" $@.new
-	! grep -q "set_driving_cell" $@.new $(VIEWS_SDC)/common.tcl
+# Table interpolation left at most 1.2 ps between the model and the block
+VIEWS_PORT_TOLERANCE_PS ?= 5
+
+VIEW_FILES := vpu.gds vpu.lef vpu.v vpu_func.sdc vpu_shift.sdc derive_platform.py \
+  $(foreach corner,$(VIEWS_CORNERS),vpu_$(corner).spef vpu_$(corner).lib)
+VIEW_CHECKS := check-view-layers check-view-abstract check-view-sdc check-view-timing check-view-liberty
+
+.PHONY: views check-views $(VIEW_CHECKS) check-views-selftest
+
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) check-views
+
+# Layout, netlist and the stack derivation as they are
+$(VIEWS_DIR)/vpu.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/vpu.v: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.v $@
+
+$(VIEWS_DIR)/derive_platform.py: flow/derive_platform.py
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/vpu.lef: $(RESULTS)/6_final.gds flow/views_abstract.tcl
+	mkdir -p $(VIEWS_WORK)
+	DESIGN_ODB=$(RESULTS)/6_final.odb LEF_OUT=$@ \
+	  $(PNR) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log
+
+# Parasitics as sign-off extracts them; the kit has one RC corner, so the
+# fast file is a copy of the slow one.
+$(VIEWS_DIR)/vpu_slow.spef: $(RESULTS)/6_final.gds flow/views_spef.tcl
+	mkdir -p $(VIEWS_WORK)
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def LEFS="$(VIEWS_LEFS)" SPEF=$@.new \
+	  openroad -threads $(THREADS) -no_splash -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log
 	mv $@.new $@
 
-$(VIEWS_DIR)/vpu_fast.lib: $(RESULTS)/6_final.gds $(VIEWS_SDC)/func.sdc flow/views.tcl flow/slow_corner.tcl
-	for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef \
-	    CORNER=$$corner SDC_DIR=$(VIEWS_SDC) OUT_DIR=$(VIEWS_DIR) \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log; \
+$(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.spef
+	cp $< $@
+
+# Constraints of each mode, written by the timer on the final layout
+$(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_FILES) \
+  flow/views_sdc.tcl flow/views_libraries.tcl
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_slow.spef \
+	  MODE=$* SDC_OUT=$@.new $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log
+	mv $@.new $@
+
+# Timing model of each corner, one session a corner
+$(VIEWS_DIR)/vpu_%.lib: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
+  flow/views.tcl flow/views_libraries.tcl
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
+	  CORNER=$* SDC=$(VIEWS_DIR)/vpu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc LIB_OUT=$@.new \
+	  $(PNR) flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log
+	mv $@.new $@
+
+# OpenSTA leaves the registers behind a clock gate untimed where the gate's
+# enable or test enable is held, because of the condition on the gate's
+# clock arc. The timing check reads a copy of the sequential libraries
+# without it.
+VIEWS_SEQ_DIR := $(VIEWS_WORK)/liberty
+
+$(VIEWS_SEQ_DIR)/copied: $(PLATFORM)/CHANGES.txt
+	mkdir -p $(VIEWS_SEQ_DIR)
+	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_{L,SL,R}VT_{SS,FF}_nldm_220123.lib; do \
+	  sed '/timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $$lib \
+	    > $(VIEWS_SEQ_DIR)/$$(basename $$lib); \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/vpu.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/vpu.spef
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu.gds
-	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks of the views against the block
+# ----------------------------------------------------------------------------
+
+check-views: $(VIEW_CHECKS)
+
+check-view-layers: $(VIEWS_DIR)/vpu.gds
+	python3 scripts/check_layers.py --gds $< --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt
+
+check-view-abstract: $(VIEWS_DIR)/vpu.lef
+	python3 scripts/check_view_abstract.py --lef $< --def $(RESULTS)/6_final.def
+
+check-view-sdc: $(VIEWS_DIR)/vpu_func.sdc $(VIEWS_DIR)/vpu_shift.sdc
+	python3 scripts/check_view_sdc.py $^
+
+# The netlist, parasitics and constraints in a fresh session of each mode
+# and corner
+check-view-timing: $(addprefix $(VIEWS_DIR)/,vpu.v vpu_func.sdc vpu_shift.sdc vpu_slow.spef vpu_fast.spef) \
+  $(VIEWS_SEQ_DIR)/copied flow/views_timing.tcl flow/views_libraries.tcl
+	mkdir -p $(VIEWS_WORK)/timing
+	printf "mode\tcorner\tsetup_ps\thold_ps\n" > $(VIEWS_WORK)/timing/slack.tsv
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM) SEQ_DIR=$(VIEWS_SEQ_DIR) NETLIST=$(VIEWS_DIR)/vpu.v \
+	    SPEF=$(VIEWS_DIR)/vpu_$$corner.spef SDC=$(VIEWS_DIR)/vpu_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	    REPORT=$(VIEWS_WORK)/timing/slack.tsv \
+	    sta -threads $(THREADS) -no_splash -exit flow/views_timing.tcl \
+	    > $(VIEWS_WORK)/timing/$${mode}_$$corner.log; \
+	done; done
+	python3 scripts/check_view_timing.py --record $(VIEWS_RECORD) --def $(RESULTS)/6_final.def \
+	  --slacks $(VIEWS_WORK)/timing/slack.tsv --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+
+# The port slack of the model against the block's, at each corner
+check-view-liberty: $(addprefix $(VIEWS_DIR)/,vpu.v vpu_func.sdc $(foreach corner,$(VIEWS_CORNERS),vpu_$(corner).lib vpu_$(corner).spef)) \
+  flow/views_ports.tcl flow/views_libraries.tcl
+	mkdir -p $(VIEWS_WORK)/ports
+	failed=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM) CORNER=$$corner NETLIST=$(VIEWS_DIR)/vpu.v SPEF=$(VIEWS_DIR)/vpu_$$corner.spef \
+	    SDC=$(VIEWS_DIR)/vpu_func.sdc REPORT=$(VIEWS_WORK)/ports/block_$$corner.tsv \
+	    $(PNR) flow/views_ports.tcl > $(VIEWS_WORK)/ports/block_$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM) CORNER=$$corner NETLIST=$(VIEWS_DIR)/vpu.v MODEL=$(VIEWS_DIR)/vpu_$$corner.lib \
+	    SDC=$(VIEWS_DIR)/vpu_func.sdc REPORT=$(VIEWS_WORK)/ports/model_$$corner.tsv \
+	    $(PNR) flow/views_ports.tcl > $(VIEWS_WORK)/ports/model_$$corner.log; \
+	  python3 scripts/check_view_liberty.py --corner $$corner --tolerance-ps $(VIEWS_PORT_TOLERANCE_PS) \
+	    --block $(VIEWS_WORK)/ports/block_$$corner.tsv --model $(VIEWS_WORK)/ports/model_$$corner.tsv || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Bad cases of the view checks
+# ----------------------------------------------------------------------------
+
+VIEWS_CASES := tests/cases
+
+# Each check must miss on its bad case with exit status 1
+check-views-selftest:
+	@mkdir -p $(OWN_CHECKS_LOG)
+	@$(call expect_miss,python3 scripts/check_view_abstract.py --lef $(VIEWS_CASES)/views_abstract/block.lef \
+	  --def $(VIEWS_CASES)/views_abstract/block.def,view_abstract,"FAIL abstract: 4 differences")
+	@$(call expect_miss,python3 scripts/check_view_sdc.py $(VIEWS_CASES)/views_sdc/sources_helper.sdc,view_sdc,\
+	  "FAIL sdc: 4 faults")
+	@$(call expect_miss,python3 scripts/check_view_timing.py --record $(VIEWS_CASES)/views_timing/report.json \
+	  --def $(VIEWS_CASES)/views_timing/block.def --slacks $(VIEWS_CASES)/views_timing/far_hold.tsv \
+	  --modes func shift --corners slow fast,view_timing,"FAIL timing: 1 of 8 slacks are over 25.0 ps off")
+	@$(call expect_miss,python3 scripts/check_view_timing.py --record $(VIEWS_CASES)/views_timing/report.json \
+	  --def $(VIEWS_CASES)/views_timing/other_block.def --slacks $(VIEWS_CASES)/views_timing/far_hold.tsv \
+	  --modes func shift --corners slow fast,view_timing_record,"is of another layout")
+	@$(call expect_miss,python3 scripts/check_view_liberty.py --corner slow --tolerance-ps 5 \
+	  --block $(VIEWS_CASES)/views_liberty/block.tsv --model $(VIEWS_CASES)/views_liberty/model.tsv,view_liberty,\
+	  "FAIL liberty: 2 port arcs")
+	@echo "view checks reject their bad cases"
 
 # ============================================================================
 # CI flow: through global placement, with its checks
