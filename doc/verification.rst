@@ -336,6 +336,6 @@ The three writebacks captured at 709 (ROB indices 491, 492 and 496) find no
 entry, and the lookups accepted at 705 are written back from 710 on.
 
 The goal ``bench_validations_per_cycle`` of at least 3.0 therefore fails, and
-stands as a miss in ``signoff/pending``. A depth of 27 entries is the least with
-which three validations through a flush are possible, within the accepted
+stands as a miss in ``signoff/pending``. A depth of 27 entries is the least
+with which three validations through a flush are possible, within the accepted
 range of 24 to 40.
