@@ -195,24 +195,28 @@ $(RESULTS)/5_3_fillcell.odb: $(FLOW_DIR)/timing/grt_func.rpt $(STAMPS)/route.sha
 # ECO: delay cells on the hold endpoints that remain after routing
 # ============================================================================
 
-STAGE_INPUTS_eco := flow/config.mk flow/eco.tcl flow/eco_hold.tcl flow/eco_extract.tcl \
-  flow/slow_corner.tcl $(SDC_FILES)
+STAGE_INPUTS_eco := flow/config.mk flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl \
+  flow/write_def.tcl flow/slow_corner.tcl $(SDC_FILES)
 
 ECO_DIR    := $(FLOW_DIR)/eco
 ECO_ROUNDS := 3
+ECO_HOLD_TARGET_PS := $(shell sed -n 's/^export ECO_HOLD_TARGET_PS *= *//p' flow/config.mk)
 
 .PHONY: eco
 
 eco: $(RESULTS)/5_route.odb
 
+# Extraction runs in openroad on the layout's DEF (see extract.tcl)
+EXTRACT := openroad -no_splash -exit flow/extract.tcl
+
 # $(call eco_timing,ODB,FOLDER) extracts a routed step and lists its hold
 # endpoints under the target in each mode at each corner, a session each.
 define eco_timing
 	mkdir -p $(2)
-	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef \
-	  $(PNR) flow/eco_extract.tcl > $(2)/extract.log
+	DESIGN_ODB=$(1) DESIGN_DEF=$(2)/layout.def $(PNR) flow/write_def.tcl > $(2)/def.log
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(2)/layout.def SPEF=$(2)/layout.spef $(EXTRACT) > $(2)/extract.log
 	pids=""; \
-	for mode in func shift; do for corner in fast slow; do \
+	for mode in func shift; do for corner in fast typical slow; do \
 	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef MODE=$$mode CORNER=$$corner \
 	    HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ENDPOINTS=$(2)/$${mode}_$$corner.txt \
 	    $(PNR) flow/eco_hold.tcl > $(2)/$${mode}_$$corner.log & pids="$$pids $$!"; \
@@ -241,13 +245,14 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 
 .PHONY: eco-timing
 eco-timing:
+	test -n "$(ECO_HOLD_TARGET_PS)"
 	$(call eco_timing,$(ECO_ODB),$(ECO_TIMING_DIR))
 
 # ============================================================================
 # Finish: fill, final report with extraction, and the merged GDS
 # ============================================================================
 
-STAGE_INPUTS_final := flow/config.mk
+STAGE_INPUTS_final := flow/config.mk flow/extract.tcl
 
 gds: $(RESULTS)/6_final.gds
 
@@ -255,7 +260,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FLOW_DIR)/def/10_final.def
 	cp $(RESULTS)/6_final.odb $(FLOW_DIR)/def/10_final.odb
-	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef)
+	mkdir -p $(FLOW_DIR)/timing
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def SPEF=$(FLOW_DIR)/timing/final.spef \
+	  $(EXTRACT) > $(FLOW_DIR)/timing/final_extract.log
+	$(call stage_timing,final,$(RESULTS)/6_final.odb,$(FLOW_DIR)/timing/final.spef)
 
 # ============================================================================
 # Hand-off views: GDS, abstract, netlist, parasitics, Liberty, constraints
@@ -474,7 +482,7 @@ equivalence: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
 OWN_CHECKS_LOG := $(BUILD)/own_checks
 FINAL_DEF      := $(RESULTS)/6_final.def
 FINAL_GDS      := $(RESULTS)/6_final.gds
-FINAL_SPEF     := $(RESULTS)/6_final.spef
+FINAL_SPEF     := $(FLOW_DIR)/timing/final.spef
 POWER_TABLE    := $(BUILD)/signoff/vpu/power/instances.tsv
 
 .PHONY: check-layers check-tracks check-vt check-clock-tree check-macro-power check-own-selftest

@@ -91,10 +91,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Setup alone is repaired after placement (place_repair.tcl); hold waits
-# for the clock tree. The margins are in ps.
+# for the clock tree and is repaired on global routes. The margins are in
+# ps. From global route to sign-off, hold fell by up to 8.8 ps at ends that
+# the repair had left within 15 ps (run 04, record 05), so the hold margin
+# is 10 ps.
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 5
+export HOLD_SLACK_MARGIN  = 10
 
 # Wires were estimated up to a quarter faster than extraction finds them:
 # a hold buffer that met its 320 ps slew limit on global routes reached
@@ -136,5 +139,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_done.tcl
 # ============================================================================
 
 # Hold slack in ps that each endpoint keeps after the ECO, in each mode at
-# each corner, on the layout's own extraction
+# each corner. The ECO's extraction equals sign-off's, and its timer read
+# up to 0.6 ps less slack than sign-off's on run 05; the rest covers the new
+# cells' own wires.
 export ECO_HOLD_TARGET_PS = 2

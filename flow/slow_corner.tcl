@@ -10,7 +10,7 @@
 # built, so that the port budgets count from the mean clock arrival.
 proc load_corner {corner platform_dir design_odb sdc {parasitics placement} {tree_built 0}} {
   set lib_dir $platform_dir/lib/NLDM
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach flavour {LVT SLVT RVT} {
     foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
       read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${date}.lib$suffix

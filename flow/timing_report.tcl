@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Environment: PLATFORM_DIR, DESIGN_ODB, MODE (func or shift), REPORT, and
-# optionally CORNER (slow, the default, or fast), PARASITICS (placement,
+# optionally CORNER (slow, the default, typical or fast), PARASITICS (placement,
 # the default, global_routing or a SPEF file) and TREE_BUILT (1 behind the
 # clock tree). Before the tree the clocks are ideal; the mode's constraints
 # bring the uncertainty, the derates and the case analysis.
