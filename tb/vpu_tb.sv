@@ -574,6 +574,7 @@ module vpu_tb;
     if (!window_open && lanes == LANES && ports == PORTS) begin
       window_open = 1;
       window_first_edge = model.edge_number;
+      window_squash_edge = model.edge_number;
     end
     if (!window_open) return;
     window_last_edge = model.edge_number;
@@ -594,8 +595,8 @@ module vpu_tb;
   // squash only instructions older than the squash are due. Their entries
   // shared the queue with the 12 validated in the four edges before, so at
   // most 12 of the 15 needed can be there. The queue then regains one entry
-  // a cycle at best, so edges up to REFILL_EDGES after a squash are counted
-  // apart.
+  // a cycle at best, so edges up to REFILL_EDGES after a squash, or after the
+  // window opens with an empty queue, are counted apart.
   function automatic void count_window_validations();
     int capture;
     capture = model.edge_number - 1;
@@ -624,7 +625,7 @@ module vpu_tb;
   // Core settings of the workload
   localparam int WORKLOAD_SKIP_AGE     = 56;
   localparam int WORKLOAD_MAX_INFLIGHT = 252;
-  localparam int WORKLOAD_PHASED_SLOTS = 4;
+  localparam int WORKLOAD_PHASED_SLOTS = 5;
   localparam int REFILL_EDGES          = QUEUE_DEPTH;
 
   initial begin
@@ -904,7 +905,7 @@ module vpu_tb;
     $display("WINDOW: edges %0d to %0d, %0d cycles, %0d lookups, %0d writebacks, %0d validations, %0d short edges",
              window_first_edge, window_last_edge, window_cycles, window_lookups, window_writebacks, window_validations,
              window_short_edges);
-    $display("WINDOW: %0d validations missing in %0d refill edges after squashes, %0d edges short of validations elsewhere",
+    $display("WINDOW: %0d validations missing in %0d refill edges after the start and squashes, %0d edges short elsewhere",
              window_refill_loss, window_refill_edges, window_unvalidated_edges);
     $display("WORKLOAD: %0d lookups, %0d writebacks, %0d early writes, %0d flushes, %0d squashes, %0d retired",
              core.lookups, core.writebacks, core.early_writes, core.flushes_seen, core.squashes, core.retired);
