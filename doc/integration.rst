@@ -159,20 +159,41 @@ block, not across it.
 8 Hand-off views
 ================
 
-``make views`` builds the views below into ``build/views`` from the final
-layout. They come from a layout that is not signed off (section 10).
+``make views`` writes the views below into ``build/views`` from the final
+routed database of the layout flow, and then checks each one against the
+block it came from. They come from a layout that is not signed off
+(section 10). The table gives each file with the step that makes it.
 
-==========  ================================================================
-View        Content
-==========  ================================================================
-GDS         merged layout on the seven-layer stack, macros included
-LEF         abstract with the outline, pins on M4 to M7, and obstructions
-Liberty     timing view of the block at the SS corner (setup and hold) and
-            the FF corner (hold)
-Netlist     Verilog netlist of the final layout, scan chains stitched
-SPEF        extracted parasitics, one file per corner
-SDC         the block's constraints for the ``func`` and ``shift`` modes
-==========  ================================================================
+======================  ==============================================  ==================================
+File                    Content                                         Made by
+======================  ==============================================  ==================================
+``vpu.gds``             merged layout on the seven-layer stack,         GDS merge at the end of the layout
+                        macros included, no shape on M8, M9, V7 or V8   flow (``make gds``), copied
+``vpu.lef``             abstract: outline, signal pins on M4 (west      the router, from the final
+                        and east) and M5 (north and south), VDD and     database
+                        VSS on the M7 strap ends, obstructions
+``vpu.v``               Verilog netlist of the final layout, scan       final stage of the layout flow,
+                        chains stitched                                 copied
+``vpu_slow.spef``,      parasitics extracted with the kit's rules and   OpenROAD's extraction on the final
+``vpu_fast.spef``       the platform's cut resistances, as sign-off     DEF; the kit has one RC corner,
+                        extracts them                                   so the two files are equal
+``vpu_slow.lib``,       timing model of the ``func`` mode at SS         the router, one session a corner,
+``vpu_fast.lib``        (0.63 V, 100 C) and FF, with the clock          from ``vpu_func.sdc`` without the
+                        insertion delay                                 port driving cell
+``vpu_func.sdc``,       stand-alone constraints of each mode: clocks,   the timer, on the final layout,
+``vpu_shift.sdc``       case analysis, derates, port budgets against    after reading the mode's
+                        a register at the mean clock arrival, drivers,  constraints with the tree built
+                        loads and exceptions
+``derive_platform.py``  derivation of the seven-layer platform from     copy of ``flow/derive_platform.py``
+                        the installed kit
+======================  ==============================================  ==================================
+
+The timing model counts every arc from ``core_clk``, the AXI4-Lite ports
+included, so the top times those ports against the ``core_clk`` edges that
+``axi_phase`` marks. Its setup and hold arcs already hold the block's 5%
+derates, while its clock-to-output arcs are nominal and take the top's 5%
+cell derate on the block's instance. The bound on the raw ``rst_n`` wire
+ignores clock latency and has no Liberty arc, so the top must set it again.
 
 9 Make targets
 ==============
