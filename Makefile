@@ -273,9 +273,6 @@ VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views_work
 VIEWS_CORNERS := slow fast
 VIEWS_MODES   := func shift
-VIEWS_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 # The views' slack is held to the sign-off run of the same layout; another
 # run's record can be named for trials.
@@ -312,10 +309,9 @@ $(VIEWS_DIR)/vpu.lef: $(RESULTS)/6_final.gds flow/views_abstract.tcl
 
 # Parasitics as sign-off extracts them; the kit has one RC corner, so the
 # fast file is a copy of the slow one.
-$(VIEWS_DIR)/vpu_slow.spef: $(RESULTS)/6_final.gds flow/views_spef.tcl
+$(VIEWS_DIR)/vpu_slow.spef: $(RESULTS)/6_final.gds flow/extract.tcl
 	mkdir -p $(VIEWS_WORK)
-	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def LEFS="$(VIEWS_LEFS)" SPEF=$@.new \
-	  openroad -threads $(THREADS) -no_splash -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def SPEF=$@.new $(EXTRACT) > $(VIEWS_WORK)/spef.log
 	mv $@.new $@
 
 $(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.spef
