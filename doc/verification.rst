@@ -109,14 +109,14 @@ back give their values back, so strided values stay in program order.
 
 The workload's program holds 40% random, 40% constant, 5% strided and 15%
 history-dependent values, where a history-dependent value is a function of the
-context tag. Four more instructions of the program, at random places, hold
+context tag. Five more instructions of the program, at random places, hold
 values that are constant over runs of 24 to 72 instances. Each change of run
 is a misprediction of a confident entry, so every program makes flushes of
 its own, whatever its random mix gives. A strided instance written back just
 before its squash trains the table too late for the refetched instance, which
 takes the next value, so that instance can be mispredicted in turn. This gives
-chains of flushes about 9 cycles apart. The workload run makes 40 flushes and
-squashes, and programs 1 to 25 make 22 to 60.
+chains of flushes about 9 cycles apart. The workload run makes 44 flushes and
+squashes, and programs 1 to 100 make 16 to 94.
 
 The duty checker follows the inputs captured at each edge and reports a
 ``DUTY VIOLATION`` for every breach of the core duties of the interface
@@ -180,7 +180,8 @@ Run                     Cycles  Cases                                           
 ======================  ======  ====================================================  ===============================
 ``workload``            6,253   four lookups in every cycle of a 5,994-cycle window   throughput, latency bounds,
                                 after reset and the walk, and three validations in    DR-2, power activity
-                                every cycle outside the refills after squashes,
+                                every cycle outside the refills after its start
+                                and after squashes,
                                 with predictions, mispredictions, flushes,
                                 squashes and training; counters read every 200
                                 cycles
@@ -258,7 +259,7 @@ Run                     Cycles  Cases                                           
                                 comparing every output the file marks as defined,
                                 with the bench's own reference checking every
                                 cycle as well
-``sustained +seed=10``  6,257   the workload on programs 10, 11 and 19, which         throughput, DR-2
+``sustained +seed=10``  6,255   the workload on programs 10, 11 and 19, which         throughput, DR-2
 ``sustained +seed=11``  6,255   failed its criteria before the refetch kept the
 ``sustained +seed=19``  6,251   squashed path and the program had values of its
                                 own to mispredict (section 1.2); no figures
@@ -290,7 +291,7 @@ the ports. The values below are those of ``signoff run signoff/vpu.toml
 Figure                               Value    Meaning
 ===================================  =======  =========================================
 ``lookups_per_cycle``                4.000    accepted lookup lanes per cycle
-``validations_per_cycle``            2.954    writebacks that found their queue entry,
+``validations_per_cycle``            2.951    writebacks that found their queue entry,
                                               per cycle
 ``lookup_to_early_write_cycles``     3        from acceptance to ``ew_valid``
 ``writeback_to_flush_cycles``        2        from writeback capture to ``fl_valid``
@@ -299,14 +300,16 @@ Figure                               Value    Meaning
 
 The run fails when any edge of the window carries fewer than four lookups,
 when an edge more than 24 edges (``REFILL_EDGES``, one queue depth) after the
-last squash validates fewer than three writebacks, when the window is shorter
-than 5,000 cycles, or when it makes fewer than 1,000 predictions, 1,000
-correct predictions, 10 flushes or 10 squashes. The window of the present RTL
-holds 23,976 lookups, 17,975 writebacks and 17,711 validations, and the run
-makes 7,362 predictions, 41 flushes and 2,428 queue-full drops. The 271
-validations missing from three a cycle all fall in 97 edges within 24 edges
-of one of the 40 squashes. The runs ``sustained +seed=10``, ``11`` and ``19``
-read 2.948, 2.977 and 2.918 validations a cycle.
+window's first edge and after the last squash validates fewer than three
+writebacks, when the window is shorter than 5,000 cycles, or when it makes
+fewer than 1,000 predictions, 1,000 correct predictions, 10 flushes or 10
+squashes. The queue is empty when the window opens, as after a squash. The
+window of the present RTL holds 23,976 lookups, 17,975 writebacks and 17,690
+validations, and the run makes 7,466 predictions, 45 flushes and 2,455
+queue-full drops. The 292 validations missing from three a cycle all fall in
+108 edges within 24 edges of one of the 44 squashes. The runs ``sustained
++seed=10``, ``11`` and ``19`` read 2.931, 2.971 and 2.917 validations a cycle,
+and programs 1 to 100 read 2.870 to 2.985.
 
 4.1 Validations after a squash
 ------------------------------
@@ -325,15 +328,15 @@ at that edge, and at least three validations are lost at every flush with
 ``QUEUE_DEPTH`` at 24. The core model does not reach that bound at every
 squash, because the entries left over from younger instructions share the
 queue and chains of flushes leave no time to rebuild the reserve. The run
-loses 6.8 validations per squash on average, and 3 at an isolated squash at
+loses 6.6 validations per squash on average, and 3 at an isolated squash at
 best.
 
-In the workload run, for example, ROB index 159 is written back at edge 702
-with a mispredicted value. ``fl_valid`` with ``fl_rob`` 159 is registered at
-704 and the squash from 160 is captured at 705. The queue then holds 12
-entries of instructions older than 160, which are validated at 705 to 708.
-The three writebacks captured at 709 (ROB indices 491, 492 and 496) find no
-entry, and the lookups accepted at 705 are written back from 710 on.
+In the workload run, for example, ROB index 408 is written back at edge 637
+with a mispredicted value. ``fl_valid`` with ``fl_rob`` 408 is registered at
+639 and the squash from 409 is captured at 640. The queue then holds 12
+entries of instructions older than 409, which are validated at 640 to 643.
+The three writebacks captured at 644 (ROB indices 233, 239 and 242) find no
+entry, and the lookups accepted at 640 are written back from 645 on.
 
 The goal ``bench_validations_per_cycle`` of at least 3.0 therefore fails, and
 stands as a miss in ``signoff/pending``. A depth of 27 entries is the least
