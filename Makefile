@@ -126,7 +126,7 @@ $(FLOW_SDC): constraints/flow.sdc
 
 STAGE_INPUTS_global_place := flow/config.mk flow/scan_stitch.tcl
 STAGE_INPUTS_place := flow/config.mk flow/dont_use.tcl flow/place_repair.tcl flow/place_done.tcl \
-  $(SDC_FILES)
+  flow/repair_report.tcl $(SDC_FILES)
 
 # Global placement with the chains stitched: the end of the CI flow
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
@@ -158,7 +158,8 @@ $(FLOW_DIR)/timing/func.rpt: $(RESULTS)/3_6_place_repair_timing.odb flow/timing_
 # Clock tree: trunk, balanced tree and repair behind it
 # ============================================================================
 
-STAGE_INPUTS_cts := flow/config.mk flow/cts.tcl flow/cts_done.tcl $(SDC_FILES)
+STAGE_INPUTS_cts := flow/config.mk flow/cts.tcl flow/cts_done.tcl flow/scan_reorder.tcl \
+  flow/repair_report.tcl $(SDC_FILES)
 
 cts: $(FLOW_DIR)/timing/cts_func.rpt
 

@@ -140,6 +140,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_done.tcl
 
 # Hold slack in ps that each endpoint keeps after the ECO, in each mode at
 # each corner. The ECO's extraction equals sign-off's, and its timer read
-# up to 0.6 ps less slack than sign-off's on run 05; the rest covers the new
+# up to 0.6 ps less slack than sign-off's on run 06; the rest covers the new
 # cells' own wires.
 export ECO_HOLD_TARGET_PS = 2

@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Chains follow the clock leaves before any hold repair
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # Hold into the macros (50 ps at every corner) takes delay cells on their
 # inputs. The platform bars every *xp* size, the delay cells among them, so
 # they are freed here for the repair.
@@ -23,10 +26,8 @@ repair_timing_helper
 detailed_placement
 check_placement
 
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $::env(FLOW_SCRIPTS)/repair_report.tcl
+report_repair_summary
 report_clock_skew
 
 write_def $::env(FLOW_DEF_DIR)/7_cts.def

@@ -17,10 +17,8 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SE
 
 detailed_placement
 check_placement
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+source $::env(FLOW_SCRIPTS)/repair_report.tcl
+report_repair_summary
 
 source_step_tcl POST REPAIR_TIMING_POST_PLACE
 orfs_write_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
