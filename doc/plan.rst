@@ -526,7 +526,7 @@ of the macro row and the core's edges in the database. The pairs are spread
 evenly, about 7.4 um apart (7.256 um on the present outline), from the one
 inside the south edge to the one inside the top of the row, and the last two
 pairs stand just above the row and just inside the north edge. M7 pairs of 0.544 um run every 7.04 um over the full height.
-On the layout of run 05, M6 takes 19.9% and M7 19.4% of their tracks.
+On the layout of run 06, M6 takes 19.9% and M7 19.4% of their tracks.
 
 9.2 Macro power
 ---------------

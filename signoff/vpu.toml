@@ -88,7 +88,7 @@ reason = "rst_n is asynchronous and enters only the two-flop reset synchronizer,
 # ----------------------------------------------------------------------------
 
 # Feed points: the ends of the M7 straps on the north and south die edges,
-# written by flow/power_sources.py from the final DEF of run 05. They move
+# written by flow/power_sources.py from the final DEF of run 06. They move
 # with the grid, so the script is run again after each change of it.
 [power]
 mode = "func"
