@@ -338,6 +338,15 @@ entries of instructions older than 409, which are validated at 640 to 643.
 The three writebacks captured at 644 (ROB indices 233, 239 and 242) find no
 entry, and the lookups accepted at 640 are written back from 645 on.
 
+A deeper queue helps only at isolated flushes. The entries left for a refill
+regrow by at most one a cycle, since four lookups arrive and three are
+validated, so a second flush 9 edges after the first finds at most 4 more
+than the first left. Holding three validations through such a pair needs
+about 38 entries. Runs of the workload on a copy of the RTL and the bench
+with ``QUEUE_DEPTH`` at 28 and at 32, which are not part of the design, gave a
+mean of 2.971 and 2.979 validations a cycle over programs 1 to 25, against
+2.956 at 24.
+
 The goal ``bench_validations_per_cycle`` of at least 3.0 therefore fails, and
 stands as a miss in ``signoff/pending``. A depth of 27 entries is the least
 with which three validations through a flush are possible, within the accepted
