@@ -272,7 +272,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views_work
-VIEWS_CORNERS := slow fast
+VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func shift
 
 # The views' slack is held to the sign-off run of the same layout; another
@@ -309,13 +309,13 @@ $(VIEWS_DIR)/vpu.lef: $(RESULTS)/6_final.gds flow/views_abstract.tcl
 	  $(PNR) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log
 
 # Parasitics as sign-off extracts them; the kit has one RC corner, so the
-# fast file is a copy of the slow one.
+# other corners' files are copies of the slow one.
 $(VIEWS_DIR)/vpu_slow.spef: $(RESULTS)/6_final.gds flow/extract.tcl
 	mkdir -p $(VIEWS_WORK)
 	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def SPEF=$@.new $(EXTRACT) > $(VIEWS_WORK)/spef.log
 	mv $@.new $@
 
-$(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.spef
+$(VIEWS_DIR)/vpu_typical.spef $(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.spef
 	cp $< $@
 
 # Constraints of each mode, written by the timer on the final layout
@@ -341,7 +341,7 @@ VIEWS_SEQ_DIR := $(VIEWS_WORK)/liberty
 
 $(VIEWS_SEQ_DIR)/copied: $(PLATFORM)/CHANGES.txt
 	mkdir -p $(VIEWS_SEQ_DIR)
-	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_{L,SL,R}VT_{SS,FF}_nldm_220123.lib; do \
+	for lib in $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_{L,SL,R}VT_{SS,TT,FF}_nldm_220123.lib; do \
 	  sed '/timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $$lib \
 	    > $(VIEWS_SEQ_DIR)/$$(basename $$lib); \
 	done
@@ -364,7 +364,7 @@ check-view-sdc: $(VIEWS_DIR)/vpu_func.sdc $(VIEWS_DIR)/vpu_shift.sdc
 
 # The netlist, parasitics and constraints in a fresh session of each mode
 # and corner
-check-view-timing: $(addprefix $(VIEWS_DIR)/,vpu.v vpu_func.sdc vpu_shift.sdc vpu_slow.spef vpu_fast.spef) \
+check-view-timing: $(addprefix $(VIEWS_DIR)/,vpu.v vpu_func.sdc vpu_shift.sdc $(VIEWS_CORNERS:%=vpu_%.spef)) \
   $(VIEWS_SEQ_DIR)/copied flow/views_timing.tcl flow/views_libraries.tcl
 	mkdir -p $(VIEWS_WORK)/timing
 	printf "mode\tcorner\tsetup_ps\thold_ps\n" > $(VIEWS_WORK)/timing/slack.tsv

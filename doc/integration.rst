@@ -175,11 +175,11 @@ File                    Content                                         Made by
 ``vpu.v``               Verilog netlist of the final layout, scan       final stage of the layout flow,
                         chains stitched                                 copied
 ``vpu_slow.spef``,      parasitics extracted with the kit's rules and   OpenROAD's extraction on the final
-``vpu_fast.spef``       the platform's cut resistances, as sign-off     DEF; the kit has one RC corner,
-                        extracts them                                   so the two files are equal
+``vpu_typical.spef``,   the platform's cut resistances, as sign-off     DEF; the kit has one RC corner,
+``vpu_fast.spef``       extracts them                                   so the three files are equal
 ``vpu_slow.lib``,       timing model of the ``func`` mode at SS         the router, one session a corner,
-``vpu_fast.lib``        (0.63 V, 100 C) and FF, with the clock          from ``vpu_func.sdc`` without the
-                        insertion delay                                 port driving cell
+``vpu_typical.lib``,    (0.63 V, 100 C), TT and FF, with the clock      from ``vpu_func.sdc`` without the
+``vpu_fast.lib``        insertion delay                                 port driving cell
 ``vpu_func.sdc``,       stand-alone constraints of each mode: clocks,   the timer, on the final layout,
 ``vpu_shift.sdc``       case analysis, derates, port budgets against    after reading the mode's
                         a register at the mean clock arrival, drivers,  constraints with the tree built

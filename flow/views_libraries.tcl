@@ -8,7 +8,7 @@
 # seq_dir is read from there instead.
 proc read_corner_liberty {platform_dir corner {seq_dir ""}} {
   set lib_dir $platform_dir/lib/NLDM
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach flavour {LVT SLVT RVT} {
     foreach {group date suffix} {AO 211120 .gz INVBUF 220122 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 ""} {
       set name asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${date}.lib$suffix

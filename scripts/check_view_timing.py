@@ -9,7 +9,7 @@ import hashlib
 import json
 import sys
 
-CORNER_TAGS = {"slow": "SS", "fast": "FF"}
+CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 HEADER = ["mode", "corner", "setup_ps", "hold_ps"]
 
 # Sign-off's record check lets a slack lie within this share of the period
@@ -108,14 +108,14 @@ def main():
     print(f"sign-off record {arguments.record} ({record.get('verdict', '?')}), layout {recorded[0]}")
 
     tolerance = RECORD_PERCENT / 100 * figures["period_ns"] * 1e3
-    print(f"{'mode':<6} {'corner':<6} {'check':<6} {'views ps':>10} {'sign-off ps':>12} {'diff ps':>9}  result")
+    print(f"{'mode':<6} {'corner':<8} {'check':<6} {'views ps':>10} {'sign-off ps':>12} {'diff ps':>9}  result")
     misses = []
     for mode, corner, check, view, signoff in rows:
         difference = view - signoff
         verdict = "pass" if abs(difference) <= tolerance else "FAIL"
         if verdict == "FAIL":
             misses.append(f"{check} at {mode}/{corner} is {abs(difference):.3f} ps off sign-off's")
-        print(f"{mode:<6} {corner:<6} {check:<6} {view:>10.3f} {signoff:>12.3f} {difference:>9.3f}  {verdict}")
+        print(f"{mode:<6} {corner:<8} {check:<6} {view:>10.3f} {signoff:>12.3f} {difference:>9.3f}  {verdict}")
     for miss in misses:
         print(f"  {miss}")
     if misses:
