@@ -406,7 +406,7 @@ check-views-selftest:
 	@mkdir -p $(OWN_CHECKS_LOG)
 	@$(call expect_miss,python3 scripts/check_view_abstract.py --lef $(VIEWS_CASES)/views_abstract/block.lef \
 	  --def $(VIEWS_CASES)/views_abstract/block.def,view_abstract,"FAIL abstract: 4 differences")
-	@$(call expect_miss,python3 scripts/check_view_sdc.py $(VIEWS_CASES)/views_sdc/sources_helper.sdc,view_sdc,\
+	@$(call expect_miss,python3 scripts/check_view_sdc.py $(VIEWS_CASES)/views_sdc/sources_outside.sdc,view_sdc,\
 	  "FAIL sdc: 4 faults")
 	@$(call expect_miss,python3 scripts/check_view_timing.py --record $(VIEWS_CASES)/views_timing/report.json \
 	  --def $(VIEWS_CASES)/views_timing/block.def --slacks $(VIEWS_CASES)/views_timing/far_hold.tsv \

@@ -1,6 +1,6 @@
 # ============================================================================
 # views_libraries.tcl
-# Corner Liberty and helpers of the view sessions
+# Corner Liberty and procedures of the view sessions
 # ============================================================================
 
 # The Liberty of the three flavours in use at one corner, the releases that

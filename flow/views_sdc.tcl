@@ -6,8 +6,8 @@
 # Environment: PLATFORM_DIR, DESIGN_ODB, SPEF, MODE and SDC_OUT. Runs from
 # the project's root, where the mode's constraints find the files they
 # source. The port budgets count from the mean clock arrival, which the
-# sourced helper measures on the routed tree, so the parasitics are read
-# before the constraints and again after their loads.
+# sourced sign-off procedures measure on the routed tree, so the
+# parasitics are read before the constraints and again after their loads.
 source [file join [file dirname [info script]] views_libraries.tcl]
 
 read_corner_liberty $::env(PLATFORM_DIR) slow

@@ -1,4 +1,4 @@
-# Constraints that lean on the sign-off helper and on the checkout
+# Constraints that lean on the sign-off install and on the checkout
 create_clock -name core_clk -period 1250 [get_ports core_clk]
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
