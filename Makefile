@@ -537,19 +537,21 @@ include tools/sim_checks.mk
 
 SIGNOFF_OUT  := $(BUILD)/signoff/vpu
 FINAL_NETLIST := $(RESULTS)/6_final.v
-OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-macro-power
+OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-macro-power check-floorplan
 
 .PHONY: signoff
 
 # The sign-off run writes the power table that the macro power check reads,
 # so the own checks follow it. Every step runs, and any failure fails.
-signoff: views
+# The views are checked against this run's sign-off record, so they follow it.
+signoff: gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
 	for step in $(OWN_FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 # ============================================================================
@@ -557,7 +559,7 @@ signoff: views
 # ============================================================================
 
 clean-flow:
-	rm -rf $(FLOW_DIR) $(FLOW_SDC) $(VIEWS_DIR)
+	rm -rf $(FLOW_DIR) $(FLOW_SDC) $(VIEWS_DIR) $(VIEWS_WORK)
 	rm -f $(foreach stage,floorplan global_place place cts grt route final,$(STAMPS)/$(stage).sha)
 
 # ============================================================================
@@ -581,7 +583,7 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
 
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
-  xcheck-rtl ci-flow early check-floorplan equivalence scan-shift
+  check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift
 
 .PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest
 
