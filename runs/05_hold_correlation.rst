@@ -11,9 +11,10 @@ Run 04 missed hold at FF by 0.135 ps at one endpoint, where the flow's own
 final timing read +3.4 ps. This record finds where the difference comes
 from, derives the flow's hold target from it, counts the hold buffers of
 run 04 by the endpoints they serve, and tests a scan chain order that
-follows the clock tree. No new layout was built. Every figure comes from
-scratch sessions on copies of the run 04 databases (commit ae8cc52) and
-from the whole sign-off run of that layout.
+follows the clock tree. The figures come from scratch sessions on copies
+of the run 04 databases (commit ae8cc52), from the whole sign-off run of
+that layout, and from trial layouts built from run 04's placement
+(section 6).
 
 1 Worst endpoints
 =================
@@ -131,8 +132,9 @@ largest fall seen (8.8 ps) with 1.2 ps left and the macro pins with 3.2 ps
 left. The final report should extract as sign-off does: OpenRCX with the
 kit's rules and sign-off's cut resistances, one file for every corner. It
 then equals sign-off to 0.01 ps (the router's timer on sign-off's SPEF
-reads -0.143 ps), so a miss shows in the flow before sign-off. Neither
-change is made by this run.
+reads -0.143 ps), so a miss shows in the flow before sign-off. The margin
+alone was not enough in the trials of section 6, because the slew repair
+that follows the hold repair on global routes can undo it.
 
 4 Hold buffers of run 04
 ========================
@@ -207,7 +209,8 @@ and the scan-link share falls by 70%. Applied in proportion to the 3,208
 scan-link buffers of the routed run 04 layout, it would leave about 1,000.
 The price is 19.7 mm more scan wire, and the setup WNS after the tree step
 fell from +66.4 to +43.7 ps. The longer scan wires load the flops' QN nets
-and are the likely cause, but the paths have not been traced.
+and are the likely cause, but the paths have not been traced. After the
+later repairs the routed trial reads +65.3 ps (section 6).
 
 Splitting a leaf's flops into separate groups where they lie more than 5, 10
 or 20 um apart along the strip was tried as well. It added only 5.3, 9.7 and
@@ -218,12 +221,52 @@ The scan shift simulation passed on the reordered netlist with the new list
 (28 chains, 354,432 checks) and failed with the old list (174,496 checks
 wrong).
 
-6 Not run
+6 Trials through the flow
+=========================
+
+The flow as of commit 8de32d0 was run from run 04's ``3_place.odb`` to the
+final report in scratch work folders, once for each setting below, with nothing
+else changed. Each final DEF was extracted with OpenRCX and sign-off's cut
+resistances, and hold at FF and setup at SS were timed on that file, which
+gave -0.143 ps for run 04's own settings against sign-off's -0.135 ps.
+"Slew first" moves ``repair_design`` in ``global_route_done.tcl`` ahead of
+the hold repair. Slack is in ps, and ``shift`` gave the same hold as
+``func`` in every trial. Overflow is the global route's, in tracks, and DRC
+counts the router's violations.
+
+==================================  =========  ========  ============  =============  ========  ===
+Setting                             Hold, FF   Setup SS  Hold buffers  On scan links  Overflow  DRC
+==================================  =========  ========  ============  =============  ========  ===
+run 04 (margin 5)                   -0.143     +62.7     5,255         3,208          102       0
+margin 10                           -0.190     +65.6     8,725         6,500          115       0
+slew first, margin 5                +1.60      +61.2     5,262         3,212          102       0
+slew first, margin 10               +3.62      +65.6     8,725         6,496          115       0
+reorder, margin 5                   +5.58      +65.3     3,528         1,293          152       0
+reorder, margin 10                  +4.72      +59.9     4,255         1,905          105       0
+reorder, slew first, margin 5       +5.58      +65.3     3,528         1,293          152       0
+reorder, slew first, margin 10      +7.67      +62.8     4,258         1,906          105       0
+==================================  =========  ========  ============  =============  ========  ===
+
+With the margin at 10 ps and the old order, four macro data pins ended at
+4 to 5 ps on the final global routes and at -0.19 to +1.19 ps after
+extraction. The hold buffer in front of the worst of them
+(``gen_bank[1]...u_sram_context.u_macro/wdata_in[29]``) was a HB2xp67 delay
+cell behind the tree and a BUFx2 SLVT buffer after global route. The slew
+repair had resized it after the hold repair, and nothing checked hold
+again. With the slew repair first, the same pin ends at +34.3 ps. Run 04's
+worst buffer (``hold12884``) went the same way, from HB2xp67 to BUFx2 SLVT.
+
+The reorder halves the hold buffers at either margin and keeps setup. The
+three changes together (reorder, slew first, 10 ps) gave +7.7 ps of hold at
+FF with 4,258 hold buffers, 997 fewer than run 04. One layout was built for
+each setting, so differences of 1 to 2 ps between trials are within the
+scatter that the repair's choices bring (reorder at 10 ps read less than
+at 5 ps).
+
+7 Not run
 =========
 
-No layout was routed with the new order, with the 10 ps margin or with the
-sign-off extraction in the final report, and no sign-off run was made. The
-hold-buffer figures after the global route, the routing overflow with the
-longer scan wires and the final setup slack are therefore not known. The
-reorder is not yet called by the flow. The power figures rest on the
-macros' typical-only view and are estimates.
+No sign-off run was made on the trial layouts. Their hold and setup are
+from the extraction and timing sessions that reproduced sign-off's figure
+on run 04. The power figures rest on the macros' typical-only view and are
+estimates.
