@@ -205,8 +205,8 @@ setup WNS after that repair (ps)         +66.4       +43.7
 
 The links that still miss all join two leaves (168), or start at a
 ``scan_in`` port (28). On the tree step the order saves 1,559 hold buffers,
-and the scan-link share falls by 70%. Applied in proportion to the 3,208
-scan-link buffers of the routed run 04 layout, it would leave about 1,000.
+and the scan-link share falls by 70%. Through the whole flow the scan links
+kept 1,293 hold buffers of run 04's 3,208 (section 6).
 The price is 19.7 mm more scan wire, and the setup WNS after the tree step
 fell from +66.4 to +43.7 ps. The longer scan wires load the flops' QN nets
 and are the likely cause, but the paths have not been traced. After the
