@@ -103,9 +103,9 @@ the technology change nothing in its output. The extra capacitance slows
 the short data paths more than the clock, so the flow reads hold about
 3.6 ps better at the worst endpoint. The cut resistances add about 9 ps to
 both clock paths and cancel for hold (+0.28 ps). The timers agree to
-0.01 ps on one SPEF. One corner against two makes no difference here: the
-flow's final report already loads one corner a session, and the two-corner
-finish report gives the same +3.38 ps. The macros' 10% derate, the
+0.01 ps on one SPEF. One corner against two makes no difference here,
+because the flow's final report already loads one corner a session, and
+the two-corner finish report gives the same +3.38 ps. The macros' 10% derate, the
 uncertainty and the SDC procedures are the same in both sessions.
 
 3 Hold target
@@ -159,9 +159,8 @@ the block's 69.4 mW.
 
 The hold buffers were then removed from a copy of the final database
 (``remove_buffers`` with all 5,255 names, of which the 7 that drive ports
-stayed) and
-hold was timed at FF with placement parasitics, which gives the slack each
-class needed.
+stayed) and hold was timed at FF with placement parasitics, which gives the
+slack each class needed.
 
 ==================  =========  ======  =============  ==========  ==============
 Class (``shift``)   Endpoints  Misses  Worst (ps)     TNS (ns)    Under 5 ps
