@@ -544,15 +544,44 @@ OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-ma
 # The sign-off run writes the power table that the macro power check reads,
 # so the own checks follow it. Every step runs, and any failure fails.
 # The views are checked against this run's sign-off record, so they follow it.
+# SIGNOFF_ARGS passes options such as --record to the sign-off command.
 signoff: gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed=1; \
 	for step in $(OWN_FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(FINAL_NETLIST) || failed=1; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views FAILED"; failed=1; }; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Layout figures for the documents
+# ============================================================================
+
+# Figures of the final layout and its sign-off run for the integration notes
+# and the plan's risks. Nothing is judged, but an input that cannot be read
+# fails the target. RISK_RUN names the run in the run table.
+RISK_DIR        ?= $(BUILD)/risk
+RISK_ODB        ?= $(RESULTS)/6_final.odb
+RISK_SPEF       ?= $(FINAL_SPEF)
+RISK_RECORD     ?= $(SIGNOFF_OUT)/report.json
+RISK_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv
+RISK_CONGESTION ?= $(FLOW_DIR)/reports/asap7/vpu/base/congestion.rpt
+
+.PHONY: risk-figures
+
+risk-figures:
+	test -n "$(RISK_RUN)"
+	mkdir -p $(RISK_DIR)
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RISK_ODB) SPEF=$(RISK_SPEF) CORNER=$$corner RUN=$(RISK_RUN) \
+	    RECORD=$(RISK_RECORD) POWER_TABLE=$(RISK_POWER) CONGESTION=$(RISK_CONGESTION) \
+	    FIGURES=$(RISK_DIR)/figures_$$corner.txt \
+	    $(PNR) scripts/risk_figures.tcl > $(RISK_DIR)/figures_$$corner.log; \
+	done
+	cat $(RISK_DIR)/figures_slow.txt $(RISK_DIR)/figures_fast.txt > $(RISK_DIR)/figures.txt
+	cat $(RISK_DIR)/figures.txt
 
 # ============================================================================
 # Cleaning
