@@ -19,9 +19,17 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 02    bbf0ca1   GDS, whole sign-off        +50.6      0       +1.8      45        0       211.7 x 105.8   ``02_first_route.rst``
 03    140fcf2   whole sign-off, OPEN       +50.6      0       +1.8      45        0       211.7 x 105.8   ``03_whole_signoff.rst``
 04    ae8cc52   whole sign-off, FAIL       +62.8      0       -0.135    102       0       211.7 x 105.8   ``04_grid_fix.rst``
+05    ae8cc52   study on run 04            n/a        n/a     n/a       n/a       n/a     211.7 x 105.8   ``05_hold_correlation.rst``
+06    26efef1   GDS, partial sign-off      +31.4      0       -1.18     143       0       209.0 x 104.5   ``06_outline.rst``
+07    381e77e   GDS with ECO               +75.9      0       +3.04     1,113     0       209.0 x 104.5   ``07_eco_extraction.rst``
+08    bfdc5dd   whole sign-off, FAIL       +105.1     0       +2.44     155       0       209.0 x 104.5   ``08_chain_order.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
-Hold at placement is judged with ideal clocks. The slack of runs 02 and 03
-is sign-off's (setup at SS, hold at FF, both modes). Overflow is the global
+Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
+04, 06 and 08 is sign-off's (setup at SS, hold at FF, both modes); that of
+run 07 is the flow's own on sign-off's extraction, after the ECO. Record 05
+is a study of run 04's databases and built no layout. Run 08 failed only on
+two stale pending rows and on the record of run 04's figures, with one goal
+open (its record, section 3). Overflow is the global
 route's, counted against the capacity less the 25% adjustment (run 02,
 section 2). DRC counts the judged markers.
