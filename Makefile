@@ -561,9 +561,11 @@ signoff: gds
 
 # Figures of the final layout and its sign-off run for the integration notes
 # and the plan's risks. Nothing is judged, but an input that cannot be read
-# fails the target. RISK_RUN names the run in the run table.
+# fails the target. RISK_RUN names the run in the run table. The session
+# runs in openroad on the DEF, because the router's timer counts output
+# budgets from the reference pin's early latency (see the script).
 RISK_DIR        ?= $(BUILD)/risk
-RISK_ODB        ?= $(RESULTS)/6_final.odb
+RISK_DEF        ?= $(FINAL_DEF)
 RISK_SPEF       ?= $(FINAL_SPEF)
 RISK_RECORD     ?= $(SIGNOFF_OUT)/report.json
 RISK_POWER      ?= $(SIGNOFF_OUT)/power/instances.tsv
@@ -571,14 +573,14 @@ RISK_CONGESTION ?= $(FLOW_DIR)/reports/asap7/vpu/base/congestion.rpt
 
 .PHONY: risk-figures
 
-risk-figures:
+risk-figures: $(VIEWS_SEQ_DIR)/copied
 	test -n "$(RISK_RUN)"
 	mkdir -p $(RISK_DIR)
 	for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RISK_ODB) SPEF=$(RISK_SPEF) CORNER=$$corner RUN=$(RISK_RUN) \
-	    RECORD=$(RISK_RECORD) POWER_TABLE=$(RISK_POWER) CONGESTION=$(RISK_CONGESTION) \
-	    FIGURES=$(RISK_DIR)/figures_$$corner.txt \
-	    $(PNR) scripts/risk_figures.tcl > $(RISK_DIR)/figures_$$corner.log; \
+	  PLATFORM_DIR=$(PLATFORM) SEQ_DIR=$(VIEWS_SEQ_DIR) DESIGN_DEF=$(RISK_DEF) SPEF=$(RISK_SPEF) \
+	    CORNER=$$corner RUN=$(RISK_RUN) RECORD=$(RISK_RECORD) POWER_TABLE=$(RISK_POWER) \
+	    CONGESTION=$(RISK_CONGESTION) FIGURES=$(RISK_DIR)/figures_$$corner.txt \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/risk_figures.tcl > $(RISK_DIR)/figures_$$corner.log; \
 	done
 	cat $(RISK_DIR)/figures_slow.txt $(RISK_DIR)/figures_fast.txt > $(RISK_DIR)/figures.txt
 	cat $(RISK_DIR)/figures.txt
