@@ -63,6 +63,11 @@ set platform [readable PLATFORM_DIR]
 set seq_dir [readable SEQ_DIR]
 set def_path [readable DESIGN_DEF]
 set spef_path [readable SPEF]
+if {$corner eq "slow"} {
+  set record_path [readable RECORD]
+  set table_path [readable POWER_TABLE]
+  set congestion_path [readable CONGESTION]
+}
 
 read_corner_liberty $platform $corner $seq_dir
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -829,7 +834,6 @@ foreach layer_name $routing_layers {
 line "Track length counts every track, over the straps too; on M2 to M4 the macros' area is left out."
 
 # Overflow of the global route by bin
-set congestion_path [readable CONGESTION]
 set handle [open $congestion_path]
 set congestion_text [read $handle]
 close $handle
@@ -969,7 +973,6 @@ if {[catch {package require json}]} {
   lappend auto_path {*}[exec tclsh << {puts $auto_path}]
   package require json
 }
-set record_path [readable RECORD]
 set handle [open $record_path]
 set record [json::json2dict [read $handle]]
 close $handle
@@ -1002,7 +1005,6 @@ if {$drops != 2} {
   error "the sign-off record gives $drops drop items, not 2"
 }
 
-set table_path [readable POWER_TABLE]
 set handle [open $table_path]
 set rows [split [string trim [read $handle]] "\n"]
 close $handle
