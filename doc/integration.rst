@@ -12,95 +12,143 @@ VPU integration notes
 
 The VPU block is the value-prediction and validation unit of one server core,
 instantiated once per core and 64 times on the die. It is a flat hard block
-of about 50,000 cells and 12 register-file macros on the seven-layer ASAP7
-stack, with a 2:1 outline whose long side runs east-west (first estimate
-200 by 100 um). It runs on the core clock at 800 MHz and derives its AXI4-Lite
-clock inside.
+of about 54,000 cells and 12 register-file macros on the seven-layer ASAP7
+stack. Its die is a 2:1 rectangle of 217.62 by 108.81 um whose long side
+runs east-west, with a core of 208.98 by 104.49 um. It runs on the core clock
+at 800 MHz and derives its AXI4-Lite clock inside.
 
 The ports, registers and cycle behaviour are specified in the VPU interface
 specification, and the floorplan, clocking and power grid in the VPU
 architecture plan. These notes give what the chip needs to place, connect,
 time and test the block.
 
-2 Ports and edges
-=================
+Every measured figure below names the layout run it comes from, as listed in
+the run table of ``runs/``. The layout figures are written by
+``make risk-figures`` (``scripts/risk_figures.tcl``) from the final DEF, the
+parasitics that sign-off extracts and the sign-off run of the same layout.
+The power and drop figures are sign-off's own.
 
-The widths and budgets of every port are given in the VPU interface
-specification, section 2. Each interface sits on one edge of the block, as
-listed below.
+2 Pins
+======
 
-=========  ===================================  =====  ========================
-Edge       Interface                            Pins   Connects to
-=========  ===================================  =====  ========================
-West       lookup, ``lk_*``                     321    rename
-North      early write, ``ew_*``                292    register file write
-                                                       ports, port ``b`` above
-                                                       bank ``b``
-East       validation in, ``vl_*``              242    writeback, squash and
-                                                       retirement of the core
-East       flush out, ``fl_*``                  10     flush control
-South      AXI4-Lite, ``s_axi_*``               98     AXI4-Lite master on
-                                                       ``core_clk``
-South      test, ``scan_en``, ``test_mode``,    66     test controller
-           ``scan_in``, ``scan_out``
-Southwest  ``core_clk``, ``rst_n``,             3      core clock spine, reset,
-           ``axi_phase``                               AXI4-Lite master
-=========  ===================================  =====  ========================
+Each interface sits on one edge. Signal pins are 24 nm wide, on M4 at the
+west and east edges and on M5 at the north and south edges, and none uses M6
+or M7. The pins of run 08 are listed below by edge, with their span along the
+edge from the die's southwest corner and their pitch.
 
-The scan pin count is for the RTL default of 32 chains and follows
-``SCAN_CHAINS``. Port budgets count from the mean clock arrival at the block's
-registers, every input is modelled as driven by ``BUFx2_ASAP7_75t_R``, and
-every output as loaded with 4 fF. The chip's own wire and logic must fit the
-external delays below.
+=====  ====================================  =====  =====  ===============  ==========  ==========
+Edge   Interface                             Layer  Pins   Span (um)        Least       Mean
+                                                                            pitch (um)  pitch (um)
+=====  ====================================  =====  =====  ===============  ==========  ==========
+West   lookup, ``lk_*``                      M4     321    6.25 to 63.71    0.144       0.180
+North  early write, ``ew_*``, port ``b``     M5     292    23.58 to 194.27  0.480       0.587
+       above bank ``b``
+East   validation in, ``vl_*``               M4     242    6.64 to 63.66    0.192       0.237
+East   flush out, ``fl_*``                   M4     10     4.28 to 6.40     0.192       0.235
+South  ``core_clk``, ``rst_n``,              M5     3      4.81 to 6.83     1.008       1.008
+       ``axi_phase``
+South  AXI4-Lite, ``s_axi_*``                M5     98     77.77 to 139.84  0.624       0.640
+South  test, ``scan_in``, ``scan_out`` (28   M5     58     6.20 to 211.45   0.144       in pairs
+       chains), ``scan_en``, ``test_mode``
+=====  ====================================  =====  =====  ===============  ==========  ==========
 
-==================  =====================  ==================================
-Interface           External delay         Clock
-==================  =====================  ==================================
-``lk_*`` inputs     560 ps                 ``core_clk``
-``lk_ready``        690 ps                 ``core_clk``
-``ew_*``            625 ps                 ``core_clk``
-``vl_*``            680 ps                 ``core_clk``
-``fl_*``            500 ps                 ``core_clk``
-``axi_phase``       625 ps                 ``core_clk``
-``s_axi_*``         1.0 ns each way        ``axi_clk`` (``axi_phase``)
-Test ports          2.5 ns each way        ``scan_clk`` in the shift mode
-==================  =====================  ==================================
+The pins of a group are spread evenly over its span and stand on the
+layer's tracks (48 nm on M4 and M5), so neighbouring pins are at least the
+least pitch apart. The mean pitch is the span over the pin count. The
+early-write pins form one group above each bank. The scan pins sit in pairs
+at the foot of each chain's strip, spread over the south edge, with
+``scan_en`` and ``test_mode`` beside the AXI4-Lite group. The lookup and
+validation pins lie below the macro row, which spans y = 64.8 to 98.4 um.
 
-3 Clocks
-========
+The lookup pins connect to rename, the early-write pins to the register
+file's write ports, the validation pins to the core's writeback, squash and
+retirement, and the flush pins to its flush control. The AXI4-Lite pins
+connect to the master, ``core_clk`` to the end of the core's clock spine, and
+the test pins to the test controller.
+
+3 Clocks and axi_phase
+======================
 
 ``core_clk`` enters the block at its southwest corner, where the core's clock
-spine ends. Its insertion delay inside the block is at most 350 ps, and the
-skew over every sink, macro clock pins included, at most 80 ps. The Liberty
-views carry the insertion delay, so the chip times the block's ports with
-them.
+spine ends. The AXI4-Lite clock ``axi_clk`` is ``core_clk`` divided by two
+inside the block, through a clock gate enabled every other cycle, so it is
+synchronous to ``core_clk`` and has no port of its own. The clocks and their
+limits are listed below with the figures of run 08 at SS.
 
-The AXI4-Lite clock ``axi_clk`` is ``core_clk`` divided by two inside the
-block, through a clock gate enabled every other cycle, so it is synchronous
-to ``core_clk`` and has no port of its own. Its insertion delay through the
-divider is at most 420 ps. Because the release of the asynchronous reset can
-fall on either of two ``core_clk`` edges, the phase of ``axi_clk`` is not
-fixed by reset. The block therefore drives ``axi_phase``, a ``core_clk``
-register output that is high in each ``core_clk`` cycle ending with a rising
-edge of ``axi_clk``. It stays high throughout reset, when ``axi_clk`` rises at
-every ``core_clk`` edge.
+===========================  ===========  ===================  ==========================
+Figure                       Limit        Run 08               Source
+===========================  ===========  ===================  ==========================
+``core_clk`` period          1.25 ns      1.25 ns              constraints
+``axi_clk`` period           2.5 ns       2.5 ns               constraints
+Insertion, every sink        350 ps       291.3 ps             own clock tree check
+Insertion, ``axi_clk``       420 ps       276.7 ps             own clock tree check
+Insertion, macro clock pins  350 ps       260.2 to 272.9 ps    ``make risk-figures``
+Skew, every sink             80 ps        31.1 ps              own clock tree check
+Mean arrival at registers    none         254.0 ps             sign-off
+===========================  ===========  ===================  ==========================
+
+The Liberty views carry the insertion delay, so the chip times the block's
+ports with them. The port budgets of section 4 count from the mean arrival.
+
+Because the release of the asynchronous reset can fall on either of two
+``core_clk`` edges, the phase of ``axi_clk`` is not fixed by reset. The block
+therefore drives ``axi_phase``, a ``core_clk`` register output that is high
+in each ``core_clk`` cycle ending with a rising edge of ``axi_clk``. It stays
+high throughout reset, when ``axi_clk`` rises at every ``core_clk`` edge.
 
 The AXI4-Lite master runs on ``core_clk`` and aligns to ``axi_phase``. Its
 AXI registers are enabled by ``axi_phase``, so they sample the block's
 outputs and change their own outputs only at the ``core_clk`` edges that are
 also ``axi_clk`` edges. Its paths to and from the block then have the 2.5 ns
-of an ``axi_clk`` cycle, which the 1.0 ns budgets assume. The protocol timing
-is given in the VPU interface specification, section 11.
+of an ``axi_clk`` cycle, which the 1.0 ns budgets assume. The clocks and
+``axi_phase`` are specified in the VPU interface specification, section 3.1,
+and the protocol timing in section 11.
 
-4 Reset
+4 Port budgets
+==============
+
+Every input is modelled as driven by ``BUFx2_ASAP7_75t_R`` and every output as
+loaded with 4 fF, and minimum external delays are 0. The chip's own wire and
+logic must fit the external delays. The block meets each budget with the
+slack below, which is that of the worst port of each group in the ``func``
+mode with sign-off's extraction (run 08). Every port meets a register at
+its own edge.
+
+==================  =========  ===========  =============  =========  ========  ========
+Ports               Direction  External     Clock          Setup, SS  Hold, SS  Hold, FF
+                               delay (ps)                  (ps)       (ps)      (ps)
+==================  =========  ===========  =============  =========  ========  ========
+``lk_*``            in         560          ``core_clk``   222.7      47.1      16.4
+``lk_ready``        out        690          ``core_clk``   184.5      252.8     138.7
+``ew_*``            out        625          ``core_clk``   271.8      93.7      43.8
+``axi_phase``       out        625          ``core_clk``   373.3      161.7     81.8
+``vl_*``            in         680          ``core_clk``   171.7      43.6      18.2
+``fl_*``            out        500          ``core_clk``   223.0      140.0     72.2
+``s_axi_*``         in         1,000        ``axi_clk``    1,160.4    79.4      31.2
+``s_axi_*``         out        1,000        ``axi_clk``    1,163.8    106.6     49.7
+``scan_in``         in         625          ``core_clk``   354.7      51.7      21.4
+``scan_out``        out        625          ``core_clk``   398.2      84.5      38.2
+``rst_n``           in         bound 1,250  ``core_clk``   1,090.0    none      none
+==================  =========  ===========  =============  =========  ========  ========
+
+``scan_en`` and ``test_mode`` are held at 0 in the ``func`` mode and have no
+path there. In the ``shift`` mode every port has 2.5 ns each way against
+``scan_clk``, and sign-off's worst slack in that mode was +4,449.8 ps setup
+at SS and +2.44 ps hold at FF over the whole block (run 08). The port slack
+of the ``shift`` mode is not broken down here. The bound on ``rst_n`` is a
+maximum delay from the pin to the first synchronizer stage, with clock
+latency ignored.
+
+5 Reset
 =======
 
 ``rst_n`` is active low and asynchronous. It passes a two-flop synchronizer
-beside its pin, so the block enters and leaves reset two ``core_clk`` edges
-after ``rst_n`` changes. Its wire inside the block is bounded to one
-``core_clk`` period, and it has no hold requirement. ``core_clk`` must run
-during reset, and ``rst_n`` must stay low for at least 8 ``core_clk`` cycles.
-Both clock domains of the block are reset together.
+beside its pin. The block enters reset at the third or fourth ``core_clk``
+edge that samples ``rst_n`` low and leaves it at the third edge that samples
+it high. ``core_clk`` must run during reset, and ``rst_n`` must stay low for
+at least 8 ``core_clk`` cycles (10 ns). In test mode one edge is enough,
+because the synchronizer is bypassed. Both clock domains of the block are
+reset together.
 
 Reset empties the prediction queue and the write buffers, sets the registers
 and counters to their reset values, and holds ``lk_ready``, every valid output
@@ -108,16 +156,36 @@ and every AXI ready signal low. An AXI4-Lite transfer in progress is abandoned
 without a response, so the master must be reset with the block. After the
 release the block writes zeros to every row of its macros for 128 cycles.
 Lookups are accepted during that walk but not predicted, and
-``STATUS.walk_done`` reads 1 when it has ended. The sequence is given cycle by
-cycle in the VPU interface specification, section 3.2.
+``STATUS.walk_done`` reads 1 when it has ended. The sequence and the
+derivation of the minimum length are given in the VPU interface
+specification, section 3.2.
 
-The block forgets the predictions it has sent when it is reset. Asserting
-``rst_n`` while the core runs therefore requires the core to be reset as well,
-or else the core must squash every unretired instruction that received an
-early write, and all younger ones, before any of them retires. The other
-duties of the core are listed in the VPU interface specification, section 13.
+6 Duties of the core
+====================
 
-5 Test mode and scan
+The block relies on the core for the rules of the VPU interface
+specification, section 13 (Duties of the core). With any of them broken the
+block's outputs are not defined. In short, the core must keep the rules
+below.
+
+- A writeback comes no earlier than 5 edges after its lookup, so that the
+  early write always lands first.
+- Every early-written instruction reaches a validation port before it
+  retires, and neither it nor anything younger retires before ``fl_*`` for
+  its writeback has been sampled.
+- No writeback of a squashed instruction is presented, no tag or ROB index
+  freed by a squash is reused for 2 cycles, and ``ew_*`` and ``fl_*`` that
+  name squashed instructions in that window are ignored.
+- No two lookups in a cycle carry one destination tag, ROB indices in flight
+  are unique and span less than 256, and ``vl_retire_rob`` moves only toward
+  younger instructions.
+- The instruction named by ``fl_rob`` completes with its written-back value,
+  and the core squashes from the next one.
+- The core is reset with the block, or squashes every unretired
+  early-written instruction and everything younger, and ``rst_n`` is held
+  low for the minimum length with ``core_clk`` running.
+
+7 Test mode and scan
 ====================
 
 The block has full scan. In the shift mode ``test_mode`` and ``scan_en`` are
@@ -125,44 +193,97 @@ The block has full scan. In the shift mode ``test_mode`` and ``scan_en`` are
 divider gate at every edge and bypasses the reset synchronizer, so the tester
 controls the reset directly through ``rst_n``. ``scan_en`` is the test enable
 of every clock gate and reaches the scan flops through its own buffer tree.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]`` and holds at most 450
-flops. The chain count is set after the first synthesis. In functional
-operation the chip must hold ``test_mode`` and ``scan_en`` at 0.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The block has 28
+chains of 382 or 383 flops, against a limit of 500. In functional operation
+the chip must hold ``test_mode`` and ``scan_en`` at 0.
 
-6 Power
+8 Power
 =======
 
-The block's power grid is fed only at the ends of its M7 vertical straps on
-the north and south edges, where the chip connects VDD and VSS. The block
-uses the whole static IR budget of 3% per rail, measured from those strap
-ends. The chip's own drop up to the strap ends adds to it and must be budgeted
-at the chip level. The macro power used for the grid is that of their Liberty
-clock-pin energy, about 4.3 mW for a macro read and written every cycle.
+The block has one supply, VDD, and its ground, VSS. Both are fed only at the
+ends of the block's M7 vertical straps on the north and south edges, where
+the chip connects to them. The strap ends of run 08 are listed below. The
+sign-off configuration names the same 60 points of each rail, 0.1 um inside
+the die edge, as the sources of its drop analysis.
 
-7 Metal stack
+=====  ===================  ==========================  ==========  ==========
+Rail   Straps at each edge  Strap centres, x (um)       Pitch (um)  Width (um)
+=====  ===================  ==========================  ==========  ==========
+VDD    30                   8.84 to 213.00              7.04        0.544
+VSS    30                   5.32 to 209.48              7.04        0.544
+=====  ===================  ==========================  ==========  ==========
+
+The points lie at y = 0.1 um on the south edge and y = 108.71 um on the north
+edge.
+
+The power and static drop of run 08 are sign-off's, from the ``func``
+workload of the testbench at TT and 0.7 V, as listed below.
+
+==============================  ======================================
+Figure                          Run 08
+==============================  ======================================
+Total power                     68.86 mW
+Macros (12)                     43.44 mW
+Clock network                   8.28 mW
+Current per rail                98.4 mA
+Static drop, VDD                2.46% (17.2 mV), limit 3%
+Static drop, VSS                2.52% (17.7 mV), limit 3%
+==============================  ======================================
+
+The worst drop of both rails lies in the macro row, at bank 1's context-value
+macro for VDD and bank 2's last-value macro for VSS. The block uses the whole
+static IR budget of 3% per rail, measured from its strap ends, so the chip's
+own drop up to those ends must be budgeted at the chip level.
+
+The macros count as sign-off measures them, from their Liberty clock-pin
+energy at the workload's activity, as derived in the VPU architecture plan,
+section 9.2. That is about 2.15 mW for each clock pin that runs every cycle.
+Sign-off's extra macro power setting is not used, because it would be added
+to the Liberty figure. In run 08 each macro counts 3.01 to 3.91 mW (bank 3's
+three macros are the lowest), above the specification's estimate of 2 mW,
+and ``scripts/check_macro_power.py`` confirms from sign-off's power table
+that each counts at 2 mW or more.
+
+9 Metal stack
 =============
 
 The block is built on the cost-reduced stack, which ends at M7. The
-seven-layer platform is derived from the installed ASAP7 kit at build time by
-``flow/derive_platform.py``, which takes the kit's platform folder and an
-output folder. It removes M8, M9, V7 and V8, with the vias and via rules that
-name them, and changes nothing else, so the kit's design rule and LVS decks
-still apply. Every change is listed in ``CHANGES.txt`` in the derived
-platform, which is written to ``build/platform/asap7_m7`` and never
-committed.
+seven-layer platform is derived from the installed ASAP7 kit at build time
+by ``flow/derive_platform.py``. It removes M8, M9, V7 and V8 with the vias
+and via rules that name them, and with them V9 and the bump layer, which
+only M9 reached and which the router refuses without a via. No other rule
+changes, so the kit's design rule and LVS decks still apply (VPU
+architecture plan, section 10). Every change is listed in ``CHANGES.txt`` in
+the derived platform. The platform is written to ``build/platform/asap7_m7``
+and never committed. It is rebuilt by ``make platform``, which runs::
 
-Signals use M2 to M7, and the power straps take up to 20% of the tracks of M6
-and of M7. The block's GDS holds no shape on M8, M9, V7 or V8. Because the
-block's own straps and signals occupy M7, the chip should route around the
-block, not across it.
+  python3 flow/derive_platform.py $FLOW_HOME/platforms/asap7 build/platform/asap7_m7
 
-8 Hand-off views
-================
+and every other target derives it first where it is missing.
+
+Signals use M2 to M7. The supply straps of run 08 take the shares of the
+tracks listed below, counted by the rule of ``scripts/check_tracks.py``. The
+specification caps M6 and M7 at 20%, and M5 has no cap.
+
+=====  ==========  ==================  ======================
+Layer  Direction   Tracks taken        Track length taken
+=====  ==========  ==================  ======================
+M5     vertical    64.4% of 4,534      45.6%
+M6     horizontal  19.9% of 1,700      19.0%
+M7     vertical    19.4% of 3,400      19.4%
+=====  ==========  ==================  ======================
+
+The block's GDS holds no shape on M8, M9, V7 or V8. Because the block's own
+straps and signals occupy M7, the chip should route around the block, not
+across it.
+
+10 Hand-off views
+=================
 
 ``make views`` writes the views below into ``build/views`` from the final
 routed database of the layout flow, and then checks each one against the
 block it came from. They come from a layout that is not signed off
-(section 10). The table gives each file with the step that makes it.
+(section 13). The table gives each file with the step that makes it.
 
 ======================  ==============================================  ==================================
 File                    Content                                         Made by
@@ -195,34 +316,77 @@ derates, while its clock-to-output arcs are nominal and take the top's 5%
 cell derate on the block's instance. The bound on the raw ``rst_n`` wire
 ignores clock latency and has no Liberty arc, so the top must set it again.
 
-9 Make targets
-==============
+The views of a release are made from the layout of its run. The figures of
+these notes are those of run 08, whose layout was built from commit
+bfdc5dd, and the views of that run come from the sources listed below.
+
+======================  ======  ========  =================================================
+View                    Run     Commit    Taken from
+======================  ======  ========  =================================================
+``vpu.gds``, ``vpu.v``  08      bfdc5dd   the layout flow's own GDS and netlist of the run
+``vpu.lef``, SPEF,      08      bfdc5dd   ``make views`` on the final database of the same
+Liberty, SDC                              run, checked against it and against the run's
+                                          sign-off record
+``derive_platform.py``  08      bfdc5dd   ``flow/derive_platform.py`` of the commit
+======================  ======  ========  =================================================
+
+11 Estimates
+============
+
+The macros have a typical-only timing view, with a 10% derate in place of
+slow and fast views, and a power model taken from the same Liberty. The
+figures below rest on that view and are estimates.
+
+- The access time of the macros (218 ps in the view), and with it the setup
+  slack of the paths from the macros' read data to the predict stage and the
+  hold slack at the macros' inputs.
+- The macros' share of the power (43.44 of 68.86 mW in run 08), and with it
+  the total power, the current per rail and the static drop of section 8.
+
+The port budgets and slacks of section 4 do not pass through a macro, since
+every port meets a register at its edge.
+
+12 Make targets
+===============
 
 The Makefile builds each stage from its own checkout and the installed
 tools, and derives the seven-layer platform first where it is missing. The
 targets are listed below, with the state each has reached.
 
-=================  ===========================================  ============
-Target             Result                                       Status
-=================  ===========================================  ============
-``make synth``     synthesized netlist on the SS libraries      built
-``make place``     floorplan, power grid, scan flops,           built
-                   placement and stitched chains
-``make route``     clock tree and routed layout                 built
-``make gds``       merged GDS (the check for M8, M9, V7 and V8  built
-                   is ``make check-layers``)
-``make views``     LEF, Liberty, netlist, SPEF and SDC          built
-``make signoff``   rebuild from a clean checkout to GDS and     written, not
-                   the full sign-off with the project's own     run as one
-                   checks                                       command
-=================  ===========================================  ============
+=====================  ===========================================  ============
+Target                 Result                                       Status
+=====================  ===========================================  ============
+``make platform``      seven-layer platform derived from the kit    built
+``make synth``         synthesized netlist on the SS libraries      built
+``make place``         floorplan, power grid, scan flops,           built
+                       placement and stitched chains
+``make route``         clock tree and routed layout                 built
+``make gds``           merged GDS (the check for M8, M9, V7 and V8  built
+                       is ``make check-layers``)
+``make views``         LEF, Liberty, netlist, SPEF and SDC          built
+``make signoff``       rebuild from a clean checkout to GDS and     written, not
+                       the full sign-off with the project's own     run as one
+                       checks                                       command
+``make risk-figures``  the layout figures of these notes and of     run on
+                       the plan's known risks, from the final       run 08
+                       layout and its sign-off run
+=====================  ===========================================  ============
 
-10 Status
+``make risk-figures`` needs ``RISK_RUN`` set to the run's number, and reads
+the final DEF, ``build/flow/timing/final.spef``, the sign-off record and power
+table of ``make signoff`` and the global route's congestion report. Each can
+be pointed elsewhere (``RISK_DEF``, ``RISK_SPEF``, ``RISK_RECORD``,
+``RISK_POWER``, ``RISK_CONGESTION``). It writes ``build/risk/figures.txt``
+and fails where an input cannot be read.
+
+13 Status
 =========
 
-The block has been routed and signed off as a whole (run 04 of the
-project's run table). Every check passed except hold at FF on one endpoint,
-which misses by 0.135 ps, so the block is not signed off and its views are
-for trial integration only. Sign-off's feed points are the ends of the M7
-straps on the north and south edges, which is where the chip's grid must
-meet the block.
+The block is not signed off. The whole sign-off run of run 08 (commit
+bfdc5dd) failed only on two pending rows left from run 04, whose hold miss
+run 08 no longer has, and on the record of run 04's figures, with one goal
+open: validations per cycle at 2.951 against 3. Setup and hold are met in
+both modes at every corner, and the drop passes on both rails. Its views are
+therefore for trial integration only. Sign-off's feed points are the ends of
+the M7 straps on the north and south edges, which is where the chip's grid
+must meet the block.
