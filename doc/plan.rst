@@ -736,7 +736,8 @@ M5 carries the straps over the macros and the core, which the drop needs
 (section 9.4), and leaves about half of its track length. M6 is the one
 layer where the read data crowds. Of the 155 tracks of overflow of run 08's
 global route, 69 are on M6, and the 55 on edges with 7 tracks or fewer lie
-over the macros, where M6 is the only horizontal layer left. Detailed routing
+over the macros, where M6 is the only horizontal layer left (record of
+run 08, section 4). Detailed routing
 of run 08 ended with no violation, and the early-write ports meet their
 budget with 271.8 ps of setup slack at SS (integration notes, section 4).
 
@@ -789,7 +790,7 @@ Overflow per 1000 um2 of bins       3.0          10.3         6.9
 The queue's bins are 5% denser in cells than the core as a whole, and their
 densest bin is 67.0% filled. They use M3, M4 and M7 more than the rest, but
 only 31 of the 150 overflowing gcells lie in them. The overflow sits mostly
-over bank 2's macros and in the logic just south of them (run 08 record,
+over bank 2's macros and in the logic just south of them (record of run 08,
 section 4), so the mux array is not where the routing is short.
 
 13.3 The corner clock
