@@ -748,8 +748,9 @@ The queue's cells were found from its registers, which keep the names
 ``u_queue.*``. Its write side is the logic in the fan-in cone of their data
 pins, and its read side the logic in the fan-out cone of their outputs, each
 up to the next register, macro or port. The read side therefore also holds
-the compare logic ahead of the validation registers. The cells of run 08 are
-listed below.
+the compare logic ahead of the validation registers, and the write side the
+banks' provider select, which feeds the entries without a register between.
+The cells of run 08 are listed below.
 
 ==============================  =======  ==============
 Group                           Cells    Area (um2)

@@ -730,7 +730,7 @@ heading "Queue cells"
 line "Registers are the instances named u_queue.*. The write side is the logic in the fan-in"
 line "cone of their data pins, the read side the logic in the fan-out cone of their outputs,"
 line "each up to the next register, macro or port. The read side holds the compare logic"
-line "ahead of the validation registers as well."
+line "ahead of the validation registers as well, and the write side the banks' provider select."
 line "%-28s %7s %10s %13s" group cells "area um2" "in its bins"
 group_row "registers" [dict values $queue_registers]
 group_row "write side (fan-in cone)" [dict values $fan_in]
