@@ -394,7 +394,7 @@ Total                                                          1,024
 
 The west edge has about 58 um below the macro row, so the 321 lookup pins sit
 at about 0.18 um, or four M4 tracks, apart. Pins on the west and east edges
-use M4 and M6, and pins on the north and south edges use M5 and M7.
+are drawn on M4, and pins on the north and south edges on M5 (run 08).
 
 7.5 Timing budgets
 ------------------
@@ -614,8 +614,11 @@ lies on M8, M9, V7 or V8.
 
 The block has full scan. Every flop is replaced with a scan flop right after
 the floorplan is made, and the outline already counts the scan flops' area.
-The chains are stitched by location after the first global placement. No
-chain holds more than 450 flops, against the limit of 500, so that a chain
+The chains are stitched by location after the first global placement, and
+each chain is ordered again once the clock tree is built, so that
+neighbours share a clock leaf net wherever the chain's flops allow (8,312
+of 10,684 links in run 08). A link between two flops on one leaf sees almost
+no skew and needs no hold buffer. No chain holds more than 450 flops, against the limit of 500, so that a chain
 can grow in repair without a new stitch. The chain count was set from the
 first synthesis (section 6.4): the 10,712 flops at a queue depth of 24 take
 28 chains of 382 or 383 flops.
@@ -648,15 +651,23 @@ Floorplan         outline from the netlist (section 7.1), macro row, pins,
 Power grid        rails, M5, M6 and M7 straps, macro grid, feeds
 Placement         global placement, scan stitching by location, detailed
                   placement, repair
-Clock tree        trunk and balanced tree, hold repair
-Routing           global and detailed routing on M2 to M7, antenna repair
-Finish            fill, GDS merge, extraction
+Clock tree        trunk and balanced tree, chain order by clock leaf,
+                  setup and hold repair with a 10 ps hold margin
+Routing           global routing with hold repair in both modes, detailed
+                  routing on M2 to M7, fill cells
+ECO               delay cells on the hold endpoints under 2 ps, timed in
+                  each mode at FF, TT and SS, and incremental routing
+Finish            GDS merge, extraction, final timing
 Views             LEF, Liberty per corner, netlist, SPEF per corner, SDC per
                   mode
 ================  ============================================================
 
 Timing is judged at SS with extracted parasitics, OCV and uncertainty for
-setup and hold in both modes, and at FF for hold. SLVT is limited to 25% of
+setup and hold in both modes, and at FF for hold. The ECO and the final
+timing read parasitics that OpenRCX extracts with the platform's cut
+resistances, the same file that sign-off extracts. The hold margin of the
+repairs, 10 ps, is the largest fall of hold slack seen from the global-route
+estimate to sign-off (run record 05). SLVT is limited to 25% of
 the cells, and LVT is the main flavour.
 
 12.2 Sign-off
@@ -681,6 +692,10 @@ Insertion delay and skew             350 ps, 420 ps through the divider,
 Macro power                          each macro counts at 2 mW or more
 Scan shift simulation                every chain shifts a pattern through
 Four-state simulation                no control output unknown after reset
+Floorplan and scan                   utilization within 0.5 points of 52%,
+                                     keep-outs, pin sides, macros, chains
+Hand-off views                       abstract, SDC, timing and Liberty
+                                     against the routed block
 ===================================  =========================================
 
 The block is one level, so no flat timing across levels is run. The design
