@@ -34,8 +34,11 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 
 # Hold buffers of this step and of the flow's repair before it get their
-# slew and load checked with the margins for extraction.
+# slew and load checked with the margins for extraction. That repair can
+# swap a hold buffer for a fast one (a macro data pin of run 04 lost 34 ps
+# so), so hold is repaired once more behind it.
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 
