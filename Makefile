@@ -419,6 +419,26 @@ check-views-selftest:
 	  "FAIL liberty: 2 port arcs")
 	@echo "view checks reject their bad cases"
 
+# The model writer does not follow an arc between two outputs of a cell, so
+# a path from B through CON to SN of a full adder is timed from B to SN
+# alone. This case shows it on one adder, and fails as long as the writer
+# drops the arc.
+VIEWS_ADDER_CASE := $(VIEWS_WORK)/adder_case
+
+.PHONY: views-adder-case
+
+views-adder-case:
+	mkdir -p $(VIEWS_ADDER_CASE)
+	for mode in block model; do \
+	  PLATFORM_DIR=$(PLATFORM) MODE=$$mode MODEL=$(VIEWS_ADDER_CASE)/adder_model.lib \
+	    $(PNR) $(VIEWS_CASES)/views_liberty_adder/case.tcl > $(VIEWS_ADDER_CASE)/$$mode.log || exit 1; \
+	done
+	tail -qn 1 $(VIEWS_ADDER_CASE)/block.log $(VIEWS_ADDER_CASE)/model.log | awk -F '\t' \
+	  '{ slack[$$1] = $$2 } \
+	   END { difference = slack["model"] - slack["block"]; \
+	         printf "adder case: setup slack of b %.2f ps in the model, %.2f ps in the block\n", slack["model"], slack["block"]; \
+	         exit (difference > $(VIEWS_PORT_TOLERANCE_PS) || difference < -$(VIEWS_PORT_TOLERANCE_PS) || !("block" in slack) || !("model" in slack)) }'
+
 # ============================================================================
 # CI flow: through global placement, with its checks
 # ============================================================================

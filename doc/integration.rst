@@ -316,6 +316,14 @@ derates, while its clock-to-output arcs are nominal and take the top's 5%
 cell derate on the block's instance. The bound on the raw ``rst_n`` wire
 ignores clock latency and has no Liberty arc, so the top must set it again.
 
+The model writer drops the full adder's arc from CON to SN, so a port arc
+whose worst path runs through it is optimistic. In the views of the layout
+built from commit 3d1f18e, the setup arcs of ``lk_valid[0]`` to
+``lk_valid[2]`` are optimistic by up to 36.55 ps at SS, 26.45 ps at TT and
+20.14 ps at FF on their paths to ``u_lookup.lookup_count``, and every other
+port arc is within 0.7 ps of the block. The top must take such arcs that
+much tighter, or time those ports on the block's netlist.
+
 The views of a release are made from the layout of its run. The figures of
 these notes are those of run 08, whose layout was built from commit
 bfdc5dd, and the views of that run come from the sources listed below.
