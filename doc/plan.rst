@@ -846,14 +846,17 @@ every sink of run 08, so the registers, not the macros, set the insertion.
 14 Status
 =========
 
-The block has been laid out, routed and signed off as a whole (runs 03 and
-04 of the run table). Run 04, on the grid of section 9.1 (commit ae8cc52),
-passed every check, the static drop included (2.54% on VDD, 2.49% on VSS),
-except hold at FF on one endpoint, which misses by 0.135 ps in both modes.
-The block is therefore not signed off. The miss stands in the pending file,
-and a delay cell by an ECO stage on the routed database is the next work.
+The block has been laid out, routed and judged as a whole from a clean
+checkout (run 09 of the run table, ``make signoff``) and again on the
+layout of commit 4ff21b7 (run 10). Run 10 ended SIGNOFF OPEN: every check
+passed, hold at FF (+6.6 ps) and the static drop (2.52%) included, and the
+goal of three validations a cycle is open at 2.951, because a squash loses
+validations with 24 queue entries (VPU testbench and its runs, section 4.1).
+The hand-off views pass their checks but the Liberty one, whose model is
+optimistic on three lookup inputs through a fault of the router's model
+writer. The block is therefore not signed off.
 
 The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
-and 99.3% of branches covered and every drawn mutant caught. A later change
+and 100% of branches covered and every drawn mutant caught. A later change
 of the RTL needs a reason from a report, a review or a failing test, named
 in its commit message.

@@ -1,19 +1,19 @@
 name,figure,value
-vpu,bench_cycles,6249
+vpu,bench_cycles,6253
 vpu,bench_lookup_to_early_write_cycles,3
 vpu,bench_lookups_per_cycle,4
-vpu,bench_validations_per_cycle,3
+vpu,bench_validations_per_cycle,2.951
 vpu,bench_writeback_to_flush_cycles,2
-vpu,cell_area_um2,9358.83
-vpu,core_area_um2,22404.2
-vpu,die_area_um2,24270.5
+vpu,cell_area_um2,9192.37
+vpu,core_area_um2,21836.3
+vpu,die_area_um2,23679.2
 vpu,excepted_endpoints,4
 vpu,exceptions,6
-vpu,hold_slack_ns,-0.000135
+vpu,hold_slack_ns,0.006582
 vpu,max_delays_ns,1.25
 vpu,period_ns,1.25
-vpu,power_mw,69.3961
-vpu,setup_slack_ns,0.062799
+vpu,power_mw,68.8713
+vpu,setup_slack_ns,0.105907
 vpu,synth_cells,42579
 vpu,timed_endpoints,47497
-vpu,wire_length_um,658256
+vpu,wire_length_um,683079
