@@ -8,29 +8,18 @@ import argparse
 import math
 import sys
 
+from tab_file import CannotRun, read_tab_file
+
 MACRO = "fakeregfile_128x64"
 MACRO_COUNT = 12
 LIMIT_MW = 2.0
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
-class CannotRun(Exception):
-    pass
-
-
 def read_table(path):
-    # The format is not documented, so every line must read exactly as the
-    # header says, or the check stops.
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error}")
-    if not lines or lines[0].split("\t") != HEADER:
-        raise CannotRun(f"line 1 of {path} is not the header {' '.join(HEADER)}")
+    # The table's format is not documented, so each value is checked too
     rows = []
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
+    for number, fields, line in read_tab_file(path, HEADER):
         if len(fields) != len(HEADER) or not fields[0] or not fields[1]:
             raise CannotRun(f"line {number} of {path} does not have {len(HEADER)} fields: {line!r}")
         try:

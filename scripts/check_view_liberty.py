@@ -9,6 +9,8 @@ import math
 import re
 import sys
 
+from tab_file import CannotRun, read_tab_file
+
 HEADER = ["port", "direction", "setup_ps", "hold_ps"]
 DIRECTIONS = ("input", "output", "clock")
 
@@ -21,21 +23,9 @@ ARCS = {
 }
 
 
-class CannotRun(Exception):
-    pass
-
-
 def read_ports(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error}")
-    if not lines or lines[0].split("\t") != HEADER:
-        raise CannotRun(f"line 1 of {path} is not the header {' '.join(HEADER)}")
     ports = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
+    for number, fields, line in read_tab_file(path, HEADER):
         if len(fields) != len(HEADER) or fields[1] not in DIRECTIONS:
             raise CannotRun(f"line {number} of {path} is not a port, a direction and two slacks: {line!r}")
         values = []

@@ -9,6 +9,8 @@ import hashlib
 import json
 import sys
 
+from tab_file import CannotRun, read_tab_file
+
 CORNER_TAGS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 HEADER = ["mode", "corner", "setup_ps", "hold_ps"]
 
@@ -16,21 +18,9 @@ HEADER = ["mode", "corner", "setup_ps", "hold_ps"]
 RECORD_PERCENT = 2.0
 
 
-class CannotRun(Exception):
-    pass
-
-
 def read_slacks(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error}")
-    if not lines or lines[0].split("\t") != HEADER:
-        raise CannotRun(f"line 1 of {path} is not the header {' '.join(HEADER)}")
     slacks = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
+    for number, fields, line in read_tab_file(path, HEADER):
         if len(fields) != len(HEADER) or fields[1] not in CORNER_TAGS:
             raise CannotRun(f"line {number} of {path} is not a mode, a corner and two slacks: {line!r}")
         try:
