@@ -33,7 +33,7 @@ The power and drop figures are sign-off's own.
 
 Each interface sits on one edge. Signal pins are 24 nm wide, on M4 at the
 west and east edges and on M5 at the north and south edges, and none uses M6
-or M7. The pins of run 08 are listed below by edge, with their span along the
+or M7. The pins of run 10 are listed below by edge, with their span along the
 edge from the die's southwest corner and their pitch.
 
 =====  ====================================  =====  =====  ===============  ==========  ==========
@@ -73,18 +73,18 @@ the test pins to the test controller.
 spine ends. The AXI4-Lite clock ``axi_clk`` is ``core_clk`` divided by two
 inside the block, through a clock gate enabled every other cycle, so it is
 synchronous to ``core_clk`` and has no port of its own. The clocks and their
-limits are listed below with the figures of run 08 at SS.
+limits are listed below with the figures of run 10 at SS.
 
 ===========================  ===========  ===================  ==========================
-Figure                       Limit        Run 08               Source
+Figure                       Limit        Run 10               Source
 ===========================  ===========  ===================  ==========================
 ``core_clk`` period          1.25 ns      1.25 ns              constraints
 ``axi_clk`` period           2.5 ns       2.5 ns               constraints
-Insertion, every sink        350 ps       291.3 ps             own clock tree check
-Insertion, ``axi_clk``       420 ps       276.7 ps             own clock tree check
-Insertion, macro clock pins  350 ps       260.2 to 272.9 ps    ``make risk-figures``
-Skew, every sink             80 ps        31.1 ps              own clock tree check
-Mean arrival at registers    none         254.0 ps             sign-off
+Insertion, every sink        350 ps       291.4 ps             own clock tree check
+Insertion, ``axi_clk``       420 ps       277.6 ps             own clock tree check
+Insertion, macro clock pins  350 ps       259.5 to 273.2 ps    ``make risk-figures``
+Skew, every sink             80 ps        31.9 ps              own clock tree check
+Mean arrival at registers    none         253.9 ps             sign-off
 ===========================  ===========  ===================  ==========================
 
 The Liberty views carry the insertion delay, so the chip times the block's
@@ -111,30 +111,30 @@ Every input is modelled as driven by ``BUFx2_ASAP7_75t_R`` and every output as
 loaded with 4 fF, and minimum external delays are 0. The chip's own wire and
 logic must fit the external delays. The block meets each budget with the
 slack below, which is that of the worst port of each group in the ``func``
-mode with sign-off's extraction (run 08). Every port meets a register at
+mode with sign-off's extraction (run 10). Every port meets a register at
 its own edge.
 
 ==================  =========  ===========  =============  =========  ========  ========
 Ports               Direction  External     Clock          Setup, SS  Hold, SS  Hold, FF
                                delay (ps)                  (ps)       (ps)      (ps)
 ==================  =========  ===========  =============  =========  ========  ========
-``lk_*``            in         560          ``core_clk``   222.7      47.1      16.4
-``lk_ready``        out        690          ``core_clk``   184.5      252.8     138.7
-``ew_*``            out        625          ``core_clk``   271.8      93.7      43.8
-``axi_phase``       out        625          ``core_clk``   373.3      161.7     81.8
-``vl_*``            in         680          ``core_clk``   171.7      43.6      18.2
-``fl_*``            out        500          ``core_clk``   223.0      140.0     72.2
-``s_axi_*``         in         1,000        ``axi_clk``    1,160.4    79.4      31.2
-``s_axi_*``         out        1,000        ``axi_clk``    1,163.8    106.6     49.7
-``scan_in``         in         625          ``core_clk``   354.7      51.7      21.4
-``scan_out``        out        625          ``core_clk``   398.2      84.5      38.2
-``rst_n``           in         bound 1,250  ``core_clk``   1,090.0    none      none
+``lk_*``            in         560          ``core_clk``   222.1      46.9      15.9
+``lk_ready``        out        690          ``core_clk``   184.1      253.0     138.9
+``ew_*``            out        625          ``core_clk``   261.6      93.3      44.0
+``axi_phase``       out        625          ``core_clk``   369.8      164.3     83.7
+``vl_*``            in         680          ``core_clk``   170.6      38.6      18.5
+``fl_*``            out        500          ``core_clk``   223.2      132.7     68.2
+``s_axi_*``         in         1,000        ``axi_clk``    1,158.8    79.2      31.2
+``s_axi_*``         out        1,000        ``axi_clk``    1,160.6    106.1     49.7
+``scan_in``         in         625          ``core_clk``   353.3      50.3      21.1
+``scan_out``        out        625          ``core_clk``   404.4      84.6      38.8
+``rst_n``           in         bound 1,250  ``core_clk``   1,088.1    none      none
 ==================  =========  ===========  =============  =========  ========  ========
 
 ``scan_en`` and ``test_mode`` are held at 0 in the ``func`` mode and have no
 path there. In the ``shift`` mode every port has 2.5 ns each way against
-``scan_clk``, and sign-off's worst slack in that mode was +4,449.8 ps setup
-at SS and +2.44 ps hold at FF over the whole block (run 08). The port slack
+``scan_clk``, and sign-off's worst slack in that mode was +4,449.7 ps setup
+at SS and +6.58 ps hold at FF over the whole block (run 10). The port slack
 of the ``shift`` mode is not broken down here. The bound on ``rst_n`` is a
 maximum delay from the pin to the first synchronizer stage, with clock
 latency ignored.
@@ -202,7 +202,7 @@ the chip must hold ``test_mode`` and ``scan_en`` at 0.
 
 The block has one supply, VDD, and its ground, VSS. Both are fed only at the
 ends of the block's M7 vertical straps on the north and south edges, where
-the chip connects to them. The strap ends of run 08 are listed below. The
+the chip connects to them. The strap ends of run 10 are listed below. The
 sign-off configuration names the same 60 points of each rail, 0.1 um inside
 the die edge, as the sources of its drop analysis.
 
@@ -216,22 +216,23 @@ VSS    30                   5.32 to 209.48              7.04        0.544
 The points lie at y = 0.1 um on the south edge and y = 108.71 um on the north
 edge.
 
-The power and static drop of run 08 are sign-off's, from the ``func``
+The power and static drop of run 10 are sign-off's, from the ``func``
 workload of the testbench at TT and 0.7 V, as listed below.
 
 ==============================  ======================================
-Figure                          Run 08
+Figure                          Run 10
 ==============================  ======================================
-Total power                     68.86 mW
-Macros (12)                     43.44 mW
+Total power                     68.87 mW
+Macros (12)                     43.45 mW
 Clock network                   8.28 mW
 Current per rail                98.4 mA
-Static drop, VDD                2.46% (17.2 mV), limit 3%
+Static drop, VDD                2.47% (17.3 mV), limit 3%
 Static drop, VSS                2.52% (17.7 mV), limit 3%
 ==============================  ======================================
 
-The worst drop of both rails lies in the macro row, at bank 1's context-value
-macro for VDD and bank 2's last-value macro for VSS. The block uses the whole
+The worst drop of both rails lies in the macro row, for VDD in the cells
+just west of bank 1's context-value macro (x = 98.0 um) and for VSS at bank
+2's last-value macro. The block uses the whole
 static IR budget of 3% per rail, measured from its strap ends, so the chip's
 own drop up to those ends must be budgeted at the chip level.
 
@@ -239,7 +240,7 @@ The macros count as sign-off measures them, from their Liberty clock-pin
 energy at the workload's activity, as derived in the VPU architecture plan,
 section 9.2. That is about 2.15 mW for each clock pin that runs every cycle.
 Sign-off's extra macro power setting is not used, because it would be added
-to the Liberty figure. In run 08 each macro counts 3.01 to 3.91 mW (bank 3's
+to the Liberty figure. In run 10 each macro counts 3.01 to 3.91 mW (bank 3's
 three macros are the lowest), above the specification's estimate of 2 mW,
 and ``scripts/check_macro_power.py`` confirms from sign-off's power table
 that each counts at 2 mW or more.
@@ -261,7 +262,7 @@ and never committed. It is rebuilt by ``make platform``, which runs::
 
 and every other target derives it first where it is missing.
 
-Signals use M2 to M7. The supply straps of run 08 take the shares of the
+Signals use M2 to M7. The supply straps of run 10 take the shares of the
 tracks listed below, counted by the rule of ``scripts/check_tracks.py``. The
 specification caps M6 and M7 at 20%, and M5 has no cap.
 
@@ -325,18 +326,19 @@ port arc is within 0.7 ps of the block. The top must take such arcs that
 much tighter, or time those ports on the block's netlist.
 
 The views of a release are made from the layout of its run. The figures of
-these notes are those of run 08, whose layout was built from commit
-bfdc5dd, and the views of that run come from the sources listed below.
+these notes are those of run 10, whose layout was built from commit
+4ff21b7. The views of the release are built by ``make signoff`` from the
+release commit, each from the source listed below.
 
-======================  ======  ========  =================================================
-View                    Run     Commit    Taken from
-======================  ======  ========  =================================================
-``vpu.gds``, ``vpu.v``  08      bfdc5dd   the layout flow's own GDS and netlist of the run
-``vpu.lef``, SPEF,      08      bfdc5dd   ``make views`` on the final database of the same
-Liberty, SDC                              run, checked against it and against the run's
-                                          sign-off record
-``derive_platform.py``  08      bfdc5dd   ``flow/derive_platform.py`` of the commit
-======================  ======  ========  =================================================
+======================  =================================================
+View                    Taken from
+======================  =================================================
+``vpu.gds``, ``vpu.v``  the layout flow's own GDS and netlist of the run
+``vpu.lef``, SPEF,      ``make views`` on the final database of the same
+Liberty, SDC            run, checked against it and against the run's
+                        sign-off record
+``derive_platform.py``  ``flow/derive_platform.py`` of the release commit
+======================  =================================================
 
 11 Estimates
 ============
@@ -348,7 +350,7 @@ figures below rest on that view and are estimates.
 - The access time of the macros (218 ps in the view), and with it the setup
   slack of the paths from the macros' read data to the predict stage and the
   hold slack at the macros' inputs.
-- The macros' share of the power (43.44 of 68.86 mW in run 08), and with it
+- The macros' share of the power (43.45 of 68.87 mW in run 10), and with it
   the total power, the current per rail and the static drop of section 8.
 
 The port budgets and slacks of section 4 do not pass through a macro, since
@@ -376,7 +378,7 @@ Target                 Result                                       Status
                        the full sign-off with the project's own     run as one
                        checks                                       command
 ``make risk-figures``  the layout figures of these notes and of     run on
-                       the plan's known risks, from the final       run 08
+                       the plan's known risks, from the final       run 10
                        layout and its sign-off run
 =====================  ===========================================  ============
 
@@ -390,11 +392,10 @@ and fails where an input cannot be read.
 13 Status
 =========
 
-The block is not signed off. The whole sign-off run of run 08 (commit
-bfdc5dd) failed only on two pending rows left from run 04, whose hold miss
-run 08 no longer has, and on the record of run 04's figures, with one goal
-open: validations per cycle at 2.951 against 3. Setup and hold are met in
-both modes at every corner, and the drop passes on both rails. Its views are
-therefore for trial integration only. Sign-off's feed points are the ends of
+The block is not signed off. The whole sign-off run of run 10 (commit
+4ff21b7) passed every check and left one goal open, validations per cycle
+at 2.951 against 3. Setup and hold are met in both modes at every corner,
+and the drop passes on both rails. The views are therefore for trial
+integration only. Sign-off's feed points are the ends of
 the M7 straps on the north and south edges, which is where the chip's grid
 must meet the block.

@@ -394,7 +394,7 @@ Total                                                          1,024
 
 The west edge has about 58 um below the macro row, so the 321 lookup pins sit
 at about 0.18 um, or four M4 tracks, apart. Pins on the west and east edges
-are drawn on M4, and pins on the north and south edges on M5 (run 08).
+are drawn on M4, and pins on the north and south edges on M5 (run 10).
 
 7.5 Timing budgets
 ------------------
@@ -617,7 +617,7 @@ the floorplan is made, and the outline already counts the scan flops' area.
 The chains are stitched by location after the first global placement, and
 each chain is ordered again once the clock tree is built, so that
 neighbours share a clock leaf net wherever the chain's flops allow (8,312
-of 10,684 links in run 08). A link between two flops on one leaf sees almost
+of 10,684 links in run 10). A link between two flops on one leaf sees almost
 no skew and needs no hold buffer. No chain holds more than 450 flops, against the limit of 500, so that a chain
 can grow in repair without a new stitch. The chain count was set from the
 first synthesis (section 6.4): the 10,712 flops at a queue depth of 24 take
@@ -706,7 +706,7 @@ checks pass.
 ===========================
 
 The specification names three known risks. Each is answered below from the
-routed layout of run 08 (commit bfdc5dd), with the figures that
+routed layout of run 10 (commit 4ff21b7), with the figures that
 ``make risk-figures`` writes from its final DEF, the parasitics that
 sign-off extracts, the global route's congestion report and the sign-off run
 of the same layout.
@@ -715,19 +715,19 @@ of the same layout.
 ---------------------------------
 
 The read data of the 12 macros leaves each macro on 64 ``rdata_out`` pins.
-The routed signal wire of run 08 is listed below by layer, for the 768 nets
+The routed signal wire of run 10 is listed below by layer, for the 768 nets
 from those pins to their first cells, for the 292 nets of the ``ew_*`` ports
 and for the whole block.
 
 ========================  =======  =======  =======  =======  =======  =======  =======
 Nets (um, share)          M2       M3       M4       M5       M6       M7       Total
 ========================  =======  =======  =======  =======  =======  =======  =======
-``rdata_out``, 768        3,407    2,863    5,950    3,866    9,132    1,040    26,259
-                          13.0%    10.9%    22.7%    14.7%    34.8%    4.0%
-``ew_*`` ports, 292       1,501    572      1,042    206      659      204      4,183
-                          35.9%    13.7%    24.9%    4.9%     15.8%    4.9%
-Every signal net          100,123  150,052  155,669  82,565   130,198  64,481   683,089
-                          14.7%    22.0%    22.8%    12.1%    19.1%    9.4%
+``rdata_out``, 768        3,552    2,817    5,984    3,957    8,942    1,023    26,276
+                          13.5%    10.7%    22.8%    15.1%    34.0%    3.9%
+``ew_*`` ports, 292       1,488    568      1,040    195      675      216      4,181
+                          35.6%    13.6%    24.9%    4.7%     16.1%    5.2%
+Every signal net          100,035  150,216  155,626  82,873   130,216  64,114   683,079
+                          14.6%    22.0%    22.8%    12.1%    19.1%    9.4%
 ========================  =======  =======  =======  =======  =======  =======  =======
 
 A read data net is 34 um long on average, well within the width of a bank.
@@ -737,7 +737,7 @@ with another bank's (section 7.2), so its read data crosses a macro to reach
 the adder and compares of its own bank. An early-write net is 14 um long on
 average, from its port buffer at the north edge to its pin. The power grid
 takes the track shares below, counted as the track check counts M6 and M7
-and applied to M5 as well (run 08).
+and applied to M5 as well (run 10).
 
 =====  ===========================  =========================
 Layer  Tracks with a strap near     Track length taken
@@ -749,12 +749,13 @@ M7     19.4% of 3,400               19.4%
 
 M5 carries the straps over the macros and the core, which the drop needs
 (section 9.4), and leaves about half of its track length. M6 is the one
-layer where the read data crowds. Of the 155 tracks of overflow of run 08's
+layer where the read data crowds. Of the 155 tracks of overflow of run 10's
 global route, 69 are on M6, and the 55 on edges with 7 tracks or fewer lie
-over the macros, where M6 is the only horizontal layer left (record of
-run 08, section 4). Detailed routing
-of run 08 ended with no violation, and the early-write ports meet their
-budget with 271.8 ps of setup slack at SS (integration notes, section 4).
+over the macros, where M6 is the only horizontal layer left. Run 10's
+congestion report equals run 08's, which the record of run 08 maps in its
+section 4. Detailed routing of run 10 ended with no violation, and the
+early-write ports meet their budget with 261.6 ps of setup slack at SS
+(integration notes, section 4).
 
 13.2 The queue's mux array
 --------------------------
@@ -765,7 +766,7 @@ pins, and its read side the logic in the fan-out cone of their outputs, each
 up to the next register, macro or port. The read side therefore also holds
 the compare logic ahead of the validation registers, and the write side the
 banks' provider select, which feeds the entries without a register between.
-The cells of run 08 are listed below.
+The cells of run 10 are listed below.
 
 ==============================  =======  ==============
 Group                           Cells    Area (um2)
@@ -778,13 +779,13 @@ Queue, all                      30,052   4,944.0
 ==============================  =======  ==============
 
 The cones overlap, because the allocation logic both reads the valid bits
-and drives the write selects. The queue holds 55% of the block's 54,246
+and drives the write selects. The queue holds 55% of the block's 54,245
 cells. The core was cut into 10 um bins, and a bin counts as the queue's
 where its cells take at least half of the cell area placed in it. Those
 bins hold 91.3% of the queue's cell area. They cover the south half of the
 core and run up both sides of the macro row, so the array is spread over
 more than half of the free core rather than packed in its middle. Their
-density and routing against the rest of the core are listed below (run 08).
+density and routing against the rest of the core are listed below (run 10).
 
 ==================================  ===========  ===========  ===========
 Figure                              Queue bins   Other bins   Whole core
@@ -793,12 +794,12 @@ Bins                                106          125          231
 Free area (um2)                     10,070       8,395        18,466
 Cells per um2                       3.09         2.75         2.94
 Cell area                           52.7%        46.3%        49.8%
-Routed wire against tracks, M2      21.9%        19.4%        20.7%
-Routed wire against tracks, M3      32.7%        24.9%        29.1%
-Routed wire against tracks, M4      43.2%        36.2%        40.1%
-Routed wire against tracks, M5      20.6%        15.8%        18.1%
-Routed wire against tracks, M6      38.4%        38.0%        38.1%
-Routed wire against tracks, M7      24.4%        14.0%        18.9%
+Routed wire against tracks, M2      21.8%        19.4%        20.7%
+Routed wire against tracks, M3      32.8%        24.8%        29.2%
+Routed wire against tracks, M4      43.2%        36.3%        40.0%
+Routed wire against tracks, M5      20.7%        15.9%        18.1%
+Routed wire against tracks, M6      38.3%        38.0%        38.1%
+Routed wire against tracks, M7      24.2%        14.0%        18.8%
 Overflowing gcells                  31           119          150
 Overflow per 1000 um2 of bins       3.0          10.3         6.9
 ==================================  ===========  ===========  ===========
@@ -806,16 +807,17 @@ Overflow per 1000 um2 of bins       3.0          10.3         6.9
 The queue's bins are 5% denser in cells than the core as a whole, and their
 densest bin is 67.0% filled. They use M3, M4 and M7 more than the rest, but
 only 31 of the 150 overflowing gcells lie in them. The overflow sits mostly
-over bank 2's macros and in the logic just south of them (record of run 08,
-section 4), so the mux array is not where the routing is short.
+over bank 2's macros and in the logic just south of them (map of the same
+congestion report in the record of run 08, section 4), so the mux array is
+not where the routing is short.
 
 13.3 The corner clock
 ---------------------
 
 The clock insertion at each macro clock pin at SS, with sign-off's
-extraction, lies between 260.2 ps (bank 0) and 272.9 ps (``rclk`` of bank
-2's metadata macro), against the limit of 350 ps (run 08). The northeast
-macro, bank 3's context value at x = 186 um, reads 270.7 ps at ``rclk``.
+extraction, lies between 259.5 ps (bank 0) and 273.2 ps (``wclk`` of bank
+2's metadata macro), against the limit of 350 ps (run 10). The northeast
+macro, bank 3's context value at x = 186 um, reads 270.9 ps at ``rclk``.
 Its clock path from the southwest pin is listed below.
 
 ==================================  ========================  ============  ======  =======
@@ -824,14 +826,14 @@ Driver                              Cell                      At (um)       Net 
 ==================================  ========================  ============  ======  =======
 ``core_clk`` port                                             4.8, 0.2      2.8     10.3
 ``clkbuf_0_core_clk``               ``BUFx24_ASAP7_75t_SL``   5.4, 2.3      40.3    39.4
-``clkbuf_1_0_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  33.8, 15.3    48.8    61.9
-``clkbuf_2_0_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  54.4, 44.4    52.3    87.2
-``clkbuf_3_1_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  95.0, 53.3    55.4    116.0
-``clkbuf_4_4__f_core_clk``          ``BUFx12f_ASAP7_75t_SL``  148.2, 53.3   84.0    146.0
-``clkbuf_leaf_5_core_clk``          ``BUFx16f_ASAP7_75t_SL``  149.0, 89.2   155.9   186.6
-``gen_bank[3].u_bank.u_read_gate``  ``ICGx2_ASAP7_75t_L``     173.4, 100.0  0.6     214.5
-``clkbuf_0__011482_``               ``BUFx24_ASAP7_75t_SL``   174.1, 100.6  26.3    242.1
-``clkbuf_leaf_2__011482_``          ``BUFx12f_ASAP7_75t_SL``  181.3, 95.7   5.4     270.7
+``clkbuf_1_0_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  33.8, 15.3    48.8    61.7
+``clkbuf_2_0_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  54.4, 44.4    52.3    86.9
+``clkbuf_3_1_0_core_clk``           ``BUFx12f_ASAP7_75t_SL``  95.0, 53.3    55.4    115.7
+``clkbuf_4_4__f_core_clk``          ``BUFx12f_ASAP7_75t_SL``  148.2, 53.3   84.0    146.2
+``clkbuf_leaf_5_core_clk``          ``BUFx16f_ASAP7_75t_SL``  149.0, 89.2   155.9   186.7
+``gen_bank[3].u_bank.u_read_gate``  ``ICGx2_ASAP7_75t_L``     173.4, 100.0  0.6     214.6
+``clkbuf_0__011482_``               ``BUFx24_ASAP7_75t_SL``   174.1, 100.6  26.3    242.3
+``clkbuf_leaf_2__011482_``          ``BUFx12f_ASAP7_75t_SL``  181.3, 95.7   5.4     270.9
 ==================================  ========================  ============  ======  =======
 
 The arrival is at the load of each driver, and the net length is the whole
@@ -840,8 +842,8 @@ from the pin to the bank's read gate and 2 behind it, and its drivers are
 282.7 um apart when summed, against 277.8 um from the pin to ``rclk`` along
 the axes. The wire to the far corner therefore costs no detour, and the
 macros' insertion leaves 77 ps of the 350 ps limit, so the latency bounds
-need no pipelining for it. The project's clock check reads 291.3 ps over
-every sink of run 08, so the registers, not the macros, set the insertion.
+need no pipelining for it. The project's clock check reads 291.4 ps over
+every sink of run 10, so the registers, not the macros, set the insertion.
 
 14 Status
 =========
