@@ -366,19 +366,21 @@ targets are listed below, with the state each has reached.
 =====================  ===========================================  ============
 Target                 Result                                       Status
 =====================  ===========================================  ============
-``make platform``      seven-layer platform derived from the kit    built
-``make synth``         synthesized netlist on the SS libraries      built
-``make place``         floorplan, power grid, scan flops,           built
+``make platform``      seven-layer platform derived from the kit    run 09
+``make synth``         synthesized netlist on the SS libraries      run 09
+``make place``         floorplan, power grid, scan flops,           run 09
                        placement and stitched chains
-``make route``         clock tree and routed layout                 built
-``make gds``           merged GDS (the check for M8, M9, V7 and V8  built
-                       is ``make check-layers``)
-``make views``         LEF, Liberty, netlist, SPEF and SDC          built
-``make signoff``       rebuild from a clean checkout to GDS and     written, not
-                       the full sign-off with the project's own     run as one
-                       checks                                       command
-``make risk-figures``  the layout figures of these notes and of     run on
-                       the plan's known risks, from the final       run 10
+``make cts``           clock tree, chains by clock leaf, repair     run 09
+``make route``         global and detailed routing, fill cells      run 09
+``make eco``           delay cells on hold endpoints left after     run 09
+                       routing
+``make gds``           merged GDS and the final timing              run 09
+``make views``         GDS, LEF, Liberty, netlist, SPEF, SDC and    run 09, one
+                       the stack script, checked against the block  check open
+``make signoff``       rebuild from a clean checkout to GDS, the    run 09
+                       full sign-off, the own checks and the views
+``make risk-figures``  the layout figures of these notes and of     run 10
+                       the plan's known risks, from the final
                        layout and its sign-off run
 =====================  ===========================================  ============
 
