@@ -25,13 +25,15 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 08    bfdc5dd   whole sign-off, FAIL       +105.1     0       +2.44     155       0       209.0 x 104.5   ``08_chain_order.rst``
 09    3d1f18e   make signoff, OPEN         +105.1     0       +2.44     155       0       209.0 x 104.5   ``09_clean_signoff.rst``
 10    4ff21b7   whole sign-off, OPEN       +105.9     0       +6.58     155       0       209.0 x 104.5   ``10_hold_after_slew.rst``
+11    64b1f90   make signoff, release      +105.9     0       +6.58     155       0       209.0 x 104.5   ``11_release.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
-04, 06, 08, 09 and 10 is sign-off's (setup at SS, hold at FF, both modes); that of
+04, 06 and 08 to 11 is sign-off's (setup at SS, hold at FF, both modes); that of
 run 07 is the flow's own on sign-off's extraction, after the ECO. Record 05
 is a study of run 04's databases and built no layout. Run 08 failed only on
 two stale pending rows and on the record of run 04's figures, with one goal
-open (its record, section 3). Overflow is the global
+open (its record, section 3). Run 11 is release 1.0: ``make signoff``
+ended SIGNOFF OPEN and the release run SIGNOFF FAIL, on the one open goal. Overflow is the global
 route's, counted against the capacity less the 25% adjustment (run 02,
 section 2). DRC counts the judged markers.
