@@ -856,7 +856,10 @@ goal of three validations a cycle is open at 2.951, because a squash loses
 validations with 24 queue entries (VPU testbench and its runs, section 4.1).
 The hand-off views pass their checks but the Liberty one, whose model is
 optimistic on three lookup inputs through a fault of the router's model
-writer. The block is therefore not signed off.
+writer. Release 1.0 (commit 64b1f90, run 11) reproduced run 10's layout and
+figures from a clean checkout; its ``make signoff`` ended SIGNOFF OPEN and
+its release run SIGNOFF FAIL on the open goal. The block is therefore not
+signed off.
 
 The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
 and 100% of branches covered and every drawn mutant caught. A later change
