@@ -350,10 +350,11 @@ mean of 2.971 and 2.979 validations a cycle over programs 1 to 25, against
 The goal ``bench_validations_per_cycle`` of at least 3.0 therefore fails, and
 stands as a miss in ``signoff/pending``. A depth of 27 entries is the least
 with which three validations through a single flush are possible, within the
-accepted range of 24 to 40. The queue depth is kept at 24, because no depth
-in that range carries three validations through every flush of the workload,
-and a deeper queue grows the outline past the specification's die-area goal
-of 23,850 um\ :sup:`2`. Synthesized at a depth of 27, the block takes
+accepted range of 24 to 40. The queue depth is kept at 24, because depths of 28
+and 32 still lost validations at the workload's squashes, two squashes 9
+edges apart need about 38 entries, and a deeper queue grows the outline past
+the specification's die-area goal of 23,850 um\ :sup:`2`. Depths above 32
+were not run. Synthesized at a depth of 27, the block takes
 11,947 um\ :sup:`2` of cells, scan flops and macros, whose 2:1 die at 52% is
 24,869 um\ :sup:`2`. The specification's three validations a cycle are met
 in every edge between the refills that follow squashes.
