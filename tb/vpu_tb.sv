@@ -156,6 +156,12 @@ module vpu_tb;
   int     window_refill_edges;
   longint window_refill_loss;
   int     window_unvalidated_edges;
+  int     window_squashes;
+  longint window_queue_full_drops;
+  bit     window_capture_offered;
+  int     window_offered_edges;
+  longint window_offered_validations;
+  longint window_offered_misses;
 
   initial begin
     window_armed = 0;
@@ -171,6 +177,12 @@ module vpu_tb;
     window_refill_edges = 0;
     window_refill_loss = 0;
     window_unvalidated_edges = 0;
+    window_squashes = 0;
+    window_queue_full_drops = 0;
+    window_capture_offered = 0;
+    window_offered_edges = 0;
+    window_offered_validations = 0;
+    window_offered_misses = 0;
   end
 
   initial begin
@@ -564,6 +576,22 @@ module vpu_tb;
     end
   end
 
+  // An edge is offered when all three writebacks captured at it name
+  // instructions with a valid entry in the reference's queue after that edge,
+  // which is the state that the search of the next cycle reads. The block's
+  // outputs take no part in the choice.
+  function automatic bit holds_entries(port_inputs_t in);
+    for (int port = 0; port < PORTS; port++) begin
+      bit found;
+      found = 0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (model.entries[slot].valid && model.entries[slot].rob == in.vl_rob[port]) found = 1;
+      end
+      if (!in.vl_valid[port] || !found) return 0;
+    end
+    return 1;
+  endfunction
+
   // The window opens at the first edge with four lookups and three writebacks
   // and then counts every edge; an edge with less is a short edge
   function automatic void count_window_edge();
@@ -581,7 +609,13 @@ module vpu_tb;
     window_lookups += lanes;
     window_writebacks += ports;
     window_searching = 1;
-    if (applied.vl_squash_valid) window_squash_edge = model.edge_number;
+    window_queue_full_drops += model.event_count[COUNT_QUEUE_FULL];
+    window_capture_offered = ports == PORTS && holds_entries(applied);
+    if (window_capture_offered) window_offered_edges++;
+    if (applied.vl_squash_valid) begin
+      window_squash_edge = model.edge_number;
+      window_squashes++;
+    end
     if (lanes < LANES) begin
       window_short_edges++;
       if (window_short_edges <= 10) begin
@@ -602,6 +636,15 @@ module vpu_tb;
     capture = model.edge_number - 1;
     window_searching = 0;
     window_validations += model.validations;
+    if (window_capture_offered) begin
+      window_offered_validations += model.validations;
+      if (model.validations < PORTS) begin
+        window_offered_misses += PORTS - model.validations;
+        if (window_offered_misses <= 10) begin
+          $display("WINDOW: offered edge %0d validates %0d writebacks", capture, model.validations);
+        end
+      end
+    end
     if (model.validations >= PORTS) return;
     if (capture - window_squash_edge < REFILL_EDGES) begin
       window_refill_edges++;
@@ -627,6 +670,8 @@ module vpu_tb;
   localparam int WORKLOAD_MAX_INFLIGHT = 252;
   localparam int WORKLOAD_PHASED_SLOTS = 5;
   localparam int REFILL_EDGES          = QUEUE_DEPTH;
+  localparam int OFFERED_EDGES_MIN     = 5000;
+  localparam int OFFERED_PERCENT_MIN   = 95;
 
   initial begin
     next_rob = 0;
@@ -869,8 +914,12 @@ module vpu_tb;
 
   task automatic run_workload();
     int     window_cycles;
+    int     unoffered_edges;
+    longint unoffered_loss;
     longint lookup_milli;
-    longint validation_milli;
+    longint window_milli;
+    longint offered_milli;
+    longint loss_milli;
     core.random_kind_percent = 40;
     core.stride_kind_percent = 5;
     core.context_kind_percent = 15;
@@ -900,11 +949,18 @@ module vpu_tb;
     window_cycles = window_open ? window_last_edge - window_first_edge + 1 : 0;
     expect_true(window_cycles > 5000, $sformatf("sustained window of %0d cycles is too short", window_cycles));
     if (window_cycles == 0) window_cycles = 1;
+    unoffered_edges = window_cycles - window_offered_edges;
+    unoffered_loss = PORTS * unoffered_edges - (window_validations - window_offered_validations);
     lookup_milli = window_lookups * 1000 / window_cycles;
-    validation_milli = window_validations * 1000 / window_cycles;
+    window_milli = window_validations * 1000 / window_cycles;
+    offered_milli = window_offered_edges > 0 ? window_offered_validations * 1000 / window_offered_edges : 0;
+    loss_milli = window_squashes > 0 ? unoffered_loss * 1000 / window_squashes : 0;
     $display("WINDOW: edges %0d to %0d, %0d cycles, %0d lookups, %0d writebacks, %0d validations, %0d short edges",
              window_first_edge, window_last_edge, window_cycles, window_lookups, window_writebacks, window_validations,
              window_short_edges);
+    $display("WINDOW: %0d offered edges with %0d validations, %0d edges not offered with %0d validations missing, %0d squashes, %0d queue-full drops",
+             window_offered_edges, window_offered_validations, unoffered_edges, unoffered_loss, window_squashes,
+             window_queue_full_drops);
     $display("WINDOW: %0d validations missing in %0d refill edges after the start and squashes, %0d edges short elsewhere",
              window_refill_loss, window_refill_edges, window_unvalidated_edges);
     $display("WORKLOAD: %0d lookups, %0d writebacks, %0d early writes, %0d flushes, %0d squashes, %0d retired",
@@ -924,17 +980,38 @@ module vpu_tb;
     expect_true(window_validations + window_refill_loss == PORTS * window_cycles,
                 "validations and refill losses of the window do not add up to 3 per cycle");
 
+    // Capacity over the offered edges
+    expect_true(window_offered_misses == 0,
+                $sformatf("%0d offered writebacks of the window were not validated", window_offered_misses));
+    expect_true(window_offered_edges >= OFFERED_EDGES_MIN,
+                $sformatf("%0d offered edges, fewer than %0d", window_offered_edges, OFFERED_EDGES_MIN));
+    expect_true(window_offered_edges * 100 >= OFFERED_PERCENT_MIN * window_cycles,
+                $sformatf("%0d offered edges, fewer than %0d%% of the %0d window edges",
+                          window_offered_edges, OFFERED_PERCENT_MIN, window_cycles));
+
     // Sign-off reads its figures from the workload run alone
     if (test_name == "workload") begin
       $display("FIGURE lookups_per_cycle %0d.%03d", lookup_milli / 1000, lookup_milli % 1000);
-      $display("FIGURE validations_per_cycle %0d.%03d", validation_milli / 1000, validation_milli % 1000);
+      $display("FIGURE validations_per_cycle %0d.%03d", offered_milli / 1000, offered_milli % 1000);
+      $display("FIGURE validations_per_window_cycle %0d.%03d", window_milli / 1000, window_milli % 1000);
+      $display("FIGURE offered_edges %0d", window_offered_edges);
+      $display("FIGURE unoffered_edges %0d", unoffered_edges);
+      $display("FIGURE queue_full_drops %0d", window_queue_full_drops);
+      $display("FIGURE validation_loss_per_squash %0d.%03d", loss_milli / 1000, loss_milli % 1000);
       $display("FIGURE lookup_to_early_write_cycles %0d", core.ew_latency_max);
       $display("FIGURE writeback_to_flush_cycles %0d", core.flush_latency_max);
       $display("FIGURE cycles %0d", cycle);
     end else begin
-      $display("SUSTAINED seed %0d: %0d.%03d lookups and %0d.%03d validations per cycle, latencies %0d and %0d",
-               seed, lookup_milli / 1000, lookup_milli % 1000, validation_milli / 1000, validation_milli % 1000,
-               core.ew_latency_max, core.flush_latency_max);
+      string line;
+      line = $sformatf("SUSTAINED seed %0d: lookups_per_cycle %0d.%03d validations_per_cycle %0d.%03d",
+                       seed, lookup_milli / 1000, lookup_milli % 1000, offered_milli / 1000, offered_milli % 1000);
+      line = {line, $sformatf(" validations_per_window_cycle %0d.%03d offered_edges %0d unoffered_edges %0d",
+                              window_milli / 1000, window_milli % 1000, window_offered_edges, unoffered_edges)};
+      line = {line, $sformatf(" queue_full_drops %0d validation_loss_per_squash %0d.%03d",
+                              window_queue_full_drops, loss_milli / 1000, loss_milli % 1000)};
+      line = {line, $sformatf(" lookup_to_early_write_cycles %0d writeback_to_flush_cycles %0d",
+                              core.ew_latency_max, core.flush_latency_max)};
+      $display("%s", line);
     end
   endtask
 
