@@ -800,3 +800,17 @@ are not defined.
 #. ``core_clk`` runs while ``rst_n`` is low, and ``rst_n`` stays low for at
    least 8 cycles, or for one edge in test mode (section 3.3). The AXI master
    is reset with the block and aligns its transfers to ``axi_phase``.
+
+Note that with ``QUEUE_DEPTH`` at 24 the block cannot validate three
+writebacks in every cycle across a flush. Let a mispredicted writeback be
+captured at edge W, so that ``fl_*`` is registered at W+2 and a core that
+squashes at once has the squash captured at W+3. The lookups of the new path
+are due from W+8, so the 15 writebacks captured at W+3 to W+7 belong to
+instructions older than the mispredicted one. Their entries must be held at
+the allocation edge W together with the 12 entries validated at W-1 to W+2,
+27 entries in all. With 24, at least three of those writebacks find no entry,
+and a queue of 27 entries would carry one isolated squash. Such writebacks
+are ignored (section 7.2). They belong to instructions that received no
+early write, so only their training is lost. The testbench's workload run
+loses 6.6 validations per squash on average at commit 01b780e (VPU testbench
+and its runs, section 4).
