@@ -2,7 +2,12 @@ name,figure,value
 vpu,bench_cycles,6253
 vpu,bench_lookup_to_early_write_cycles,3
 vpu,bench_lookups_per_cycle,4
-vpu,bench_validations_per_cycle,2.951
+vpu,bench_offered_edges,5886
+vpu,bench_queue_full_drops,2455
+vpu,bench_unoffered_edges,108
+vpu,bench_validation_loss_per_squash,6.636
+vpu,bench_validations_per_cycle,3
+vpu,bench_validations_per_window_cycle,2.951
 vpu,bench_writeback_to_flush_cycles,2
 vpu,cell_area_um2,9192.37
 vpu,core_area_um2,21836.3
