@@ -165,6 +165,20 @@ adds one cycle to that distance in the interface specification, so the two
 spare cycles on the lookup path are not free. The corner clock cannot be
 helped by pipelining for the same reason.
 
+The specified throughput is the block's capacity. Four lookups are accepted
+and three writebacks are each compared against their queue entries in the
+cycle after capture, in every cycle, with no stall and no compare lost to a
+port, bank or queue conflict. A writeback whose lookup got no entry (bank
+conflict or full queue) or lost it (squash or retirement) has nothing to
+compare, and the interface specification gives that drop as the outcome, so
+it is not lost throughput. The workload's validation figure is therefore
+counted over the edges at which the core offers three writebacks that hold
+live entries, chosen from the stimulus and the reference alone. The
+window-wide rate falls after each squash while the queue refills, and is
+reported beside it. With 24 entries an isolated squash costs at least three
+validations, and 27 entries would carry one (VPU testbench and its runs,
+section 4.1). That is a property of the depth that the size estimate sets.
+
 5 Function
 ==========
 
