@@ -185,6 +185,14 @@ below.
   early-written instruction and everything younger, and ``rst_n`` is held
   low for the minimum length with ``core_clk`` running.
 
+The block compares three writebacks in every cycle, but with 24 queue
+entries it cannot validate three in every cycle across a flush. At least
+three of the writebacks presented in the five cycles from the squash find no
+entry, and 27 entries would carry one isolated squash. Those writebacks
+belong to instructions that received no early write, so only their training
+is lost. The testbench's workload run loses 6.6 validations per squash on
+average (VPU interface specification, section 13, and record of run 12).
+
 7 Test mode and scan
 ====================
 
