@@ -325,7 +325,9 @@ $(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_
 	  MODE=$* SDC_OUT=$@.new $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log
 	mv $@.new $@
 
-# Timing model of each corner, one session a corner
+# Timing model of each corner, one session a corner. The router writes it,
+# because the timer's own writer leaves the derates out of every setup and
+# hold arc, and writes each clock-to-output arc from the late path alone.
 $(VIEWS_DIR)/vpu_%.lib: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
   flow/views.tcl flow/views_libraries.tcl
 	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
@@ -419,10 +421,10 @@ check-views-selftest:
 	  "FAIL liberty: 2 port arcs")
 	@echo "view checks reject their bad cases"
 
-# The model writer does not follow an arc between two outputs of a cell, so
-# a path from B through CON to SN of a full adder is timed from B to SN
-# alone. This case shows it on one adder, and fails as long as the writer
-# drops the arc.
+# The router's model writer does not follow an arc between two outputs of a
+# cell, so a path from B through CON to SN of a full adder is timed from B
+# to SN alone. This case shows it on one adder, and fails as long as the
+# writer drops the arc.
 VIEWS_ADDER_CASE := $(VIEWS_WORK)/adder_case
 
 .PHONY: views-adder-case
