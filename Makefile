@@ -328,11 +328,17 @@ $(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_
 # Timing model of each corner, one session a corner. The router writes it,
 # because the timer's own writer leaves the derates out of every setup and
 # hold arc, and writes each clock-to-output arc from the late path alone.
+# The router's writer drops arcs between two outputs of a cell, so the same
+# session measures what they add to each input's setup and hold, and those
+# tables are moved by it.
 $(VIEWS_DIR)/vpu_%.lib: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
-  flow/views.tcl flow/views_libraries.tcl
+  flow/views.tcl flow/views_libraries.tcl flow/views_pad_liberty.py
 	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
-	  CORNER=$* SDC=$(VIEWS_DIR)/vpu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc LIB_OUT=$@.new \
+	  CORNER=$* SDC=$(VIEWS_DIR)/vpu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
+	  LIB_OUT=$(VIEWS_WORK)/written_$*.lib PADS=$(VIEWS_WORK)/pads_$*.tsv \
 	  $(PNR) flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log
+	python3 flow/views_pad_liberty.py --liberty $(VIEWS_WORK)/written_$*.lib --pads $(VIEWS_WORK)/pads_$*.tsv \
+	  --out $@.new > $(VIEWS_WORK)/pads_$*.log
 	mv $@.new $@
 
 # OpenSTA leaves the registers behind a clock gate untimed where the gate's
@@ -423,8 +429,9 @@ check-views-selftest:
 
 # The router's model writer does not follow an arc between two outputs of a
 # cell, so a path from B through CON to SN of a full adder is timed from B
-# to SN alone. This case shows it on one adder, and fails as long as the
-# writer drops the arc.
+# to SN alone. This case shows it on one adder with the writer's own model,
+# and fails as long as the writer drops the arc. The views are moved by the
+# measured difference instead (views_pad_liberty.py).
 VIEWS_ADDER_CASE := $(VIEWS_WORK)/adder_case
 
 .PHONY: views-adder-case

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# ============================================================================
+# views_pad_liberty.py
+# Setup and hold arcs moved by the measured pads
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
+RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
+TYPE = re.compile(r'^\s*timing_type\s*:\s*(\w+)\s*;')
+TABLE = re.compile(r'^\s*(rise|fall)_constraint\s*\(')
+NUMBER = re.compile(r'-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?')
+COLUMNS = {
+    ('setup_rising', 'rise'): 'setup_rise_ps',
+    ('setup_rising', 'fall'): 'setup_fall_ps',
+    ('hold_rising', 'rise'): 'hold_rise_ps',
+    ('hold_rising', 'fall'): 'hold_fall_ps',
+}
+
+
+def read_pads(path):
+    with open(path) as handle:
+        header = handle.readline().rstrip('\n').split('\t')
+        if header != ['port', 'setup_rise_ps', 'setup_fall_ps', 'hold_rise_ps', 'hold_fall_ps']:
+            sys.exit(f'pad liberty: unexpected header in {path}: {header}')
+        pads = {}
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip('\n').split('\t')
+            if len(fields) != 5:
+                sys.exit(f'pad liberty: {path} line {number} does not have 5 fields')
+            pads[fields[0]] = dict(zip(header[1:], (float(value) for value in fields[1:])))
+    return pads
+
+
+def shift_values(line, pad):
+    # Only the quoted numbers of a values line change
+    return re.sub(r'"([^"]*)"',
+                  lambda match: '"' + NUMBER.sub(lambda number: f'{float(number.group()) + pad:.2f}',
+                                                 match.group(1)) + '"',
+                  line)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='move setup and hold arcs of a timing model')
+    parser.add_argument('--liberty', required=True)
+    parser.add_argument('--pads', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--clock', default='core_clk')
+    arguments = parser.parse_args()
+
+    pads = read_pads(arguments.pads)
+    needed = {(port, column) for port, columns in pads.items() for column, pad in columns.items() if pad > 0}
+    moved = set()
+    port = related = timing_type = None
+    pad = None
+    lines = []
+    with open(arguments.liberty) as handle:
+        text = handle.read().split('\n')
+    for line in text:
+        match = PIN.match(line)
+        if match:
+            port = match.group(1)
+            related = timing_type = None
+        match = RELATED.match(line)
+        if match:
+            related = match.group(1)
+        match = TYPE.match(line)
+        if match:
+            timing_type = match.group(1)
+        match = TABLE.match(line)
+        if match:
+            column = COLUMNS.get((timing_type, match.group(1)))
+            pad = None
+            if column and related == arguments.clock and (port, column) in needed:
+                pad = pads[port][column]
+                moved.add((port, column))
+        if pad is not None and 'values' in line or pad is not None and line.lstrip().startswith('"'):
+            line = shift_values(line, pad)
+            if line.rstrip().endswith(');'):
+                pad = None
+        lines.append(line)
+
+    missing = needed - moved
+    if missing:
+        sys.exit('pad liberty: no table found for ' + ', '.join(f'{port} {column}' for port, column in sorted(missing)))
+    note = (f'/* Setup and hold tables of {len({port for port, _ in moved})} ports moved by the delay of '
+            'output-to-output cell arcs that the writer does not follow (flow/views_pad_liberty.py) */')
+    lines.insert(1, note)
+    with open(arguments.out, 'w') as handle:
+        handle.write('\n'.join(lines))
+    for port, column in sorted(moved):
+        print(f'pad liberty: {port} {column} +{pads[port][column]:.3f} ps')
+    print(f'pad liberty: {len(moved)} tables moved')
+
+
+if __name__ == '__main__':
+    main()
