@@ -113,12 +113,14 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/vpu.v $(STAMPS)/floorplan.sha $(FLOW_SD
 # The flow's constraints leave scan_en and test_mode free, so that shift
 # paths get hold repair too. Left free, test_mode also opens false paths
 # through the reset bypass to the ports, which no mode has. The flow
-# therefore reads a copy with test_mode held low, outside the sources.
+# therefore reads a copy with test_mode held low, outside the sources. The
+# copy keeps its date when its content is unchanged, so that a checkout
+# alone does not redo the layout.
 $(FLOW_SDC): constraints/flow.sdc
 	mkdir -p $(dir $@)
 	sed '/^source constraints\/common.tcl/i # Test mode off: the reset bypass is no functional path\nset_case_analysis 0 [get_ports test_mode]\n' $< > $@.new
 	grep -q "^set_case_analysis 0 \[get_ports test_mode\]" $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ============================================================================
 # Placement: global placement, scan stitching, setup repair and detail placement
