@@ -1,11 +1,11 @@
 .. ============================================================================
 .. 13_liberty_views.rst
-.. Liberty views from the timer's model writer
+.. Liberty views: the two model writers and the dropped adder arcs
 .. ============================================================================
 
-####################################################
-Run 13: Liberty views from the timer's model writer
-####################################################
+##################################################################
+Run 13: Liberty views, the two model writers and the adder arcs
+##################################################################
 
 The Liberty views of release 1.0 (commit 64b1f90) are written by the router,
 one session a corner, and miss the views check on the setup arcs of
@@ -13,10 +13,12 @@ one session a corner, and miss the views check on the setup arcs of
 adder's arc from CON to SN. The timer's own model writer (OpenSTA 3.1.0)
 follows that arc, but its model of the whole block had missed the check on
 most port arcs. This record compares the two sessions on one arc, finds the
-cause and repeats the check at every corner. No layout was built. Every
-session read copies of the release build's netlist, parasitics, constraints
-and derived platform, and the check's commands (``make
+cause and repeats the check at every corner (sections 1 to 4). Those
+sessions read copies of the release build's netlist, parasitics,
+constraints and derived platform, and the check's commands (``make
 check-view-liberty``) were run by hand with the project's own scripts.
+Section 5 then corrects the router's models for the arcs that its writer
+drops, which commit 2eb5731 brings into the views.
 
 1 Views check of the release
 ============================
@@ -160,24 +162,79 @@ The check's last line for each corner with the timer's models:
   FAIL liberty: 1670 port arcs at the typical corner differ from the block by over 5 ps or are missing
   FAIL liberty: 1658 port arcs at the fast corner differ from the block by over 5 ps or are missing
 
-5 Outcome
+5 Second attempt: the router's model, moved by the dropped arcs
+================================================================
+
+The router's writer applies the derates and both tables, and fails only
+where a port's worst path takes an arc from one output of a cell to another.
+The block's cells hold two such arcs, CON to SN of ``FAx1_ASAP7_75t_L`` and
+``FAx1_ASAP7_75t_SL``, found by query in the writing session. With those two
+arcs disabled, the block matched the router's model on every port arc within
+0.67 ps at each corner (release 1.0, ``signoff/pending``), so the dropped
+arcs are the whole cause, and what they add can be measured in the session
+that writes the model.
+
+Commit 2eb5731 does that in ``flow/views.tcl``. After
+``write_timing_model``, the session takes each input's slack (maximum and
+minimum, rise and fall) with the arcs, disables them, and takes it again.
+The difference is what the arcs add to that input's setup or hold, and
+``flow/views_pad_liberty.py`` moves the input's setup or hold tables by it.
+An output whose slack changes stops the view, since its clock-to-output
+tables are not moved. The difference is measured at the ports' own slew,
+and added to every entry of the table. That holds here because the adders
+lie several gates from the ports, where the port's slew no longer reaches.
+
+The moves at each corner, in ps (hold tables move by 0.000 at every port):
+
+==============  ===========  ===========  ===========
+Port, setup     SS           TT           FF
+==============  ===========  ===========  ===========
+lk_valid[0]     +41.79 rise  +30.10 rise  +22.72 rise
+                +27.03 fall  +18.67 fall  +9.94 fall
+lk_valid[1]     +37.90 rise  +27.01 rise  +20.17 rise
+                +24.57 fall  +16.18 fall  +7.73 fall
+lk_valid[2]     +38.02 rise  +27.15 rise  +20.22 rise
+                +23.59 fall  +15.46 fall  +7.16 fall
+lk_valid[3]     +0.12 rise   +0.05 rise   +0.03 rise
+==============  ===========  ===========  ===========
+
+The models as written are byte-identical to the release's views. With the
+moved tables, the check passes at every corner. It was run by hand on the
+release build first, and then as ``make views`` in a clone of commit
+2eb5731 whose build was a copy of the release build (the layout was
+rebuilt there, and its DEF is byte-identical to the release's):
+
+::
+
+  PASS liberty: 2041 port arcs at the slow corner within 5 ps of the block
+  PASS liberty: 2041 port arcs at the typical corner within 5 ps of the block
+  PASS liberty: 2041 port arcs at the fast corner within 5 ps of the block
+
+The worst difference left is -0.69 ps at SS, -0.42 ps at TT and -0.34 ps at
+FF (``s_axi_arready``, clock-to-output), and the ``lk_valid`` setup arcs
+agree within 0.01 ps.
+
+6 Outcome
 =========
 
-The router keeps writing the Liberty views, and the Makefile says why. Its
-models miss 3 of 2,041 arcs at each corner, against 1,658 to 1,674 for the
-timer's. The views check still fails on ``lk_valid[0]`` to ``lk_valid[2]``
-(section 1), and ``make views-adder-case`` still shows the router's fault on
-one adder (942.72 ps in the model, 864.97 ps in the block), while the
-timer's writer gives 864.97 ps in both.
+The router keeps writing the Liberty views, and the Makefile says why. The
+timer's models missed 1,658 to 1,674 of 2,041 arcs, because its writer
+leaves the derates out and writes one clock-to-output table from the late
+path. The router's models missed 3, because its writer drops the adders'
+CON-to-SN arcs, and the views now move those inputs' tables by what the
+arcs add, measured in the writing session. ``make views-adder-case`` still
+shows the router's fault on one adder with the writer's own model (942.72
+ps in the model, 864.97 ps in the block), while the timer's writer gives
+864.97 ps in both.
 
-6 Not run
+7 Not run
 =========
 
-``make views`` and ``make check-view-liberty`` were not run. Their commands
-were run by hand on copies of the release build, so the router's models
-checked here are the release's own files. Only the ``func`` mode is
-checked, as the check does. The derate-free check is a diagnosis and was
-not offered as a view. No Liberty file was edited or merged to carry the
-derates or the early paths. The maximum clock-to-output misses were traced
-on ``ew_ptag[25]`` only. The router's fault on the adder's CON-to-SN arc was
-not worked on.
+Only the ``func`` mode is checked, as the check does. The derate-free check
+of section 4 is a diagnosis and was not offered as a view. No Liberty file
+was edited or merged to carry the derates or the early paths into the
+timer's models. The maximum clock-to-output misses of the timer's models
+were traced on ``ew_ptag[25]`` only. The moved tables were checked at the
+check's own port conditions (no driving cell, 4 fF loads); at other input
+slews the move is the same constant, which was argued above and not
+measured.
