@@ -309,7 +309,9 @@ File                    Content                                         Made by
 ``vpu_fast.spef``       extracts them                                   so the three files are equal
 ``vpu_slow.lib``,       timing model of the ``func`` mode at SS         the router, one session a corner,
 ``vpu_typical.lib``,    (0.63 V, 100 C), TT and FF, with the clock      from ``vpu_func.sdc`` without the
-``vpu_fast.lib``        insertion delay                                 port driving cell
+``vpu_fast.lib``        insertion delay                                 port driving cell, inputs' setup
+                                                                        and hold moved by the adder arcs
+                                                                        that the writer drops
 ``vpu_func.sdc``,       stand-alone constraints of each mode: clocks,   the timer, on the final layout,
 ``vpu_shift.sdc``       case analysis, derates, port budgets against    after reading the mode's
                         a register at the mean clock arrival, drivers,  constraints with the tree built
@@ -325,13 +327,17 @@ derates, while its clock-to-output arcs are nominal and take the top's 5%
 cell derate on the block's instance. The bound on the raw ``rst_n`` wire
 ignores clock latency and has no Liberty arc, so the top must set it again.
 
-The model writer drops the full adder's arc from CON to SN, so a port arc
-whose worst path runs through it is optimistic. In the views of the layout
-built from commit 3d1f18e, the setup arcs of ``lk_valid[0]`` to
-``lk_valid[2]`` are optimistic by up to 36.55 ps at SS, 26.45 ps at TT and
-20.14 ps at FF on their paths to ``u_lookup.lookup_count``, and every other
-port arc is within 0.7 ps of the block. The top must take such arcs that
-much tighter, or time those ports on the block's netlist.
+The router's model writer drops the full adder's arc from CON to SN, so an
+input whose worst path runs through it would come out optimistic. The
+session that writes each model therefore also times every input with those
+arcs and again with them disabled, and moves the input's setup and hold
+tables by the difference. On the release layout that moves the setup
+tables of ``lk_valid[0]`` to ``lk_valid[2]`` by up to 41.79 ps at SS,
+30.10 ps at TT and 22.72 ps at FF, and every port arc of the views is then
+within 0.7 ps of the block at each corner (record of run 13). The tables
+are moved by one constant, measured at the check's port slews, which holds
+because the adders lie several gates inside the block. No allowance is
+needed at the top.
 
 The views of a release are made from the layout of its run. The figures of
 these notes are those of run 10, whose layout was built from commit
