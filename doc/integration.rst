@@ -336,8 +336,16 @@ tables of ``lk_valid[0]`` to ``lk_valid[2]`` by up to 41.79 ps at SS,
 30.10 ps at TT and 22.72 ps at FF, and every port arc of the views is then
 within 0.7 ps of the block at each corner (record of run 13). The tables
 are moved by one constant, measured at the check's port slews, which holds
-because the adders lie several gates inside the block. No allowance is
-needed at the top.
+because the adders lie several gates inside the block.
+
+Each model pin gives its port net as one capacitance, which a driver at the
+top sees whole. With the specification's port driver (``BUFx2_ASAP7_75t_R``)
+the hold arcs of ``vl_squash_rob[0]``, ``vl_squash_rob[2]`` to
+``vl_squash_rob[7]`` and ``vl_squash_valid``, whose port nets are the
+largest (up to 16.8 fF), are optimistic by up to 10.65 ps at SS and 7.77 ps
+at FF, and their setup arcs err on the safe side by up to 9.26 ps (record of
+run 13, section 5.1). The top must keep 11 ps of hold margin on those
+inputs, or time them on the block's netlist and SPEF.
 
 The views of a release are made from the layout of its run. The figures of
 these notes are those of run 10, whose layout was built from commit

@@ -214,6 +214,24 @@ The worst difference left is -0.69 ps at SS, -0.42 ps at TT and -0.34 ps at
 FF (``s_axi_arready``, clock-to-output), and the ``lk_valid`` setup arcs
 agree within 0.01 ps.
 
+5.1 With the port driver
+------------------------
+
+The check times both sessions without a driving cell, as the models are
+written. It was repeated by hand at SS and FF with the specification's port
+driver (``BUFx2_ASAP7_75t_R``) on every data input of both sessions, the
+clock left undriven. The moved ``lk_valid`` arcs still agree within 0.16 ps,
+so the moves hold at a real input slew. Eight inputs then differ by more
+than 5 ps at SS and seven at FF, all of them ``vl_squash_rob`` bits and
+``vl_squash_valid``. Their hold arcs are optimistic by up to 10.65 ps at SS
+and 7.77 ps at FF (``vl_squash_rob[4]``), and their setup arcs pessimistic
+by up to 9.26 ps. These inputs carry large port nets (16.77 fF on
+``vl_squash_rob[4]`` and 13.13 fF on ``vl_squash_valid`` in the SS model,
+against 1.07 fF on ``lk_valid[0]``). A Liberty pin gives the driver that
+net as one capacitance, while in the block the driver sees the net's
+resistance, which shields part of it, so the model's driver is slower. No
+arc was moved for this, and the integration notes give the top the margin.
+
 6 Outcome
 =========
 
@@ -235,6 +253,5 @@ of section 4 is a diagnosis and was not offered as a view. No Liberty file
 was edited or merged to carry the derates or the early paths into the
 timer's models. The maximum clock-to-output misses of the timer's models
 were traced on ``ew_ptag[25]`` only. The moved tables were checked at the
-check's own port conditions (no driving cell, 4 fF loads); at other input
-slews the move is the same constant, which was argued above and not
-measured.
+check's own port conditions (no driving cell, 4 fF loads), and with the
+port driver at SS and FF only (section 5.1).
