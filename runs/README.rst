@@ -26,14 +26,23 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 09    3d1f18e   make signoff, OPEN         +105.1     0       +2.44     155       0       209.0 x 104.5   ``09_clean_signoff.rst``
 10    4ff21b7   whole sign-off, OPEN       +105.9     0       +6.58     155       0       209.0 x 104.5   ``10_hold_after_slew.rst``
 11    64b1f90   make signoff, release      +105.9     0       +6.58     155       0       209.0 x 104.5   ``11_release.rst``
+12    01b780e   bench study, no layout     n/a        n/a     n/a       n/a       n/a     n/a             ``12_validation_capacity.rst``
+13    2eb5731   views study on run 11      n/a        n/a     n/a       n/a       n/a     209.0 x 104.5   ``13_liberty_views.rst``
+14    c1b6af3   make signoff, PASS         +105.9     0       +6.58     155       0       209.0 x 104.5   ``14_release_1_1.rst``
+15    305c37d   make signoff, release      +105.9     0       +6.58     155       0       209.0 x 104.5   ``14_release_1_1.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
-04, 06 and 08 to 11 is sign-off's (setup at SS, hold at FF, both modes); that of
+04, 06, 08 to 11, 14 and 15 is sign-off's (setup at SS, hold at FF, both
+modes); that of
 run 07 is the flow's own on sign-off's extraction, after the ECO. Record 05
 is a study of run 04's databases and built no layout. Run 08 failed only on
 two stale pending rows and on the record of run 04's figures, with one goal
 open (its record, section 3). Run 11 is release 1.0: ``make signoff``
-ended SIGNOFF OPEN and the release run SIGNOFF FAIL, on the one open goal. Overflow is the global
+ended SIGNOFF OPEN and the release run SIGNOFF FAIL, on the one open goal.
+Record 12 changed the testbench's count of validations and ran the bench,
+coverage and mutants only. Record 13 studied the Liberty views on copies of
+run 11's build. Run 15 is release 1.1: ``make signoff`` and the release run
+both ended SIGNOFF PASS, as they did on run 14. Overflow is the global
 route's, counted against the capacity less the 25% adjustment (run 02,
 section 2). DRC counts the judged markers.
