@@ -7,12 +7,12 @@
 Runs 14 and 15: release 1.1
 #############################################
 
-Release 1.1 is commit 305c37d (run 15). It keeps the design of release 1.0 (RTL, ``QUEUE_DEPTH`` of 24 and
-the layout scripts) and changes the workload's validation figure to the
-block's capacity (record of run 12) and the Liberty views (record of run
-13). Each run below is ``make signoff`` in a fresh clone of one commit with
-an empty build folder, on 8 threads, followed by ``signoff run
-signoff/vpu.toml --release`` in the same folder.
+Release 1.1 is commit 305c37d (run 15). It keeps the design of release 1.0
+(RTL, ``QUEUE_DEPTH`` of 24 and the layout scripts) and changes the
+workload's validation figure to the block's capacity (record of run 12) and
+the Liberty views (record of run 13). Each run below is ``make signoff`` in
+a fresh clone of one commit with an empty build folder, on 8 threads,
+followed by ``signoff run signoff/vpu.toml --release`` in the same folder.
 
 =====  ========  ================================  ===============  ==============
 Run    Commit    Content                           make signoff     Release run
