@@ -334,7 +334,7 @@ $(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_
 # session measures what they add to each input's setup and hold, and those
 # tables are moved by it.
 $(VIEWS_DIR)/vpu_%.lib: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
-  flow/views.tcl flow/views_libraries.tcl flow/views_pad_liberty.py
+  flow/views.tcl flow/views_libraries.tcl flow/views_pad_liberty.py scripts/tab_file.py
 	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
 	  CORNER=$* SDC=$(VIEWS_DIR)/vpu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
 	  LIB_OUT=$(VIEWS_WORK)/written_$*.lib PADS=$(VIEWS_WORK)/pads_$*.tsv \

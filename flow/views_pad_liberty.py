@@ -7,6 +7,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / 'scripts'))
+from tab_file import CannotRun, read_tab_file  # noqa: E402
 
 PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"?([^";]+)"?\s*;')
@@ -21,17 +25,18 @@ COLUMNS = {
 }
 
 
+HEADER = ['port', 'setup_rise_ps', 'setup_fall_ps', 'hold_rise_ps', 'hold_fall_ps']
+
+
 def read_pads(path):
-    with open(path) as handle:
-        header = handle.readline().rstrip('\n').split('\t')
-        if header != ['port', 'setup_rise_ps', 'setup_fall_ps', 'hold_rise_ps', 'hold_fall_ps']:
-            sys.exit(f'pad liberty: unexpected header in {path}: {header}')
-        pads = {}
-        for number, line in enumerate(handle, start=2):
-            fields = line.rstrip('\n').split('\t')
-            if len(fields) != 5:
-                sys.exit(f'pad liberty: {path} line {number} does not have 5 fields')
-            pads[fields[0]] = dict(zip(header[1:], (float(value) for value in fields[1:])))
+    pads = {}
+    for number, fields, line in read_tab_file(path, HEADER):
+        if len(fields) != len(HEADER):
+            raise CannotRun(f'line {number} of {path} is not a port and four pads: {line!r}')
+        try:
+            pads[fields[0]] = dict(zip(HEADER[1:], (float(value) for value in fields[1:])))
+        except ValueError:
+            raise CannotRun(f'line {number} of {path} has a pad that is not a number: {line!r}')
     return pads
 
 
@@ -51,7 +56,10 @@ def main():
     parser.add_argument('--clock', default='core_clk')
     arguments = parser.parse_args()
 
-    pads = read_pads(arguments.pads)
+    try:
+        pads = read_pads(arguments.pads)
+    except CannotRun as error:
+        sys.exit(f'pad liberty: {error}')
     needed = {(port, column) for port, columns in pads.items() for column, pad in columns.items() if pad > 0}
     moved = set()
     port = related = timing_type = None
@@ -77,7 +85,7 @@ def main():
             if column and related == arguments.clock and (port, column) in needed:
                 pad = pads[port][column]
                 moved.add((port, column))
-        if pad is not None and 'values' in line or pad is not None and line.lstrip().startswith('"'):
+        if pad is not None and ('values' in line or line.lstrip().startswith('"')):
             line = shift_values(line, pad)
             if line.rstrip().endswith(');'):
                 pad = None
