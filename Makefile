@@ -617,6 +617,46 @@ risk-figures: $(VIEWS_SEQ_DIR)/copied
 	cat $(RISK_DIR)/figures.txt
 
 # ============================================================================
+# Engineering change 1: the patched copy and its synthesis
+# ============================================================================
+
+# The frozen sources stay as they are, so that the release-1.1 layout is
+# rebuilt unchanged. The change is a series of patches in eco/, applied in
+# order to a copy of the sources. Another folder can be named for trials.
+ECO1_DIR     := $(BUILD)/eco1
+ECO1_SRC     ?= $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SYNTH   := $(ECO1_DIR)/synth
+
+STAGE_INPUTS_eco1_source := $(ECO1_PATCHES) scripts/eco1_design.py design.json \
+  $(shell find rtl tb model -type f -not -name '*.pyc')
+
+.PHONY: eco1-source eco1-synth
+
+eco1-source: $(ECO1_SRC)/design.json
+
+$(ECO1_SRC)/design.json: $(STAMPS)/eco1_source.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model design.json $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch; \
+	done
+	python3 scripts/eco1_design.py --source $(ECO1_SRC) --out $@.new
+	mv $@.new $@
+
+# Synthesis of the patched sources by the project's own script
+eco1-synth: $(ECO1_SYNTH)/vpu.v
+
+$(ECO1_SYNTH)/vpu.v: $(ECO1_SRC)/design.json $(PLATFORM)/CHANGES.txt tools/synth.tcl $(SDC_FILES)
+	rm -rf $(ECO1_SYNTH)
+	mkdir -p $(ECO1_SYNTH)
+	$(SYNTH) $(PLATFORM) $(SYNTH_SDC) $(ECO1_SYNTH) $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH)/synth.log
+	python3 flow/cell_report.py $@ | tee $(ECO1_SYNTH)/cell_report.txt
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco1_design.py
+# Design description of the patched copy
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+
+
+def moved(path, source):
+    """The copy's path of a file that the copy holds, else the path as is."""
+    if os.path.exists(os.path.join(source, path)):
+        return os.path.join(source, path)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--source", required=True, help="folder of the patched copy")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(os.path.join(args.source, "design.json")) as handle:
+        design = json.load(handle)
+
+    # Sources, bench and model of the copy; data and documents stay in the tree
+    design["files"] = [moved(path, args.source) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, args.source) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"], args.source)
+
+    missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
+    if missing:
+        print("eco1_design: missing " + " ".join(missing), file=sys.stderr)
+        return 1
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
