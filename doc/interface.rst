@@ -18,8 +18,10 @@ validated instruction trains the prediction tables. The block sustains four
 lookups and three validations in every cycle and never stalls rename.
 
 This document states what is seen at the ports and the registers, cycle by
-cycle, and the duties of the core that drives them. The internal structure,
-floorplan and clocking are given in the VPU architecture plan.
+cycle, and the duties of the core that drives them. It describes release
+1.2, which adds the VALIDATIONS and UNMATCHED counters to release 1.1. The
+internal structure, floorplan and clocking are given in the VPU architecture
+plan.
 
 Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
 edge at which it is accepted, and edge 0 of a writeback is the edge at which it
@@ -466,12 +468,44 @@ Edge   Validation path
 7.2 Compare and flush
 ---------------------
 
-A writeback whose ROB index matches no valid entry is ignored. It raises no
-flush, trains nothing and counts nowhere. A writeback that matches an entry
-frees it and is compared with both candidates. When the entry was sent and
-the provider's candidate equals the value, the validation is a hit and is
-counted in HITS. When the entry was sent and the provider's candidate differs
-from the value, the writeback is a flush candidate.
+A writeback whose ROB index matches a valid entry frees it and is compared
+with both candidates. This is a validation, and it is counted in VALIDATIONS
+whether or not the entry was sent and whether or not a squash later removes
+its flush candidate. When the entry was sent and the provider's candidate
+equals the value, the validation is a hit and is counted in HITS. When the
+entry was sent and the provider's candidate differs from the value, the
+writeback is a flush candidate.
+
+A writeback whose ROB index matches no valid entry raises no flush, trains
+nothing and is counted in UNMATCHED. Every writeback captured outside reset
+is therefore counted exactly once, in VALIDATIONS or in UNMATCHED, at its
+edge 2. A writeback finds no entry for one of the causes below:
+
+#. Its lookup lost its bank to a lower lane (section 5.2).
+#. Its lookup found the queue full (section 5.4).
+#. Its lookup was accepted before R+128, while the table walk ran, and was
+   ineligible (section 5.1). No entry is written before R+131, so every
+   writeback captured before R+131 is unmatched.
+#. Its lookup was killed in flight by a squash (section 6).
+#. Its entry was freed first by a squash or a retirement captured at an
+   earlier edge (section 6).
+#. Its entry was lost at a reset, or its instruction was never accepted as a
+   lookup.
+
+The block counts every cause alike. Causes 4 and 5 cannot arise from a
+squash under the duties of section 13, since no writeback is presented for a
+squashed instruction. A retirement can free the entry of an instruction that
+received no early write before its writeback arrives.
+
+A lookup that lost its bank or found the queue full is counted in
+BANK_CONFLICTS at its lookup edge 2 or in QUEUE_FULL at its lookup edge 4,
+and its writeback in UNMATCHED at least three edges later. The loss after
+squashes can therefore be read from UNMATCHED only after the table walk,
+over an interval in which BANK_CONFLICTS and QUEUE_FULL do not rise. Note
+that the writebacks lost at a squash (section 13) belong to lookups that
+found the queue full before the squash. Such an interval therefore starts
+after those drops, and it still counts any other dropped lookup that is
+written back within it.
 
 Among the flush candidates of one capture edge, those covered by a squash are
 removed. A candidate captured at edge 0 is covered when a squash captured at
@@ -583,15 +617,23 @@ Address  Name                Access      Reset         Content
 0x20     QUEUE_FULL          RW counter  0x00000000    queue-full drops
 0x24     BANK_CONFLICTS      RW counter  0x00000000    bank-conflict drops
 0x28     TRAIN_DROPS         RW counter  0x00000000    dropped updates
+0x2C     VALIDATIONS         RW counter  0x00000000    validated writebacks
+0x30     UNMATCHED           RW counter  0x00000000    writebacks without an
+                                                       entry
 =======  ==================  ==========  ============  ======================
 
-Every other address is unmapped. These are 0x0C, 0x2C to 0xFC, and every
+Every other address is unmapped. These are 0x0C, 0x34 to 0xFC, and every
 address whose two low bits are not zero. A read of an unmapped address
 returns RDATA 0 with RRESP SLVERR (``2'b10``), and a write to one changes
 nothing and returns BRESP SLVERR. A write to STATUS also changes nothing and
 returns SLVERR. Every other access returns OKAY (``2'b00``). Reserved bits
 read as 0 and ignore writes. The byte strobes of ``s_axi_wstrb`` apply to
 every RW register, and a byte whose strobe is low keeps its value.
+
+VALIDATIONS and UNMATCHED are new in release 1.2. In release 1.1 both
+addresses were unmapped, so a read of 0x2C or 0x30 returned RDATA 0 with
+RRESP SLVERR, and a write to either changed nothing and returned BRESP
+SLVERR.
 
 10.2 Fields
 -----------
@@ -636,6 +678,10 @@ HITS                a validation of a sent entry whose            writeback 2
                     provider's candidate matched (3)
 FLUSHES             a cycle with ``fl_valid`` high (1)            writeback 3
 TRAIN_DROPS         an update dropped at a full write buffer (3)  writeback 4
+VALIDATIONS         a writeback that matched a valid entry and    writeback 2
+                    was compared (3)
+UNMATCHED           a writeback whose ROB index matched no valid  writeback 2
+                    entry (3)
 ==================  ============================================  ============
 
 A lookup killed by a squash stays counted in LOOKUPS and in BANK_CONFLICTS,
@@ -701,8 +747,8 @@ Case                              Outcome
 ================================  ============================================
 Lanes on one bank                 The lowest-numbered lane gets the bank. The
                                   others are accepted and counted in
-                                  BANK_CONFLICTS, and their writebacks are
-                                  ignored.
+                                  BANK_CONFLICTS, and their writebacks find
+                                  no entry and are counted in UNMATCHED.
 Lookup read and table write       A lookup that reads a row at the edge at
                                   which the row is written gets the old word.
                                   A lookup accepted at the write edge or later
@@ -727,10 +773,14 @@ Allocation and free               They never meet on one entry. A freed entry
                                   can be allocated from the next cycle.
 Writeback and squash or retire    A writeback whose entry a squash or
                                   retirement of the same capture edge frees
-                                  still validates and trains, and HITS counts
-                                  it. The entry is freed once. A flush is
-                                  masked by the squash (section 7.2), not by
-                                  the retirement.
+                                  still validates and trains, and
+                                  VALIDATIONS and HITS count it. The entry is
+                                  freed once. A flush is masked by the squash
+                                  (section 7.2), not by the retirement.
+Writeback after squash or retire  A writeback whose entry a squash or
+                                  retirement captured at an earlier edge
+                                  freed finds no entry and is counted in
+                                  UNMATCHED.
 Squash and retirement             Both act, each on the entries that were
                                   valid at the start of the cycle.
 Squash and lookups in flight      Covered lookups accepted at S-1 and S-2 are
@@ -745,7 +795,41 @@ Flush candidates, one edge        The oldest ROB index is raised, and the
                                   others raise nothing.
 Counter write and increment       The write takes precedence and the
                                   increment of that edge is lost. Later
-                                  increments add to the written value.
+                                  increments add to the written value. For
+                                  VALIDATIONS and UNMATCHED the lost
+                                  increment is that of the writebacks
+                                  captured two edges before the write, up to
+                                  3.
+Counter read and increment        A read that samples a counter at the edge
+                                  of an increment returns the value before
+                                  that increment. A sample at edge t
+                                  therefore holds the writebacks captured at
+                                  t-3 or earlier.
+Table walk and writebacks         A writeback captured from R+1 to R+130
+                                  finds no entry (section 7.2) and is counted
+                                  in UNMATCHED. It trains nothing.
+First edges after reset           Both counters clear at A+1 and hold 0 up to
+                                  R+2. A writeback captured at A is cleared
+                                  with them, and those captured at A+1 to R
+                                  are ignored. The first writeback counted is
+                                  captured at R+1 and counted in UNMATCHED at
+                                  R+3.
+VALIDATIONS and UNMATCHED sum     The AXI slave samples one register at a
+                                  time, and two reads lie at least six core
+                                  edges apart, so the two counters are never
+                                  sampled at the same edge. Let a pair of
+                                  samples, one of each counter, fall at
+                                  edges s and u with s before u. Between two
+                                  such pairs, the sum of the two rises
+                                  equals the writebacks captured from s-2 of
+                                  the first pair to u-3 of the second only
+                                  when no writeback is captured from s-2 to
+                                  u-3 of either pair, that is, when each
+                                  pair falls while no writeback is in
+                                  flight. Otherwise each counter is checked
+                                  alone, against its own events captured
+                                  from two edges before its first sample to
+                                  three edges before its second.
 AXI read and write, one register  The read returns the value of the cycle
                                   that ends at its edge X+1. If the write
                                   takes effect at that same edge, the read
@@ -810,7 +894,7 @@ instructions older than the mispredicted one. Their entries must be held at
 the allocation edge W together with the 12 entries validated at W-1 to W+2,
 27 entries in all. With 24, at least three of those writebacks find no entry,
 and a queue of 27 entries would carry one isolated squash. Such writebacks
-are ignored (section 7.2). They belong to instructions that received no
-early write, so only their training is lost. The testbench's workload run
-loses 6.6 validations per squash on average at commit 01b780e (VPU testbench
-and its runs, section 4).
+are counted in UNMATCHED (section 7.2). They belong to instructions that
+received no early write, so only their training is lost. The testbench's
+workload run loses 6.6 validations per squash on average at commit 01b780e
+(VPU testbench and its runs, section 4).
