@@ -16,8 +16,9 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the hazards of the design itself. Only faults that
 could be shown with a failing case were kept. Items DR-1 to DR-14 come from
 that review. Items DR-15 to DR-17 come from a second review of the revised
-plan, which looked at the duties of the core. Every fix is now part of the
-VPU architecture plan or the VPU interface specification.
+plan, which looked at the duties of the core. Items DR-18 to DR-24 come from
+a third review, of engineering change 1 (section 4). Every fix is now part of
+the VPU architecture plan or the VPU interface specification.
 
 A serious item gives a wrong architectural result, loses function or misses
 a sign-off target. A minor item harms no result but must be stated so that
@@ -175,3 +176,94 @@ on VSS at the macro row) and passed in run 04 after the grid change (2.54%
 and 2.49%). The runs that cover the duties of the core
 (DR-5, DR-6 and DR-15 to DR-17) also assert those duties on the stimulus, so
 that a testbench that breaks a duty fails instead of hiding the case.
+
+
+4 Engineering change 1
+======================
+
+Release 1.2 adds the VALIDATIONS and UNMATCHED counters as an engineering
+change on the routed database of release 1.1 (VPU architecture plan, section
+12). The third review read the requirements, the plan with that section and
+the interface specification as built, and looked for faults of all three
+kinds in the change. Its findings are listed below with their fixes and the
+runs that cover them. Model tests are those of the reference model patched
+by ``eco/0002-model-counters.patch``, and testbench runs are those of the
+bench patched for the change.
+
+=====  ========  ==============================  ==============================  ================================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ================================
+DR-18  serious   VALIDATIONS rises by about      The counter is not the figure.  ``+test=workload`` counter
+                 17,688 over the workload        The workload checks the         checks; model test of the
+                 window. Over the window's       counter's rise between two of   counts per edge (passed)
+                 5,994 edges that reads 2.951    its samples against the
+                 and misses the goal, and over   reference's count over the
+                 the 5,886 offered edges it      same capture edges, and keeps
+                 reads 3.005, more than three    the figure over offered edges.
+                 ports can compare. AXI samples
+                 the counter at most once every
+                 six edges, so it cannot be
+                 narrowed to offered edges.
+DR-19  serious   VALIDATIONS sampled at edges    Each counter is checked         ``+test=workload`` counter
+                 102 and 1,102 and UNMATCHED at  against the reference over its  checks; ``+test=axi`` sum test;
+                 108 and 1,108 cover different   own sample edges. The sum rule  model test of the sum between
+                 capture edges. A squash         is checked only in a directed   quiet samples (passed)
+                 captured at 1,100 puts three    test whose samples fall while
+                 or more unmatched writebacks    no writeback is in flight
+                 into the second window only,    (interface specification,
+                 so the sum equals the captures  section 12).
+                 of no window.
+DR-20  serious   UNMATCHED also counts lanes     UNMATCHED is specified as       ``+test=workload`` counter
+                 lost to bank conflicts and a    every writeback without an      checks; model tests of each
+                 full queue, entries retired     entry, with its causes listed   cause and of a squash or
+                 first and lookups before the    (interface specification,       retirement at the writeback's
+                 walk ended. 100 squashes of     section 7.2). The loss after    edge (passed)
+                 6.6 and 700 unsquashed          squashes is read from it only
+                 conflict lanes read 13.6 a      after the walk, over an
+                 squash, and UNMATCHED less      interval in which
+                 BANK_CONFLICTS reads 3.6.       BANK_CONFLICTS and QUEUE_FULL
+                                                 do not rise.
+DR-21  serious   The routed database is filled,  Fill is removed where the new   ECO sign-off run
+                 so every free site holds a      cells go and added again at     (``signoff/vpu_eco1.toml``)
+                 filler and the new cells find   the end. Filler cells are
+                 no site. The fillers removed    listed under ``except`` with a
+                 and added again break a         reason, and the change's cell
+                 ``[frozen]`` placement table,   goals count them.
+                 and cell goals set from the
+                 logic alone fail.
+DR-22  minor     The plan let new flops join     No change needed. Synthesis     synthesis of the patched RTL;
+                 the clock gates of their        infers about 735 clock gates    ECO sign-off run
+                 domain, but the only            on enabled registers, and the
+                 instantiated ``core_clk``       new counters get the gates
+                 gates clock the macros or make  that synthesis of the patched
+                 ``axi_clk``, so a counter bit   RTL infers. The plan says so.
+                 there would miss increments.
+DR-23  minor     The specification said that an  The specification describes     ``+test=axi`` responses at
+                 unmatched writeback counts      release 1.2 in those sections,  0x2C, 0x30 and 0x34; model test
+                 nowhere (7.2), listed 0x2C to   with 0x34 to 0xFC unmapped,     of the register responses
+                 0xFC as unmapped (10.1) and     and states what release 1.1     (passed)
+                 called the writebacks of        answered at 0x2C and 0x30
+                 conflicting lanes ignored       (section 10.1).
+                 (12), so a testbench written
+                 from it expects SLVERR at
+                 0x2C.
+DR-24  minor     The changed layout was proved   Sign-off's RTL check and the    ECO sign-off run; equivalence
+                 only against a new synthesis    equivalence proof compare the   proof of the changed layout
+                 of the patched RTL, so a wrong  changed layout with the
+                 synthesis of the patch would    patched RTL itself, with
+                 pass.                           ``scan_en`` and ``test_mode``
+                                                 at 0.
+=====  ========  ==============================  ==============================  ================================
+
+The model tests are ``test_validations_and_unmatched_per_edge`` (DR-18),
+``test_counter_sum_between_quiet_samples`` (DR-19),
+``test_unmatched_causes`` and
+``test_validation_with_squash_or_retirement_of_the_same_edge`` (DR-20), and
+``test_register_responses`` (DR-23). They passed on the copy built from the
+patches in order, where 35 model tests pass. The three tests of the vector
+file fail in that copy, because the copy holds no ``tests/cases``. With the
+vector file of release 1.1 placed beside the copy, the test that regenerates
+it fails at edge 946, the first read of 0x2C, which release 1.2 answers with
+OKAY and the count. The testbench runs, the synthesis of the patched RTL, the
+ECO sign-off run and the equivalence proof have no result for the change in
+this table yet.
