@@ -272,8 +272,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 # Hand-off views: GDS, abstract, netlist, parasitics, Liberty, constraints
 # ============================================================================
 
-VIEWS_DIR     := $(BUILD)/views
-VIEWS_WORK    := $(BUILD)/views_work
+# The views are those of the release layout unless another layout's
+# results, views and sign-off record are named (engineering change 1).
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_DIR     ?= $(BUILD)/views
+VIEWS_WORK    ?= $(BUILD)/views_work
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES   := func shift
 
@@ -293,37 +296,37 @@ VIEW_CHECKS := check-view-layers check-view-abstract check-view-sdc check-view-t
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) check-views
 
 # Layout, netlist and the stack derivation as they are
-$(VIEWS_DIR)/vpu.gds: $(RESULTS)/6_final.gds
+$(VIEWS_DIR)/vpu.gds: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/vpu.v: $(RESULTS)/6_final.gds
+$(VIEWS_DIR)/vpu.v: $(VIEWS_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.v $@
+	cp $(VIEWS_RESULTS)/6_final.v $@
 
 $(VIEWS_DIR)/derive_platform.py: flow/derive_platform.py
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/vpu.lef: $(RESULTS)/6_final.gds flow/views_abstract.tcl
+$(VIEWS_DIR)/vpu.lef: $(VIEWS_RESULTS)/6_final.gds flow/views_abstract.tcl
 	mkdir -p $(VIEWS_WORK)
-	DESIGN_ODB=$(RESULTS)/6_final.odb LEF_OUT=$@ \
+	DESIGN_ODB=$(VIEWS_RESULTS)/6_final.odb LEF_OUT=$@ \
 	  $(PNR) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log
 
 # Parasitics as sign-off extracts them; the kit has one RC corner, so the
 # other corners' files are copies of the slow one.
-$(VIEWS_DIR)/vpu_slow.spef: $(RESULTS)/6_final.gds flow/extract.tcl
+$(VIEWS_DIR)/vpu_slow.spef: $(VIEWS_RESULTS)/6_final.gds flow/extract.tcl
 	mkdir -p $(VIEWS_WORK)
-	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(RESULTS)/6_final.def SPEF=$@.new $(EXTRACT) > $(VIEWS_WORK)/spef.log
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(VIEWS_RESULTS)/6_final.def SPEF=$@.new $(EXTRACT) > $(VIEWS_WORK)/spef.log
 	mv $@.new $@
 
 $(VIEWS_DIR)/vpu_typical.spef $(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.spef
 	cp $< $@
 
 # Constraints of each mode, written by the timer on the final layout
-$(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_FILES) \
+$(VIEWS_DIR)/vpu_%.sdc: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_FILES) \
   flow/views_sdc.tcl flow/views_libraries.tcl
-	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_slow.spef \
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_slow.spef \
 	  MODE=$* SDC_OUT=$@.new $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log
 	mv $@.new $@
 
@@ -333,9 +336,9 @@ $(VIEWS_DIR)/vpu_%.sdc: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_
 # The router's writer drops arcs between two outputs of a cell, so the same
 # session measures what they add to each input's setup and hold, and those
 # tables are moved by it.
-$(VIEWS_DIR)/vpu_%.lib: $(RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
+$(VIEWS_DIR)/vpu_%.lib: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_%.spef $(VIEWS_DIR)/vpu_func.sdc \
   flow/views.tcl flow/views_libraries.tcl flow/views_pad_liberty.py scripts/tab_file.py
-	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
+	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_$*.spef \
 	  CORNER=$* SDC=$(VIEWS_DIR)/vpu_func.sdc MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc \
 	  LIB_OUT=$(VIEWS_WORK)/written_$*.lib PADS=$(VIEWS_WORK)/pads_$*.tsv \
 	  $(PNR) flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log
@@ -367,7 +370,7 @@ check-view-layers: $(VIEWS_DIR)/vpu.gds
 	python3 scripts/check_layers.py --gds $< --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt
 
 check-view-abstract: $(VIEWS_DIR)/vpu.lef
-	python3 scripts/check_view_abstract.py --lef $< --def $(RESULTS)/6_final.def
+	python3 scripts/check_view_abstract.py --lef $< --def $(VIEWS_RESULTS)/6_final.def
 
 check-view-sdc: $(VIEWS_DIR)/vpu_func.sdc $(VIEWS_DIR)/vpu_shift.sdc
 	python3 scripts/check_view_sdc.py $^
@@ -385,7 +388,7 @@ check-view-timing: $(addprefix $(VIEWS_DIR)/,vpu.v vpu_func.sdc vpu_shift.sdc $(
 	    sta -threads $(THREADS) -no_splash -exit flow/views_timing.tcl \
 	    > $(VIEWS_WORK)/timing/$${mode}_$$corner.log; \
 	done; done
-	python3 scripts/check_view_timing.py --record $(VIEWS_RECORD) --def $(RESULTS)/6_final.def \
+	python3 scripts/check_view_timing.py --record $(VIEWS_RECORD) --def $(VIEWS_RESULTS)/6_final.def \
 	  --slacks $(VIEWS_WORK)/timing/slack.tsv --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
 
 # The port slack of the model against the block's, at each corner
@@ -570,13 +573,20 @@ SIGNOFF_OUT  := $(BUILD)/signoff/vpu
 FINAL_NETLIST := $(RESULTS)/6_final.v
 OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-macro-power check-floorplan
 
-.PHONY: signoff
+.PHONY: signoff signoff-vpu signoff-eco1
+
+# Release 1.1 and then the change on it, both judged whatever the first gives
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-vpu || { echo "signoff: vpu FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-eco1 || { echo "signoff: vpu_eco1 FAILED"; failed=1; }; \
+	test $$failed -eq 0
 
 # The sign-off run writes the power table that the macro power check reads,
 # so the own checks follow it. Every step runs, and any failure fails.
 # The views are checked against this run's sign-off record, so they follow it.
 # SIGNOFF_ARGS passes options such as --record to the sign-off command.
-signoff: gds
+signoff-vpu: gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed=1; \
 	for step in $(OWN_FINAL_CHECKS); do \
@@ -622,7 +632,8 @@ risk-figures: $(VIEWS_SEQ_DIR)/copied
 
 # The frozen sources stay as they are, so that the release-1.1 layout is
 # rebuilt unchanged. The change is a series of patches in eco/, applied in
-# order to a copy of the sources. Another folder can be named for trials.
+# order to a copy of the sources, whose model then writes the copy's own
+# vector file. Another folder can be named for trials.
 ECO1_DIR     := $(BUILD)/eco1
 ECO1_SRC     ?= $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -644,17 +655,152 @@ $(ECO1_SRC)/design.json: $(STAMPS)/eco1_source.sha
 	  echo "eco1: $$patch"; \
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch; \
 	done
+	cd $(ECO1_SRC) && python3 model/gen_vectors.py > gen_vectors.log
 	python3 scripts/eco1_design.py --source $(ECO1_SRC) --out $@.new
 	mv $@.new $@
 
-# Synthesis of the patched sources by the project's own script
+# Synthesis of the patched sources by the project's own script, redone
+# when the copy's RTL changes
+STAGE_INPUTS_eco1_synth = $(ECO1_RTL) tools/synth.tcl $(SDC_FILES)
+
 eco1-synth: $(ECO1_SYNTH)/vpu.v
 
-$(ECO1_SYNTH)/vpu.v: $(ECO1_SRC)/design.json $(PLATFORM)/CHANGES.txt tools/synth.tcl $(SDC_FILES)
+$(STAMPS)/eco1_synth.sha: $(ECO1_SRC)/design.json
+
+$(ECO1_SYNTH)/vpu.v: $(STAMPS)/eco1_synth.sha $(PLATFORM)/CHANGES.txt
 	rm -rf $(ECO1_SYNTH)
 	mkdir -p $(ECO1_SYNTH)
 	$(SYNTH) $(PLATFORM) $(SYNTH_SDC) $(ECO1_SYNTH) $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH)/synth.log
 	python3 flow/cell_report.py $@ | tee $(ECO1_SYNTH)/cell_report.txt
+
+# ============================================================================
+# Engineering change 1: the change on the routed release layout
+# ============================================================================
+
+# The flow's own steps run in a variant of their own, so that the release's
+# results stay as they are. The release's final layout is copied as the
+# start, which sign-off's frozen check compares the changed layout with.
+ECO1_VARIANT := eco1
+ECO1_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(ECO1_VARIANT)
+ECO1_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(ECO1_VARIANT)
+ECO1_START   := $(ECO1_DIR)/start
+ECO1_ORFS    := $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)
+ECO1_LEFS    := $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+.PHONY: eco1-start eco1-grt eco1-route eco1-gds eco1-timing
+
+eco1-start: $(ECO1_RESULTS)/eco1_1_start.odb
+
+$(ECO1_RESULTS)/eco1_1_start.odb: $(RESULTS)/6_final.gds
+	rm -rf $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_START)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_START)
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	cp $(RESULTS)/6_final.def $(ECO1_START)/vpu.def
+	cp $(RESULTS)/6_final.v $(ECO1_START)/vpu.v
+	cp $(FLOW_DIR)/scan_chains.txt $(ECO1_START)/scan_chains.txt
+	cp $(RESULTS)/6_final.odb $@
+
+# Cells and nets of the new registers' cones, from the patched synthesis
+$(ECO1_DIR)/cones.tcl: $(ECO1_SYNTH)/vpu.v $(ECO1_RESULTS)/eco1_1_start.odb flow/eco1_cones.py
+	python3 flow/eco1_cones.py --patched $(ECO1_SYNTH)/vpu.v --layout $(ECO1_START)/vpu.v \
+	  --lef $(ECO1_LEFS) --out $@.new | tee $(ECO1_DIR)/cones.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Logic, placement, scan, clock, repair and the incremental global route,
+# a database after each step. The change is judged here, before the router.
+STAGE_INPUTS_eco1_edit := flow/config.mk flow/eco1.tcl $(SDC_FILES)
+
+eco1-grt: $(ECO1_RESULTS)/eco1_7_grt.odb
+
+$(ECO1_RESULTS)/eco1_7_grt.odb: $(ECO1_DIR)/cones.tcl $(STAMPS)/eco1_edit.sha
+	ECO1_CONES=$(CURDIR)/$(ECO1_DIR)/cones.tcl ECO1_CHAINS_IN=$(CURDIR)/$(ECO1_START)/scan_chains.txt \
+	  ECO1_CHAINS_OUT=$(CURDIR)/$(ECO1_DIR)/scan_chains.txt ECO1_FIGURES=$(CURDIR)/$(ECO1_DIR)/figures_edit.tsv \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit
+	test -f $@
+	grep -h "^ECO1: \|^mode\|^worst slack" $(ECO1_LOGS)/eco1_edit.log
+
+# Detailed route of the touched nets, antennas and fill
+STAGE_INPUTS_eco1_route := flow/config.mk flow/eco1_route.tcl
+
+eco1-route: $(ECO1_RESULTS)/5_route.odb
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_RESULTS)/eco1_7_grt.odb $(STAMPS)/eco1_route.sha
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_route
+	grep -h "ECO1: \|FLW-1112" $(ECO1_LOGS)/eco1_route.log
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(ECO1_RESULTS)/eco1_8_route.odb $@
+
+# The flow's own finish: final report with extraction, and the merged GDS
+eco1-gds: $(ECO1_RESULTS)/6_final.gds
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ECO1_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO1_DIR)/timing
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(ECO1_RESULTS)/6_final.def SPEF=$(ECO1_DIR)/timing/final.spef \
+	  $(EXTRACT) > $(ECO1_DIR)/timing/final_extract.log
+	$(MAKE) --no-print-directory eco1-timing
+
+# Timing of the changed layout in both modes at both corners
+eco1-timing:
+	$(call stage_timing,eco1_final,$(ECO1_RESULTS)/6_final.odb,$(ECO1_DIR)/timing/final.spef)
+
+# ============================================================================
+# Engineering change 1: sign-off of the changed layout
+# ============================================================================
+
+ECO1_SIGNOFF_CONFIG := signoff/vpu_eco1.toml
+ECO1_SIGNOFF_OUT    := $(BUILD)/signoff/vpu_eco1
+ECO1_FINAL_NETLIST  := $(ECO1_RESULTS)/6_final.v
+
+# The own checks, simulations and views read the changed layout
+ECO1_CHECK_VARS := FINAL_DEF=$(ECO1_RESULTS)/6_final.def FINAL_GDS=$(ECO1_RESULTS)/6_final.gds \
+  FINAL_SPEF=$(ECO1_DIR)/timing/final.spef POWER_TABLE=$(ECO1_SIGNOFF_OUT)/power/instances.tsv \
+  PLACED_DEF=$(ECO1_RESULTS)/6_final.def OWN_CHECKS_LOG=$(ECO1_DIR)/own_checks \
+  SIM_CHECKS_DIR=$(ECO1_DIR)/sim_checks SCAN_CHAIN_LIST=$(ECO1_DIR)/scan_chains.txt
+ECO1_VIEW_VARS := VIEWS_RESULTS=$(ECO1_RESULTS) VIEWS_DIR=$(BUILD)/views_eco1 \
+  VIEWS_WORK=$(BUILD)/views_eco1_work VIEWS_RECORD=$(ECO1_SIGNOFF_OUT)/report.json
+
+.PHONY: equivalence-eco1 check-function-eco1 model-test-eco1
+
+signoff-eco1: $(ECO1_RESULTS)/6_final.gds
+	@failed=0; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO1_SIGNOFF_OUT) || failed=1; \
+	for step in $(OWN_FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(ECO1_CHECK_VARS) || { echo "signoff-eco1: $$step FAILED"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO1_RTL)" $(ECO1_CHECK_VARS) || failed=1; \
+	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(ECO1_FINAL_NETLIST) $(ECO1_CHECK_VARS) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory equivalence-eco1 || { echo "signoff-eco1: equivalence FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory views $(ECO1_VIEW_VARS) || { echo "signoff-eco1: views FAILED"; failed=1; }; \
+	test $$failed -eq 0
+
+# The changed layout's netlist against the patched RTL itself, with scan_en
+# held low and the scan outputs left out
+ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
+
+equivalence-eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
+	rm -rf $(ECO1_EQUIV_DIR)
+	mkdir -p $(ECO1_EQUIV_DIR)/in/lib
+	for lib in $(EQUIV_LIBS); do \
+	  case $$lib in *.gz) zcat $$lib > $(ECO1_EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(ECO1_EQUIV_DIR)/in/lib/ ;; esac; \
+	done
+	cp -r $(ECO1_SYNTH)/hints $(ECO1_EQUIV_DIR)/in/hints
+	python3 flow/netlist_without_port.py scan_out $(ECO1_FINAL_NETLIST) > $(ECO1_EQUIV_DIR)/in/vpu.v
+	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(ECO1_EQUIV_DIR)/in/reference.v $(ECO1_RTL) > $(ECO1_EQUIV_DIR)/reference.log 2>&1
+	echo "$$EQUIV_JOB" > $(ECO1_EQUIV_DIR)/job.yaml
+	cd $$(realpath $(ECO1_EQUIV_DIR)) && $(EQUIV) job.yaml
+
+# Function checks and model tests of the patched copy, for CI
+check-function-eco1: $(ECO1_SRC)/design.json
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_ci_eco1
+
+model-test-eco1: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
 
 # ============================================================================
 # Cleaning
@@ -685,7 +831,8 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(KIT_PLATFORM)/lef/fakeregfile_128x64.lef
 
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
-  check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift
+  check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift \
+  model-test-eco1 check-function-eco1
 
 .PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest
 

@@ -26,10 +26,11 @@ def main():
     with open(os.path.join(args.source, "design.json")) as handle:
         design = json.load(handle)
 
-    # Sources, bench and model of the copy; data and documents stay in the tree
+    # Sources, bench, model and vectors of the copy; documents stay in the tree
     design["files"] = [moved(path, args.source) for path in design["files"]]
     design["bench"]["files"] = [moved(path, args.source) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], args.source)
+    design["bench"]["data"] = [moved(path, args.source) for path in design["bench"]["data"]]
 
     missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
     if missing:

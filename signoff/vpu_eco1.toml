@@ -129,3 +129,44 @@ sources.VSS = [
   ["M7", 160.200, 108.710], ["M7", 167.240, 108.710], ["M7", 174.280, 108.710], ["M7", 181.320, 108.710],
   ["M7", 188.360, 108.710], ["M7", 195.400, 108.710], ["M7", 202.440, 108.710], ["M7", 209.480, 108.710],
 ]
+
+# ----------------------------------------------------------------------------
+# Frozen: the change against the release-1.1 layout
+# ----------------------------------------------------------------------------
+
+# The start is a copy of the routed and filled release-1.1 layout. Every
+# other cell keeps its place, and the tree its cells, places and sinks.
+# Added: the new registers (VALIDATIONS and UNMATCHED counters, and the
+# writeback valid of each validation port), the gates of their cones, the
+# read-data and response overlay and the repair cells, all named eco1_*
+# but the registers. Removed and added: the filler cells under and beside
+# the new cells, whose sites the new cells take and whose gaps are filled
+# again. The new registers are new sinks of the clock tree.
+[frozen]
+start  = "build/eco1/start/vpu.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.counter_q*[7]*", "u_csr.counter_q*[8]*", "u_validate.stage1_writeback*", "eco1_*", "FILLER_*"]
+reason = "new registers and the gates of engineering change 1 (eco1_*), and the filler cells that their sites replace or that fill the gaps beside them"
+
+# ----------------------------------------------------------------------------
+# Own targets of the change
+# ----------------------------------------------------------------------------
+
+# Bounds from the change's size as planned (the plan, section on engineering
+# change 1): 582 cells of logic and overlay, up to 25% more for repair, and
+# the filler cells that their sites take and that fill the gaps again.
+[[goal]]
+figure = "cells_added"
+max = 2200
+
+[[goal]]
+figure = "cells_removed"
+max = 1500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
