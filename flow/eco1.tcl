@@ -170,23 +170,31 @@ proc bit_qn {word bit} {
   return [[[register_named [format {%s[%d]} $word $bit]] findITerm QN] getNet]
 }
 
+proc register_qn {name} {
+  return [[[register_named $name] findITerm QN] getNet]
+}
+
 # Reset as the clock and reset unit forms it, inverted: rst_n in test mode,
 # else the reset register's complement
 set test_mode_net [input_net test_mode]
 set not_test_mode [overlay_cell INVx1_ASAP7_75t_L [list A $test_mode_net]]
 set not_reset [overlay_cell AO22x1_ASAP7_75t_L [list A1 $test_mode_net A2 [input_net rst_n] \
-  B1 $not_test_mode B2 [[[register_named u_clock_reset.reset_q] findITerm QN] getNet]]]
+  B1 $not_test_mode B2 [register_qn u_clock_reset.reset_q]]]
 
-# Address decode from the QN outputs: 0x2C and 0x30, out of reset
-proc address_selects {word not_reset} {
+# Address decode from the QN outputs: 0x2C and 0x30 at a load edge, out of
+# reset. The response and read-data registers also hold their value through
+# their data pins while their clock gate is open for another reason, so the
+# overlay must act only where they load.
+proc address_selects {word not_reset load} {
   for {set bit 0} {$bit < 8} {incr bit} {
     set qn($bit) [bit_qn $word $bit]
   }
   set outer_zero [overlay_cell AND4x1_ASAP7_75t_L [list A $qn(7) B $qn(6) C $qn(1) D $qn(0)]]
+  set qualified [overlay_cell AND3x1_ASAP7_75t_L [list A $outer_zero B $not_reset C $load]]
   set bits_532 [overlay_cell NOR3x1_ASAP7_75t_L [list A $qn(5) B $qn(3) C $qn(2)]]
   set bits_54 [overlay_cell NOR2x1_ASAP7_75t_L [list A $qn(5) B $qn(4)]]
-  set at_2c [overlay_cell AND4x1_ASAP7_75t_L [list A $outer_zero B $qn(4) C $bits_532 D $not_reset]]
-  set at_30 [overlay_cell AND5x1_ASAP7_75t_L [list A $outer_zero B $qn(3) C $qn(2) D $bits_54 E $not_reset]]
+  set at_2c [overlay_cell AND3x1_ASAP7_75t_L [list A $qualified B $qn(4) C $bits_532]]
+  set at_30 [overlay_cell AND4x1_ASAP7_75t_L [list A $qualified B $qn(3) C $qn(2) D $bits_54]]
   return [list $at_2c $at_30]
 }
 
@@ -199,7 +207,10 @@ proc move_data_pin {register new_net} {
   return $old_net
 }
 
-lassign [address_selects u_csr.read_address_q $not_reset] read_at_2c read_at_30
+# A read loads at the edge after its address handshake (ar_held_q), a
+# write response once address and data are both held
+set read_load [overlay_cell INVx1_ASAP7_75t_L [list A [register_qn u_csr.ar_held_q]]]
+lassign [address_selects u_csr.read_address_q $not_reset $read_load] read_at_2c read_at_30
 for {set bit 0} {$bit < 32} {incr bit} {
   set data [register_named [format {u_csr.rdata_q[%d]} $bit]]
   set validations [overlay_cell INVx1_ASAP7_75t_L [list A [bit_qn {u_csr.counter_q[7]} $bit]]]
@@ -214,7 +225,8 @@ set read_mapped [overlay_cell NOR2x1_ASAP7_75t_L [list A $read_at_2c B $read_at_
 set rresp [register_named {u_csr.rresp_q[1]}]
 move_data_pin $rresp [overlay_cell AND2x2_ASAP7_75t_L [list A [[$rresp findITerm D] getNet] B $read_mapped]]
 
-lassign [address_selects u_csr.write_address_q $not_reset] write_at_2c write_at_30
+set write_load [overlay_cell NOR2x1_ASAP7_75t_L [list A [register_qn u_csr.aw_held_q] B [register_qn u_csr.w_held_q]]]
+lassign [address_selects u_csr.write_address_q $not_reset $write_load] write_at_2c write_at_30
 set write_mapped [overlay_cell NOR2x1_ASAP7_75t_L [list A $write_at_2c B $write_at_30]]
 set bresp [register_named {u_csr.bresp_q[1]}]
 move_data_pin $bresp [overlay_cell AND2x2_ASAP7_75t_L [list A [[$bresp findITerm D] getNet] B $write_mapped]]
@@ -525,6 +537,8 @@ proc repair_new_paths {} {
     }
   }
 
+  # Locked as well, since repair makes room for its cells by moving others
+  set locked [lock_all_but [changed_insts]]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
   foreach mode {func shift} {
@@ -537,7 +551,6 @@ proc repair_new_paths {} {
     $object setDoNotTouch 0
   }
 
-  set locked [lock_all_but [changed_insts]]
   detailed_placement
   unlock $locked
   check_placement

@@ -135,18 +135,17 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 # The start is a copy of the routed and filled release-1.1 layout. Every
-# other cell keeps its place, and the tree its cells, places and sinks.
-# Added: the new registers (VALIDATIONS and UNMATCHED counters, and the
-# writeback valid of each validation port), the gates of their cones, the
-# read-data and response overlay and the repair cells, all named eco1_*
-# but the registers. Removed and added: the filler cells under and beside
-# the new cells, whose sites the new cells take and whose gaps are filled
-# again. The new registers are new sinks of the clock tree.
+# cell of it keeps its place, and the tree its cells, places and sinks.
+# The new registers (the VALIDATIONS and UNMATCHED counters, and the
+# writeback valid of each validation port) are new sinks of the clock tree.
+# The change's other cells (eco1_*) and the filler cells that it removes
+# and adds change none of the kept items, and sign-off refuses a pattern
+# that matches no change, so they are bounded by the goals below instead.
 [frozen]
 start  = "build/eco1/start/vpu.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.counter_q*[7]*", "u_csr.counter_q*[8]*", "u_validate.stage1_writeback*", "eco1_*", "FILLER_*"]
-reason = "new registers and the gates of engineering change 1 (eco1_*), and the filler cells that their sites replace or that fill the gaps beside them"
+except = ["u_csr.counter_q*[7]*", "u_csr.counter_q*[8]*", "u_validate.stage1_writeback*"]
+reason = "the registers that engineering change 1 adds are new sinks of the clock tree"
 
 # ----------------------------------------------------------------------------
 # Own targets of the change
