@@ -548,7 +548,7 @@
      core.lane_percent = 100;
      core.build_program();
      start_core();
-@@ -1253,10 +1416,283 @@
+@@ -1253,10 +1416,299 @@
      expect_true(data == 32'h0303, $sformatf("THRESH reads %h after a test-mode reset", data));
      axi_read(ADDR_LOOKUPS, data);
      expect_true(data < 32'h0001_0000, $sformatf("LOOKUPS reads %h, not counted from zero after a test-mode reset", data));
@@ -686,15 +686,32 @@
 +                "the writeback of the squashed instruction was not presented");
 +    expect_validation_counters("a writeback after the squash of its entry");
 +
-+    // Sent entries: four PCs reach confidence 3 in four rounds of training
++    // Sent entries: four PCs, one a bank, train both components to
++    // confidence 3. Eleven rounds cover a resident context entry at
++    // confidence 7, which falls to 0 before the new tag installs.
 +    for (int bank = 0; bank < BANKS; bank++) begin
 +      pcs[bank] = make_pc(bank, 86, 13'h1680 + bank);
 +      ghists[bank] = 0;
 +      values[bank] = 64'(700 + bank);
 +    end
-+    repeat (4) train(4'hF, pcs, ghists, values);
-+    expected_validations += 16;
++    repeat (11) train(4'hF, pcs, ghists, values);
++    expected_validations += 44;
 +    expect_validation_counters("training of four PCs");
++
++    // Both components disabled: no bank sends, and all four validate
++    axi_write(ADDR_CTRL, 32'h3);
++    for (int lane = 0; lane < LANES; lane++) rob[lane] = lookup(lane, pcs[lane]);
++    next(4);
++    expect_true(model.ew_valid == 4'h0, "early write with both components disabled");
++    next();
++    for (int port = 0; port < PORTS; port++) writeback(port, rob[port], values[port]);
++    next();
++    writeback(0, rob[3], values[3]);
++    next();
++    expected_validations += 4;
++    retire_all();
++    next();
++    axi_write(ADDR_CTRL, 32'hF);
 +
 +    // A hit, a flush, a flush masked by the squash of the next edge, and a
 +    // validation with predict_enable clear
@@ -726,7 +743,6 @@
 +    expected_validations += 1;
 +    retire_all();
 +    next();
-+    axi_write(ADDR_CTRL, 32'hF);
 +    expect_validation_counters("a hit, a flush, a masked flush and an entry not sent");
 +  endtask
 +
@@ -832,7 +848,7 @@
    // Run axi: registers, strobes, errors and requests that meet
    // ==========================================================================
  
-@@ -1265,12 +1701,12 @@
+@@ -1265,12 +1717,12 @@
      int ops [4];
      bit [7:0] unmapped [10];
      int earlier;
@@ -847,7 +863,7 @@
  
      // CTRL and THRESH under every strobe pattern
      for (int strobe = 0; strobe < 16; strobe++) begin
-@@ -1301,6 +1737,26 @@
+@@ -1301,6 +1753,26 @@
      read_all_registers();
      expect_seen(SEEN_SLVERR, earlier, "SLVERR responses");
  
@@ -874,7 +890,7 @@
      // Address before data, data before address, and slow response handshakes
      ops[0] = axi_push(1, ADDR_THRESH, 32'h0000_0201, 4'hF, 3, 0, 0);
      axi_wait(ops[0]);
-@@ -1351,6 +1807,16 @@
+@@ -1351,6 +1823,16 @@
      while (write_busy || read_busy || write_queue.size() > 0 || read_queue.size() > 0) next();
      drain_core();
      read_all_registers();
@@ -891,7 +907,7 @@
    endtask
  
    // ==========================================================================
-@@ -2233,31 +2699,48 @@
+@@ -2233,31 +2715,48 @@
      endcase
    endfunction
  
@@ -944,7 +960,7 @@
      vector_mismatches = 0;
      duties.core_resets_with_block = 1;
      for (int line = 0; line < lines; line++) begin
-@@ -2294,7 +2777,9 @@
+@@ -2294,7 +2793,9 @@
        next();
        mask = vector_words[base + 61];
        for (int field = 0; field < 21; field++) begin
@@ -955,7 +971,7 @@
            compared++;
            if (vector_output(field) !== vector_words[base + 40 + field]) begin
              vector_mismatches++;
-@@ -2306,7 +2791,8 @@
+@@ -2306,7 +2807,8 @@
          end
        end
      end
@@ -965,7 +981,7 @@
      if (vector_mismatches > 0) fail($sformatf("%0d outputs differ from the model vectors", vector_mismatches));
      if (compared == 0) fail("no defined output in the model vectors");
    endtask
-@@ -2337,6 +2823,8 @@
+@@ -2337,6 +2839,8 @@
      $display("RUN %s: sent %0d, flushes %0d, queue peak %0d of %0d, writebacks checked %0d, retirements checked %0d",
               test_name, model.sent_total, model.flush_total, model.occupancy_peak, QUEUE_DEPTH,
               duties.checked_writebacks, duties.checked_retirements);
