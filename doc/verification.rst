@@ -419,3 +419,167 @@ not run. Synthesized at a depth of 27, the block takes 11,947 um\ :sup:`2`
 of cells, scan flops and macros, whose 2:1 die at 52% is
 24,869 um\ :sup:`2`. Three validations are made in every edge between the
 refills that follow squashes, and on every offered edge.
+
+5 Release 1.2: validation counters
+==================================
+
+Release 1.2 adds the counters VALIDATIONS (0x2C) and UNMATCHED (0x30) of
+the VPU interface specification (sections 7.2, 10 and 12). The testbench of
+release 1.1 stays as it is, so that the frozen design keeps its sign-off.
+The testbench of release 1.2 is the patch ``eco/0003-tb-counters.patch``,
+which make applies with the RTL and model patches to the copy of the
+sources. The runs and their plusargs are those of section 3, and no run
+was added.
+
+5.1 Reference and counter check
+-------------------------------
+
+The reference counts both events at writeback edge 2 with the rules of the
+other counters. A writeback that the reference's search finds in the queue
+adds to VALIDATIONS, and every other captured writeback adds to UNMATCHED.
+
+Every run checks each sample of either counter against the reference's
+events, as well as comparing the read data in every cycle. The sample is
+the block's read data at the edge at which the data is registered. A sample
+at edge t must equal the value left by the counter's previous sample, write
+or reset, plus the writebacks of that event captured after that point and
+up to edge t-3. After a sample at edge s, counting restarts with the
+writebacks captured at s-2. After a write at edge w it restarts with the
+written value and the writebacks captured at w-1, because the increment of
+edge w is lost. After a reset it restarts from 0 with the writebacks
+captured at R+1. A check between two samples of one counter is a rise
+check, and its failure reads ``VALIDATIONS rose by N from edge s to edge t,
+but the reference counts M writebacks captured at edges s-2 to t-3``.
+
+Three more parts of the testbench changed with the counters, as listed below.
+
+=========================  ==================================================
+Part                       Change
+=========================  ==================================================
+Duty checker               accepts the writeback of an instruction that
+                           retired with neither an early write nor a
+                           writeback, which the specification allows
+                           (section 7.2), and the writeback of a squashed
+                           instruction only where a directed case declares
+                           it
+Model vectors              the repository's vector file comes from the
+                           reference model of release 1.1, so its 22
+                           responses of SLVERR at 0x2C and 0x30 are left to
+                           the bench's reference, and ``+vectors=FILE`` reads
+                           another file
+Registers read back        the runs read back all twelve registers at their
+                           end, except the workload and the sustained runs,
+                           which read the ten of release 1.1 after draining,
+                           so that their cycle counts stay those of release
+                           1.1
+=========================  ==================================================
+
+5.2 Directed cases
+------------------
+
+The directed cases are folded into the ``axi`` and ``reset`` runs, since
+sign-off takes twelve runs at most. Each case compares both counters, read
+while no writeback is captured or in flight, with the count that the case
+expects from its own stimulus. The cases are listed below.
+
+======================  ====================================================  =========
+Case                    Checks                                                Run
+======================  ====================================================  =========
+Address map             both counters answer OKAY to a read and a write,      ``axi``
+                        with their reset values and byte strobes, and every
+                        word address from 0x34 to 0xFC, 0x2D and 0x32 answer
+                        SLVERR to a write and SLVERR with RDATA 0 to a read
+Ports                   all 27 patterns of up to three writebacks, each       ``axi``
+                        with an entry or without one (a lane that lost
+                        bank 0), so each counter rises by 0 to 3 in a cycle
+                        and every port counts in both
+Full queue              four lookups that find 24 entries held, written       ``axi``
+                        back as UNMATCHED, beside two validations in the
+                        full queue
+Retirement              a writeback one edge after the retirement that        ``axi``
+                        freed its entry counts in UNMATCHED, and one at the
+                        edge of its retirement in VALIDATIONS
+Squash                  a writeback one edge after the squash of its          ``axi``
+                        instruction counts in UNMATCHED, as a declared
+                        breach of duty 3 (section 13)
+Entries sent            four PCs trained on all banks, none sent with both    ``axi``
+                        components disabled, then a hit, a flush, a
+                        mismatch whose flush a squash of the next edge
+                        masks, and an entry not sent (``predict_enable``
+                        clear), all counted in VALIDATIONS
+Stream                  160 edges of two validations and one unmatched        ``axi``
+                        writeback each, with writes of 0xFFFFFFF0 and
+                        0xFFFFFFF8 that wrap, writes under strobes, reads
+                        and writes at edges of an increment, and a read and
+                        a write meeting on VALIDATIONS
+Sum of both             samples of both counters before and after 600 edges   ``axi``
+                        of core traffic with conflicts, full queue and
+                        squashes, taken while nothing is in flight, whose
+                        rises add up to the writebacks captured (1,192)
+Table walk              the lookups of R+126 and R+127 have no entry and      ``reset``
+                        those of R+128 do, so their writebacks read 8
+                        UNMATCHED and 4 VALIDATIONS
+Reset in traffic        three resets in mid-traffic, two of them with a read  ``reset``
+                        of one counter, which returns 0, and a write of the
+                        other in the first cycle after the reset, and
+                        samples 30 edges later that count the writebacks
+                        of entries lost at the reset
+Reset in a transfer     resets in each of 12 cycles of an AXI write and       ``reset``
+                        read, which now reach both counters, and each
+                        counter read as 0 afterwards
+Test-mode reset         both counters written to 0xABCD0000 count from 0      ``reset``
+                        after the resets through the bypass
+Workload                each counter sampled every 200 edges of the window,   ``workload``,
+                        29 rise checks each, and the run fails unless every   ``sustained``
+                        rise equals the reference's count
+======================  ====================================================  =========
+
+The causes of a missing entry that the specification lists and the runs
+cover are the lost bank, the full queue, the lookup during the table walk,
+the retirement, the squash and the reset. A lookup killed in flight by a
+squash belongs to a squashed instruction, whose writeback duty 3 forbids,
+so that case is not run, and the squash case above breaks the duty on
+purpose. Neither is a writeback of an instruction that was
+never looked up.
+
+5.3 Figures
+-----------
+
+The workload prints each counter's checked count as a figure of its own.
+It is the sum of the reference's counts over the 29 rise checks, from the
+first sample (edge 355 and 361) to the last, so it is smaller than the
+window's validations of section 4. The values below are those of
+``signoff run signoff/vpu_eco1.toml --only lock,design,bench`` on the copy
+of commit bfb4766.
+
+==================================  =======  ======================================
+Figure                              Value    Meaning
+==================================  =======  ======================================
+``workload_validations_counted``    17,114   validations counted between the first
+                                             and the last sample of VALIDATIONS
+``workload_unmatched_counted``      294      unmatched writebacks counted between
+                                             the first and the last sample of
+                                             UNMATCHED
+==================================  =======  ======================================
+
+Every figure of section 4 reads as in release 1.1, ``cycles`` included. The
+sustained runs print the same counts on a ``WORKLOAD:`` line (16,990 and
+420, 17,234 and 178, 16,916 and 454 for programs 10, 11 and 19). The runs'
+cycle counts change as listed below.
+
+======================  =============  =============
+Run                     Release 1.1    Release 1.2
+======================  =============  =============
+``workload``            6,253          6,253
+``rules``               4,173          4,189
+``review``              1,811          1,827
+``reset``               2,748          2,979
+``axi``                 2,351          5,369
+``random +seed=1``      2,717          2,733
+``random +seed=2``      2,722          2,738
+``random +seed=3``      2,716          2,732
+``model_vectors``       4,005          4,005
+``sustained +seed=10``  6,255          6,255
+``sustained +seed=11``  6,255          6,255
+``sustained +seed=19``  6,251          6,251
+======================  =============  =============
