@@ -32,6 +32,19 @@ def main():
     design["model"] = moved(design["model"], args.source)
     design["bench"]["data"] = [moved(path, args.source) for path in design["bench"]["data"]]
 
+    # The bench reads the tree's vector file unless a run names the copy's,
+    # which the patched model writes
+    vectors = os.path.join(args.source, "tests", "cases", "model_vectors.hex")
+    if not os.path.exists(vectors):
+        print("eco1_design: the copy has no vector file " + vectors, file=sys.stderr)
+        return 1
+    runs = design["bench"]["plusargs"]
+    named = [index for index, run in enumerate(runs) if run.split()[0] == "+test=model_vectors"]
+    if len(named) != 1:
+        print("eco1_design: no single +test=model_vectors run", file=sys.stderr)
+        return 1
+    runs[named[0]] += " +vectors=" + vectors
+
     missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
     if missing:
         print("eco1_design: missing " + " ".join(missing), file=sys.stderr)
