@@ -462,11 +462,13 @@ Duty checker               accepts the writeback of an instruction that
                            (section 7.2), and the writeback of a squashed
                            instruction only where a directed case declares
                            it
-Model vectors              the repository's vector file comes from the
-                           reference model of release 1.1, so its 22
-                           responses of SLVERR at 0x2C and 0x30 are left to
-                           the bench's reference, and ``+vectors=FILE`` reads
-                           another file
+Model vectors              ``+vectors=FILE`` names the vector file; the
+                           copy's design description gives the
+                           ``model_vectors`` run the file that the patched
+                           model writes into the copy at build time.
+                           Without it the run reads the repository's file of
+                           release 1.1 and leaves its 22 responses of SLVERR
+                           at 0x2C and 0x30 to the bench's reference
 Registers read back        the runs read back all twelve registers at their
                            end, except the workload and the sustained runs,
                            which read the ten of release 1.1 after draining,
