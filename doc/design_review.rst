@@ -223,21 +223,25 @@ DR-20  serious   UNMATCHED also counts lanes     UNMATCHED is specified as      
                  squash, and UNMATCHED less      interval in which
                  BANK_CONFLICTS reads 3.6.       BANK_CONFLICTS and QUEUE_FULL
                                                  do not rise.
-DR-21  serious   The routed database is filled,  Fill is removed where the new   ECO sign-off run
-                 so every free site holds a      cells go and added again at     (``signoff/vpu_eco1.toml``)
-                 filler and the new cells find   the end. Filler cells are
-                 no site. The fillers removed    listed under ``except`` with a
-                 and added again break a         reason, and the change's cell
-                 ``[frozen]`` placement table,   goals count them.
-                 and cell goals set from the
-                 logic alone fail.
-DR-22  minor     The plan let new flops join     No change needed. Synthesis     synthesis of the patched RTL;
-                 the clock gates of their        infers about 735 clock gates    ECO sign-off run
-                 domain, but the only            on enabled registers, and the
-                 instantiated ``core_clk``       new counters get the gates
+DR-21  serious   The routed database is filled,  Fill is removed only where the  ECO stage figures (639 fillers
+                 so every free site holds a      new cells go and the gaps are   removed, 405 added); frozen and
+                 filler and the new cells find   filled again at the end.        goals checks of the ECO
+                 no site. The fillers removed    Sign-off's frozen check leaves  sign-off runs 17 and 18
+                 and added again break a         filler cells out and refuses
+                 ``[frozen]`` placement table,   an ``except`` pattern that
+                 and cell goals set from the     matches no change, so only the
+                 logic alone fail.               new registers are listed, and
+                                                 the goals' bounds allow for
+                                                 the fillers.
+DR-22  minor     The plan let new flops join     No change needed. Synthesis     synthesis of the patched RTL
+                 the clock gates of their        infers about 735 clock gates    (no gate on a new register);
+                 domain, but the only            on enabled registers, and the   equiv and rtl checks of the ECO
+                 instantiated ``core_clk``       new counters get the gates      sign-off runs 17 and 18
                  gates clock the macros or make  that synthesis of the patched
-                 ``axi_clk``, so a counter bit   RTL infers. The plan says so.
-                 there would miss increments.
+                 ``axi_clk``, so a counter bit   RTL infers: none, since they
+                 there would miss increments.    load in every cycle like the
+                                                 seven counters of release 1.1.
+                                                 The plan says so.
 DR-23  minor     The specification said that an  The specification describes     ``+test=axi`` responses at
                  unmatched writeback counts      release 1.2 in those sections,  0x2C, 0x30 and 0x34; model test
                  nowhere (7.2), listed 0x2C to   with 0x34 to 0xFC unmapped,     of the register responses
@@ -247,10 +251,10 @@ DR-23  minor     The specification said that an  The specification describes    
                  (12), so a testbench written
                  from it expects SLVERR at
                  0x2C.
-DR-24  minor     The changed layout was proved   Sign-off's RTL check and the    ECO sign-off run; equivalence
-                 only against a new synthesis    equivalence proof compare the   proof of the changed layout
-                 of the patched RTL, so a wrong  changed layout with the
-                 synthesis of the patch would    patched RTL itself, with
+DR-24  minor     The changed layout was proved   Sign-off's RTL check and the    rtl check of the ECO sign-off
+                 only against a new synthesis    equivalence proof compare the   runs 17 and 18; ``make
+                 of the patched RTL, so a wrong  changed layout with the         equivalence-eco1``
+                 synthesis of the patch would    patched RTL itself, with        (EQUIVALENT)
                  pass.                           ``scan_en`` and ``test_mode``
                                                  at 0.
 =====  ========  ==============================  ==============================  ================================
@@ -259,11 +263,9 @@ The model tests are ``test_validations_and_unmatched_per_edge`` (DR-18),
 ``test_counter_sum_between_quiet_samples`` (DR-19),
 ``test_unmatched_causes`` and
 ``test_validation_with_squash_or_retirement_of_the_same_edge`` (DR-20), and
-``test_register_responses`` (DR-23). They passed on the copy built from the
-patches in order, where 35 model tests pass. The three tests of the vector
-file fail in that copy, because the copy holds no ``tests/cases``. With the
-vector file of release 1.1 placed beside the copy, the test that regenerates
-it fails at edge 946, the first read of 0x2C, which release 1.2 answers with
-OKAY and the count. The testbench runs, the synthesis of the patched RTL, the
-ECO sign-off run and the equivalence proof have no result for the change in
-this table yet.
+``test_register_responses`` (DR-23). All 38 model tests pass on the copy
+built from the patches in order (``make model-test-eco1``), whose model
+writes the copy's own vector file. The testbench's counter checks and
+directed cases, and the bad copies that each of them fails, are given in the
+testbench document, section 5, and in run record 16. The ECO sign-off runs
+are those of run records 17 and 18.
