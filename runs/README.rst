@@ -30,6 +30,8 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 13    2eb5731   views study on run 11      n/a        n/a     n/a       n/a       n/a     209.0 x 104.5   ``13_liberty_views.rst``
 14    c1b6af3   make signoff, PASS         +105.9     0       +6.58     155       0       209.0 x 104.5   ``14_release_1_1.rst``
 15    305c37d   make signoff, release      +105.9     0       +6.58     155       0       209.0 x 104.5   ``14_release_1_1.rst``
+16    bfb4766   bench study, no layout     n/a        n/a     n/a       n/a       n/a     n/a             ``16_eco1_testbench.rst``
+17    cf28149   ECO, partial sign-off      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``17_eco1_layout.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -43,6 +45,10 @@ ended SIGNOFF OPEN and the release run SIGNOFF FAIL, on the one open goal.
 Record 12 changed the testbench's count of validations and ran the bench,
 coverage and mutants only. Record 13 studied the Liberty views on copies of
 run 11's build. Run 15 is release 1.1: ``make signoff`` and the release run
-both ended SIGNOFF PASS, as they did on run 14. Overflow is the global
+both ended SIGNOFF PASS, as they did on run 14. Record 16 changed the
+testbench for engineering change 1 and ran the bench, coverage and mutants
+on the patched copy. Run 17 is engineering change 1 on the layout of run
+15, judged by the ``vpu_eco1`` configuration in parts; its overflow is that
+of the incremental global route of the touched nets. Overflow is the global
 route's, counted against the capacity less the 25% adjustment (run 02,
 section 2). DRC counts the judged markers.
