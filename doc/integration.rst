@@ -406,7 +406,14 @@ Target                 Result                                       Status
 ``make risk-figures``  the layout figures of these notes and of     run 10
                        the plan's known risks, from the final
                        layout and its sign-off run
+``make eco1-gds``      engineering change 1 on the release-1.1      run 17
+                       layout: patched copy, its synthesis, the
+                       ECO stage and the flow's finish
 =====================  ===========================================  ============
+
+``make signoff`` runs the release-1.1 sign-off (``make signoff-vpu``) and
+then that of the changed layout (``make signoff-eco1``), whatever the first
+gives, and fails if either fails.
 
 ``make risk-figures`` needs ``RISK_RUN`` set to the run's number, and reads
 the final DEF, ``build/flow/timing/final.spef``, the sign-off record and power
@@ -415,7 +422,50 @@ be pointed elsewhere (``RISK_DEF``, ``RISK_SPEF``, ``RISK_RECORD``,
 ``RISK_POWER``, ``RISK_CONGESTION``). It writes ``build/risk/figures.txt``
 and fails where an input cannot be read.
 
-13 Status
+13 Release 1.2
+==============
+
+Release 1.2 adds two event counters to the AXI4-Lite register map as an
+engineering change on the routed layout of release 1.1. Pins, outline,
+placement of every release cell, clock tree, grid and budgets are those of
+release 1.1. The two registers are listed below, and the VPU interface
+specification, sections 7.2, 10 and 12, gives their rules.
+
+=======  ===========  ==========  =====  =====================================
+Address  Name         Access      Reset  Event (at most 3 a cycle)
+=======  ===========  ==========  =====  =====================================
+0x2C     VALIDATIONS  RW counter  0      a writeback that matched a valid
+                                         queue entry and was compared
+0x30     UNMATCHED    RW counter  0      a writeback whose ROB index matched
+                                         no valid entry
+=======  ===========  ==========  =====  =====================================
+
+Release 1.1 answers a read of 0x2C or 0x30 with RDATA 0 and SLVERR and a
+write there with SLVERR, so software can tell the releases apart by that
+response. Every writeback captured outside reset counts in exactly one of
+the two. The loss of validations after squashes can be read from UNMATCHED
+only after the table walk, over an interval in which BANK_CONFLICTS and
+QUEUE_FULL do not rise.
+
+The views of each release come from its own layout, as listed below. Both
+are built and checked by ``make signoff``.
+
+===========  =======================================  ========================
+Release      Layout                                   Views and their checks
+===========  =======================================  ========================
+1.1          ``build/flow/results/asap7/vpu/base``    ``make views`` into
+                                                      ``build/views``
+1.2          ``build/flow/results/asap7/vpu/eco1``,   ``make views`` with
+             the release-1.1 layout changed by the    ``VIEWS_RESULTS`` and
+             ECO stage                                ``VIEWS_DIR`` of the
+                                                      change, into
+                                                      ``build/views_eco1``
+===========  =======================================  ========================
+
+The views of release 1.2 passed all five view checks in run 17, the
+Liberty check at every corner on all 2,041 port arcs.
+
+14 Status
 =========
 
 The block is signed off at release 1.1, commit 305c37d. Its ``make
