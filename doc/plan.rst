@@ -859,7 +859,123 @@ macros' insertion leaves 77 ps of the 350 ps limit, so the latency bounds
 need no pipelining for it. The project's clock check reads 291.4 ps over
 every sink of run 10, so the registers, not the macros, set the insertion.
 
-14 Status
+14 Engineering change 1
+=======================
+
+14.1 Change
+-----------
+
+Release 1.2 adds the VALIDATIONS (0x2C) and UNMATCHED (0x30) counters of the
+interface specification, section 10, as an engineering change on the routed
+and filled layout of release 1.1. The frozen RTL, model, testbench,
+constraints and scripts stay as they are, so ``make`` still rebuilds the
+release-1.1 layout byte for byte. The change is a numbered series of patches
+in ``eco/``, which ``make eco1-source`` applies to a copy of the sources in
+the build folder. The series is listed below.
+
+=====================================  ======================================
+Patch                                  Change
+=====================================  ======================================
+``0001-rtl-counters.patch``            validation unit registers each
+                                       port's writeback valid at edge 1, and
+                                       the control unit counts both events
+                                       at edge 2 as counters 7 and 8
+``0002-model-counters.patch``          reference model and its tests
+``0003-tb-counters.patch``             testbench: directed tests and the
+                                       workload's counter checks
+=====================================  ======================================
+
+The validation unit already registers the match of each port at edge 1
+(``stage1_valid``), so the only new state there is ``stage1_writeback``, 3
+flops. Both event counts are formed from these registers, and every input of
+the new logic is a register or an input port of the release. The ECO can
+therefore copy the new registers' logic cones from the synthesis of the
+patched RTL without reaching into the queue's search logic.
+
+14.2 Size derived from the patch
+--------------------------------
+
+The synthesis of the patched sources holds 241 cells more than that of
+release 1.1 (42,820 against 42,579). The change as laid out is derived from
+it as listed below.
+
+==================================  ======  ===================================
+Part                                Cells   Source
+==================================  ======  ===================================
+New registers                       67      64 counter bits, 3 writeback valids
+Their logic cones                   403     copied from the patched synthesis
+                                            up to release registers and ports
+Read-data and response overlay      116     written in the ECO script
+Repair of the new paths             about   sizing and buffers, both modes
+                                    150
+==================================  ======  ===================================
+
+Synthesis infers no clock gate for the new counters, because they load a
+new value in every cycle, as the seven counters of release 1.1 do (DR-22).
+The read-data register has no spare input for two more words, so the new
+counters are ORed into the inputs of ``rdata_q`` where the read address is
+0x2C or 0x30 and the register loads, and the error bit of each response is
+cleared there. Release 1.1 reads 0 with SLVERR at those addresses, so the
+overlay changes nothing else.
+
+14.3 Cells and nets touched
+---------------------------
+
+The new cells read 56 nets of the release: the write data, strobe and
+address registers, the handshake and phase registers, the reset register,
+the match and writeback valids of the validation unit, and the ``rst_n`` and
+``test_mode`` inputs. The overlay also reads the read and write address
+registers, and moves the data pins of 34 registers (``rdata_q``, and bit 1
+of ``rresp_q`` and ``bresp_q``) to new nets. Each new flop splits one scan
+link and joins one clock leaf and one ``scan_en`` net. About 800 nets carry a
+pin of a new cell and are routed again.
+
+14.4 Placement
+--------------
+
+Each new cell starts at the mean place of the placed cells that share its
+nets, so the counters land beside the AXI registers on the south edge and
+the writeback valids beside the validation unit on the east edge. The
+legalizer then moves only the new cells into free sites, with every other
+cell locked. The release holds no spare cells, so the change is made on all
+layers, base layers included, and the new cells take sites of filler cells.
+Fill is taken out only where a new cell lands (DR-21). The other filler
+cells are put back under their own names and places, and the gaps beside
+the new cells are filled again after routing.
+
+The new flops join the nearest scan chain (each chain keeps at most 500
+flops; the longest holds 401) and the clock leaf of the nearest register on
+an ungated ``core_clk`` leaf. Repair sizes and buffers only the change's own
+cells and the nets that they read, with every release cell held, first on
+placement estimates and again on the global routes. The change is judged at
+global route before the router finishes the touched nets.
+
+14.5 Frozen items and goals
+---------------------------
+
+The sign-off configuration of the change starts from a copy of the release's
+final layout and keeps its ports, pins, pin order, outline, placement and
+clock tree. The new registers are new sinks of the clock tree and are listed
+as exceptions. The change's own goals were set from the sizes above before
+the layout run, as listed below.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    2,200   586 cells of logic and overlay, 25% more for
+                           repair, and up to two filler cells for each new
+                           cell where gaps are filled again
+``cells_removed``  1,500   up to two filler cells under each new cell
+``cells_moved``    0       every release cell is locked
+``nets_rerouted``  2,000   about 800 touched nets, room for the router's
+                           neighbours
+=================  ======  ===================================================
+
+Sign-off's frozen check and its figures leave filler cells out, so the
+first two bounds hold the fillers' share unused. The ECO script counts the
+fillers that it takes out and that the gaps take again (run record 17).
+
+15 Status
 =========
 
 The block is signed off at release 1.1, commit 305c37d (run 15 of the run
