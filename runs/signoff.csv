@@ -22,3 +22,28 @@ vpu,setup_slack_ns,0.105907
 vpu,synth_cells,42579
 vpu,timed_endpoints,47497
 vpu,wire_length_um,683079
+vpu_eco1,bench_cycles,6253
+vpu_eco1,bench_lookup_to_early_write_cycles,3
+vpu_eco1,bench_lookups_per_cycle,4
+vpu_eco1,bench_offered_edges,5886
+vpu_eco1,bench_queue_full_drops,2455
+vpu_eco1,bench_unoffered_edges,108
+vpu_eco1,bench_validation_loss_per_squash,6.636
+vpu_eco1,bench_validations_per_cycle,3
+vpu_eco1,bench_validations_per_window_cycle,2.951
+vpu_eco1,bench_workload_unmatched_counted,294
+vpu_eco1,bench_workload_validations_counted,17114
+vpu_eco1,bench_writeback_to_flush_cycles,2
+vpu_eco1,cell_area_um2,9270.14
+vpu_eco1,core_area_um2,21836.3
+vpu_eco1,die_area_um2,23679.2
+vpu_eco1,excepted_endpoints,10
+vpu_eco1,exceptions,6
+vpu_eco1,hold_slack_ns,0.006584
+vpu_eco1,max_delays_ns,1.25
+vpu_eco1,period_ns,1.25
+vpu_eco1,power_mw,68.996
+vpu_eco1,setup_slack_ns,0.105907
+vpu_eco1,synth_cells,42820
+vpu_eco1,timed_endpoints,47768
+vpu_eco1,wire_length_um,693746
