@@ -291,8 +291,9 @@ across it.
 
 ``make views`` writes the views below into ``build/views`` from the final
 routed database of the layout flow, and then checks each one against the
-block it came from. The views of release 1.1 come from a layout that is
-signed off (section 13). The table gives each file with the step that makes
+block it came from. The views of releases 1.1 and 1.2 come from layouts
+that are signed off (section 14), and section 13 gives each release's
+source. The table gives each file with the step that makes
 it.
 
 ======================  ==============================================  ==================================
@@ -468,10 +469,11 @@ Liberty check at every corner on all 2,041 port arcs.
 14 Status
 =========
 
-The block is signed off at release 1.1, commit 305c37d. Its ``make
-signoff`` from a clean checkout (run 15) ended SIGNOFF PASS with every own
-check and every views check passing, and so did the release run of the
-sign-off command. Setup and hold are met in both modes at every corner, and
-the drop passes on both rails. Sign-off's feed points are the ends of
-the M7 straps on the north and south edges, which is where the chip's grid
-must meet the block.
+Release 1.2 is commit 323f2ea. Its ``make signoff`` from a clean checkout
+(run 18) rebuilt release 1.1, applied the change and ended SIGNOFF PASS for
+both sign-off configurations, with every own check and every views check
+passing on both layouts. Setup and hold are met in both modes at every
+corner on the changed layout, and the drop passes on both rails. Release
+1.1 (commit 305c37d, run 15) is still built and signed off by the same
+make. Sign-off's feed points are the ends of the M7 straps on the north and
+south edges, which is where the chip's grid must meet the block.

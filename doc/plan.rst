@@ -978,19 +978,23 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
-The block is signed off at release 1.1, commit 305c37d (run 15 of the run
-table). ``make signoff`` from a clean checkout of that commit ended SIGNOFF
-PASS, with every check of the sign-off command, every own check and every
-check of the hand-off views passing, and the release run ended SIGNOFF PASS.
-Setup is met by 105.9 ps at SS, hold by 6.6 ps at FF, and the static drop
-is 2.52% on the worst rail. The design is that of release 1.0 (commit
-64b1f90, run 11), whose goal of three validations a cycle was open at
-2.951 over the whole window. The workload now counts that goal as the
-block's capacity (section 4) and reads 3.000, and the window-wide 2.951 is
-reported beside it. The Liberty views are moved by the adder arcs that the
-router's model writer drops, and pass their check at every corner.
+Release 1.2 is commit 323f2ea (run 18 of the run table). ``make signoff``
+from a clean checkout of that commit rebuilt release 1.1 byte for byte,
+applied engineering change 1 (section 14) to its routed layout and ended
+SIGNOFF PASS for both ``vpu`` and ``vpu_eco1``, with every own check, the
+equivalence proof of the changed layout against the patched RTL and every
+check of both layouts' hand-off views passing. The release runs of both
+configurations are given in run record 18. On the changed layout setup is
+met by 105.9 ps at SS, hold by 6.6 ps at FF, and the static drop is 2.52% on
+the worst rail, as on release 1.1. The change added 678 cells, removed and
+moved none, and rerouted 1,054 nets.
+
+Release 1.1 is commit 305c37d (run 15). Its workload counts the goal of
+three validations a cycle as the block's capacity (section 4) and reads
+3.000, with the window-wide 2.951 beside it, and its Liberty views are moved
+by the adder arcs that the router's model writer drops.
 
 The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
 and 100% of branches covered and every drawn mutant caught. A later change
 of the RTL needs a reason from a report, a review or a failing test, named
-in its commit message.
+in its commit message, and is made as an engineering change in ``eco/``.
