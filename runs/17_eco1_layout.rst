@@ -3,9 +3,9 @@
 .. Run 17: engineering change 1 on the release-1.1 layout
 .. ============================================================================
 
-###############################################
+#################################################
 Run 17: engineering change 1 on the routed layout
-###############################################
+#################################################
 
 Run 17 is the first layout of release 1.2. The ECO stage (``make eco1-grt``,
 ``make eco1-route``, ``make eco1-gds``) started from a copy of the routed and
@@ -60,14 +60,14 @@ time on the global routes and routes what that repair changed, before the
 router finishes the nets. The flow's own slack at SS in ``func`` is listed
 below (commit cf28149).
 
-=========================  ==========  ========
+=========================  ==========  =========
 Step                       Setup (ps)  Hold (ps)
-=========================  ==========  ========
+=========================  ==========  =========
 Placed, before repair      -570.8      -13.27
 Repaired on placement      +75.9       +0.30
 Global route               -75.4       +7.93
 Repaired on global routes  +58.6       +8.60
-=========================  ==========  ========
+=========================  ==========  =========
 
 The worst path before the second repair ran from ``counter_q[7][0]`` through
 the carry to ``counter_q[7][30]``. The incremental global route left 48 gcell
@@ -82,40 +82,40 @@ The table compares the release-1.1 layout (run 15, sign-off) with the
 changed layout (sign-off's ``vpu_eco1`` run at commit cf28149, and the own
 checks on its final DEF, SPEF and GDS).
 
-===============================  ===================  ===================
-Figure                           Release 1.1 (run 15)  Changed (run 17)
-===============================  ===================  ===================
-Setup, SS, ``func``, ``shift``   +105.9, +4,436 ps    +105.9, +4,436 ps
-Hold, FF, both modes             +6.58 ps             +6.58 ps
-Hold, SS, both modes             +27.8 ps             +27.8 ps
-Placed cells (sign-off)          54,245               54,923
-Cell area                        9,192.4 um2          9,270.1 um2
-Registers                        10,712               10,779
-Scan chains                      28, 382 to 383       28, 382 to 401
-Clock insertion, skew (own)      291.4 ps, 31.9 ps    291.4 ps, 31.9 ps
-SLVT share                       4.6%                 4.7%
-M6, M7 strap tracks              19.9%, 19.4%         19.9%, 19.4%
-Static IR drop, worst rail       2.52%                2.52%
-Power (workload, estimate)       68.87 mW             69.00 mW
-DRC, LVS, router violations      0, pass, 0           0, pass, 0
-===============================  ===================  ===================
+==============================  ====================  =================
+Figure                          Release 1.1 (run 15)  Changed (run 17)
+==============================  ====================  =================
+Setup, SS, ``func``, ``shift``  +105.9, +4,436 ps     +105.9, +4,436 ps
+Hold, FF, both modes            +6.58 ps              +6.58 ps
+Hold, SS, both modes            +27.8 ps              +27.8 ps
+Placed cells (sign-off)         54,245                54,923
+Cell area                       9,192.4 um2           9,270.1 um2
+Registers                       10,712                10,779
+Scan chains                     28, 382 to 383        28, 382 to 401
+Clock insertion, skew (own)     291.4 ps, 31.9 ps     291.4 ps, 31.9 ps
+SLVT share                      4.6%                  4.7%
+M6, M7 strap tracks             19.9%, 19.4%          19.9%, 19.4%
+Static IR drop, worst rail      2.52%                 2.52%
+Power (workload, estimate)      68.87 mW              69.00 mW
+DRC, LVS, router violations     0, pass, 0            0, pass, 0
+==============================  ====================  =================
 
 The change's own figures are listed below. Sign-off's figures leave filler
 cells out, so those come from the ECO script's figure file
 (``build/eco1/figures_edit.tsv``) and the route log.
 
-=====================================  =======  ====================
-Figure                                 Value    Goal (set before run)
-=====================================  =======  ====================
-New registers, cone gates, overlay     67, 403, 116
+======================================  ============  =====================
+Figure                                  Value         Goal (set before run)
+======================================  ============  =====================
+New registers, cone gates, overlay      67, 403, 116
 Repair cells (named ``eco1_repair_*``)  133
-``cells_added`` (sign-off)             678      <= 2,200
-``cells_removed`` (sign-off)           0        <= 1,500
-``cells_moved`` (sign-off)             0        0
-``nets_rerouted`` (sign-off)           1,054    <= 2,000
-Nets with a pin on a new cell          782
-Fillers removed, added                 639, 405
-=====================================  =======  ====================
+``cells_added`` (sign-off)              678           <= 2,200
+``cells_removed`` (sign-off)            0             <= 1,500
+``cells_moved`` (sign-off)              0             0
+``nets_rerouted`` (sign-off)            1,054         <= 2,000
+Nets with a pin on a new cell           782
+Fillers removed, added                  639, 405
+======================================  ============  =====================
 
 Some of the 133 repair cells replaced cone gates that repair rebuilt, so
 the change adds 678 cells in all. The goals were set in the plan, section
