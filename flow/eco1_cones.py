@@ -173,8 +173,7 @@ def main():
     for net in sorted(net_pins):
         pins = net_pins[net]
         if net in leaves:
-            loads = [entry for entry in pins]
-            taps.append((leaves[net], loads))
+            taps.append((leaves[net], pins))
             continue
         if net not in drivers:
             raise SystemExit(f"eco1_cones: net {net} has no driver")
@@ -184,6 +183,9 @@ def main():
     def braced(word):
         return "{" + word + "}"
 
+    def pin_list(pins):
+        return braced(" ".join(braced(f"{braced(inst)} {pin}") for inst, pin in pins))
+
     with open(args.out, "w") as handle:
         handle.write("# Written by flow/eco1_cones.py from the patched synthesis; do not edit\n\n")
         handle.write("set eco1_registers {\n")
@@ -192,22 +194,21 @@ def main():
         handle.write("}\n\n")
         handle.write("set eco1_cells {\n")
         for name, master in cells:
-            handle.write(f"  {{{braced(name)} {master}}}\n")
+            handle.write(f"  {braced(braced(name) + ' ' + master)}\n")
         handle.write("}\n\n")
         handle.write("# Net, then its pins on new cells\n")
         handle.write("set eco1_nets {\n")
         for name, pins in new_nets:
-            pin_list = " ".join(f"{{{braced(inst)} {pin}}}" for inst, pin in pins)
-            handle.write(f"  {{{name} {{{pin_list}}}}}\n")
+            handle.write(f"  {braced(name + ' ' + pin_list(pins))}\n")
         handle.write("}\n\n")
         handle.write("# Existing register output or input port, then the new loads on it\n")
         handle.write("set eco1_taps {\n")
         for leaf, loads in taps:
-            pin_list = " ".join(f"{{{braced(inst)} {pin}}}" for inst, pin in loads)
             if leaf[0] == "register":
-                handle.write(f"  {{{{register {braced(layout_name(leaf[1]))} {leaf[2]}}} {{{pin_list}}}}}\n")
+                source = braced(f"register {braced(layout_name(leaf[1]))} {leaf[2]}")
             else:
-                handle.write(f"  {{{{port {leaf[1]}}} {{{pin_list}}}}}\n")
+                source = braced(f"port {leaf[1]}")
+            handle.write(f"  {braced(source + ' ' + pin_list(loads))}\n")
         handle.write("}\n")
 
     masters = Counter(master for _, master in cells)
