@@ -492,19 +492,25 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(strip \
 
 export EQUIV_JOB = $(call equiv_job,in/reference.v,in/vpu.v,$(EQUIV_LIB_LIST),in/hints)
 
-equivalence: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in/lib
+# $(call equivalence_run,FOLDER,NETLIST,HINTS,RTL_FILES) proves NETLIST,
+# without its scan outputs, equal to the RTL, in FOLDER with the inputs below
+define equivalence_run
+	rm -rf $(1)
+	mkdir -p $(1)/in/lib
 	for lib in $(EQUIV_LIBS); do \
-	  case $$lib in *.gz) zcat $$lib > $(EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; \
-	                *) cp $$lib $(EQUIV_DIR)/in/lib/ ;; esac; \
+	  case $$lib in *.gz) zcat $$lib > $(1)/in/lib/$$(basename $$lib .gz) ;; \
+	                *) cp $$lib $(1)/in/lib/ ;; esac; \
 	done
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	python3 flow/netlist_without_port.py scan_out $(FLOW_DIR)/ci/vpu.v > $(EQUIV_DIR)/in/vpu.v
+	cp -r $(3) $(1)/in/hints
+	python3 flow/netlist_without_port.py scan_out $(2) > $(1)/in/vpu.v
 	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml
+	  -o $(1)/in/reference.v $(4) > $(1)/reference.log 2>&1
+	echo "$$EQUIV_JOB" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV) job.yaml
+endef
+
+equivalence: $(FLOW_DIR)/ci/vpu.v $(SYNTH_DIR)/vpu.v
+	$(call equivalence_run,$(EQUIV_DIR),$(FLOW_DIR)/ci/vpu.v,$(SYNTH_DIR)/hints,$(RTL_FILES))
 
 # ============================================================================
 # Own checks of targets that sign-off does not measure
@@ -781,18 +787,7 @@ signoff-eco1: $(ECO1_RESULTS)/6_final.gds
 ECO1_EQUIV_DIR := $(ECO1_DIR)/equiv
 
 equivalence-eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
-	rm -rf $(ECO1_EQUIV_DIR)
-	mkdir -p $(ECO1_EQUIV_DIR)/in/lib
-	for lib in $(EQUIV_LIBS); do \
-	  case $$lib in *.gz) zcat $$lib > $(ECO1_EQUIV_DIR)/in/lib/$$(basename $$lib .gz) ;; \
-	                *) cp $$lib $(ECO1_EQUIV_DIR)/in/lib/ ;; esac; \
-	done
-	cp -r $(ECO1_SYNTH)/hints $(ECO1_EQUIV_DIR)/in/hints
-	python3 flow/netlist_without_port.py scan_out $(ECO1_FINAL_NETLIST) > $(ECO1_EQUIV_DIR)/in/vpu.v
-	$(SYNTH_REFERENCE) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(ECO1_EQUIV_DIR)/in/reference.v $(ECO1_RTL) > $(ECO1_EQUIV_DIR)/reference.log 2>&1
-	echo "$$EQUIV_JOB" > $(ECO1_EQUIV_DIR)/job.yaml
-	cd $$(realpath $(ECO1_EQUIV_DIR)) && $(EQUIV) job.yaml
+	$(call equivalence_run,$(ECO1_EQUIV_DIR),$(ECO1_FINAL_NETLIST),$(ECO1_SYNTH)/hints,$(ECO1_RTL))
 
 # Function checks and model tests of the patched copy, for CI
 check-function-eco1: $(ECO1_SRC)/design.json
