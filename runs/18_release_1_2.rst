@@ -95,9 +95,25 @@ figures of the make's runs.
   SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS vpu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-4 Not run
-=========
+4 After the release
+===================
 
 CI ran on commit 323f2ea in a clean clone with an empty home folder (13
-passed, 0 failed), beside run 18. The commits after 323f2ea change only
-documents, run records and the layout picture.
+passed, 0 failed), beside run 18. Three later commits changed code without
+changing the layouts. The ECO's cone writer writes its lists through one
+helper (its output is byte-identical to run 18's), the two equivalence
+proofs share one recipe, and both sign-off configurations include their
+common settings from ``signoff/vpu_common.toml``. Run 19 is ``make
+signoff`` on commit c7f67cb in the working build folder, whose layouts were
+rebuilt by the same make with final DEFs byte-identical to run 18's.
+
+Run 19 ended as run 18's make did: SIGNOFF PASS for both configurations,
+the record checks comparing 25 and 27 figures, and every own check,
+equivalence proof and views check passing on both layouts.
+
+::
+
+  SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vpu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release runs were not repeated on commit c7f67cb.

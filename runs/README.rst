@@ -33,6 +33,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 16    bfb4766   bench study, no layout     n/a        n/a     n/a       n/a       n/a     n/a             ``16_eco1_testbench.rst``
 17    cf28149   ECO, partial sign-off      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``17_eco1_layout.rst``
 18    323f2ea   make signoff, release      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``18_release_1_2.rst``
+19    c7f67cb   make signoff, PASS         +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``18_release_1_2.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -53,6 +54,8 @@ on the patched copy. Run 17 is engineering change 1 on the layout of run
 of the incremental global route of the touched nets. Run 18 is release
 1.2: ``make signoff`` built release 1.1 and the change and ended SIGNOFF
 PASS for both configurations, and so did both release runs; its slack is
-that of the changed layout. Overflow is the global
+that of the changed layout. Run 19 repeated ``make signoff`` in the working
+build after three commits that change code but no layout (record 18,
+section 4). Overflow is the global
 route's, counted against the capacity less the 25% adjustment (run 02,
 section 2). DRC counts the judged markers.
