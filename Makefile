@@ -16,23 +16,28 @@ BUILD    := build
 PLATFORM := $(BUILD)/platform/asap7_m7
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
-RESULTS  := $(FLOW_DIR)/results/asap7/vpu/base
-LOGS     := $(FLOW_DIR)/logs/asap7/vpu/base
+VARIANT  := base
+RESULTS  := $(FLOW_DIR)/results/asap7/vpu/$(VARIANT)
+LOGS     := $(FLOW_DIR)/logs/asap7/vpu/$(VARIANT)
 STAMPS   := $(BUILD)/stamps
+
+# Constraints and flow settings of the release; the speed grade names its own
+CONSTRAINTS := constraints
+FLOW_CONFIG := flow/config.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # Synthesis builds for the functional mode; the flow's own constraints leave
 # the test inputs free for hold repair, which gives false paths from
 # test_mode through the reset that would set the clock's aim.
-SYNTH_SDC := constraints/func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+SYNTH_SDC := $(CONSTRAINTS)/func.sdc
+SDC_FILES := $(wildcard $(CONSTRAINTS)/*.sdc $(CONSTRAINTS)/*.tcl)
 FLOW_SDC  := $(BUILD)/flow_sdc/flow.sdc
 
 # The flow runs from the project root, so that the constraints find the
 # files that they source, and one step at a time, since its do- targets
 # name steps that depend on each other.
 ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
         OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
 
 .PHONY: all platform synth floorplan place ci-flow equivalence clean-flow FORCE
@@ -45,10 +50,20 @@ all: place
 
 # A stamp takes the sums of a stage's inputs and changes only when one of
 # them does, so a stage is redone after an edit and not after a checkout.
-$(STAMPS)/%.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@sha256sum $(sort $(STAGE_INPUTS_$*)) > $@.new
+define write_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(1)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/%.sha: FORCE
+	$(call write_stamp,$(STAGE_INPUTS_$*))
+
+# Every build of the project shares the platform, and so its stamp
+PLATFORM_STAMP := $(BUILD)/stamps/platform.sha
+
+$(PLATFORM_STAMP): FORCE
+	$(call write_stamp,$(STAGE_INPUTS_platform))
 
 FORCE:
 
@@ -61,7 +76,8 @@ FORCE:
 define stage_timing
 	mkdir -p $(FLOW_DIR)/timing
 	for mode in func shift; do for corner in slow fast; do \
-	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(2) MODE=$$mode CORNER=$$corner PARASITICS=$(3) TREE_BUILT=1 \
+	  PLATFORM_DIR=$(PLATFORM) CONSTRAINTS=$(CONSTRAINTS) DESIGN_ODB=$(2) MODE=$$mode CORNER=$$corner \
+	    PARASITICS=$(3) TREE_BUILT=1 \
 	    REPORT=$(FLOW_DIR)/timing/$(1)_$${mode}_$$corner.rpt \
 	    $(PNR) flow/timing_report.tcl > $(FLOW_DIR)/timing/$(1)_$${mode}_$$corner.log; \
 	done; done
@@ -77,7 +93,7 @@ STAGE_INPUTS_platform := flow/derive_platform.py
 
 platform: $(PLATFORM)/CHANGES.txt
 
-$(PLATFORM)/CHANGES.txt: $(STAMPS)/platform.sha
+$(PLATFORM)/CHANGES.txt: $(PLATFORM_STAMP)
 	python3 flow/derive_platform.py $(KIT_PLATFORM) $(PLATFORM)
 
 # ============================================================================
@@ -102,7 +118,7 @@ $(SYNTH_DIR)/vpu.v: $(STAMPS)/synth.sha $(PLATFORM)/CHANGES.txt
 # floorplan and kept in the database, so they are inputs of this stage.
 STAGE_INPUTS_floorplan := flow/config.mk flow/floorplan_init.tcl flow/dont_use.tcl flow/pins.tcl \
   flow/macro_row.tcl flow/macro_place.tcl flow/scan_replace.tcl flow/tapcell.tcl \
-  flow/pdn.tcl flow/supply_pins.tcl flow/fastroute.tcl $(SDC_FILES)
+  flow/pdn.tcl flow/supply_pins.tcl flow/fastroute.tcl $(SDC_FILES) $(FLOORPLAN_INPUTS)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -116,9 +132,9 @@ $(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/vpu.v $(STAMPS)/floorplan.sha $(FLOW_SD
 # therefore reads a copy with test_mode held low, outside the sources. The
 # copy keeps its date when its content is unchanged, so that a checkout
 # alone does not redo the layout.
-$(FLOW_SDC): constraints/flow.sdc
+$(FLOW_SDC): $(CONSTRAINTS)/flow.sdc
 	mkdir -p $(dir $@)
-	sed '/^source constraints\/common.tcl/i # Test mode off: the reset bypass is no functional path\nset_case_analysis 0 [get_ports test_mode]\n' $< > $@.new
+	sed '/^source .*common\.tcl$$/i # Test mode off: the reset bypass is no functional path\nset_case_analysis 0 [get_ports test_mode]\n' $< > $@.new
 	grep -q "^set_case_analysis 0 \[get_ports test_mode\]" $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -149,7 +165,8 @@ $(FLOW_DIR)/timing/func.rpt: $(RESULTS)/3_6_place_repair_timing.odb flow/timing_
   flow/slow_corner.tcl flow/picture.tcl
 	mkdir -p $(FLOW_DIR)/timing
 	for mode in func shift; do \
-	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$< MODE=$$mode REPORT=$(FLOW_DIR)/timing/$$mode.rpt \
+	  PLATFORM_DIR=$(PLATFORM) CONSTRAINTS=$(CONSTRAINTS) DESIGN_ODB=$< MODE=$$mode \
+	    REPORT=$(FLOW_DIR)/timing/$$mode.rpt \
 	    $(PNR) flow/timing_report.tcl > $(FLOW_DIR)/timing/$$mode.log; \
 	done
 	grep -h "^mode" $(FLOW_DIR)/timing/func.rpt $(FLOW_DIR)/timing/shift.rpt
@@ -220,7 +237,8 @@ define eco_timing
 	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(2)/layout.def SPEF=$(2)/layout.spef $(EXTRACT) > $(2)/extract.log
 	pids=""; \
 	for mode in func shift; do for corner in fast typical slow; do \
-	  PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef MODE=$$mode CORNER=$$corner \
+	  PLATFORM_DIR=$(PLATFORM) CONSTRAINTS=$(CONSTRAINTS) DESIGN_ODB=$(1) SPEF=$(2)/layout.spef \
+	    MODE=$$mode CORNER=$$corner \
 	    HOLD_TARGET_PS=$(ECO_HOLD_TARGET_PS) ENDPOINTS=$(2)/$${mode}_$$corner.txt \
 	    $(PNR) flow/eco_hold.tcl > $(2)/$${mode}_$$corner.log & pids="$$pids $$!"; \
 	done; done; \
@@ -326,8 +344,8 @@ $(VIEWS_DIR)/vpu_typical.spef $(VIEWS_DIR)/vpu_fast.spef: $(VIEWS_DIR)/vpu_slow.
 # Constraints of each mode, written by the timer on the final layout
 $(VIEWS_DIR)/vpu_%.sdc: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/vpu_slow.spef $(SDC_FILES) \
   flow/views_sdc.tcl flow/views_libraries.tcl
-	PLATFORM_DIR=$(PLATFORM) DESIGN_ODB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_DIR)/vpu_slow.spef \
-	  MODE=$* SDC_OUT=$@.new $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log
+	PLATFORM_DIR=$(PLATFORM) CONSTRAINTS=$(CONSTRAINTS) DESIGN_ODB=$(VIEWS_RESULTS)/6_final.odb \
+	  SPEF=$(VIEWS_DIR)/vpu_slow.spef MODE=$* SDC_OUT=$@.new $(PNR) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log
 	mv $@.new $@
 
 # Timing model of each corner, one session a corner. The router writes it,
@@ -520,7 +538,7 @@ OWN_CHECKS_LOG := $(BUILD)/own_checks
 FINAL_DEF      := $(RESULTS)/6_final.def
 FINAL_GDS      := $(RESULTS)/6_final.gds
 FINAL_SPEF     := $(FLOW_DIR)/timing/final.spef
-POWER_TABLE    := $(BUILD)/signoff/vpu/power/instances.tsv
+POWER_TABLE     = $(SIGNOFF_OUT)/power/instances.tsv
 
 .PHONY: check-layers check-tracks check-vt check-clock-tree check-macro-power check-own-selftest
 
@@ -535,7 +553,7 @@ check-vt:
 	python3 scripts/check_vt.py $(FINAL_DEF)
 
 check-clock-tree:
-	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/func.sdc \
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(CONSTRAINTS)/func.sdc \
 	  openroad -no_splash -exit scripts/check_clock_tree.tcl
 
 check-macro-power:
@@ -581,11 +599,13 @@ OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-ma
 
 .PHONY: signoff signoff-vpu signoff-eco1
 
-# Release 1.1 and then the change on it, both judged whatever the first gives
+# Release 1.1, the change on it, and the speed grade, each judged whatever
+# the others give
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-vpu || { echo "signoff: vpu FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-eco1 || { echo "signoff: vpu_eco1 FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-g900 || { echo "signoff: vpu_g900 FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 # The sign-off run writes the power table that the macro power check reads,
@@ -646,24 +666,31 @@ ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_SYNTH   := $(ECO1_DIR)/synth
 
-STAGE_INPUTS_eco1_source := $(ECO1_PATCHES) scripts/eco1_design.py design.json \
+STAGE_INPUTS_eco1_source := $(ECO1_PATCHES) scripts/copy_design.py design.json \
   $(shell find rtl tb model -type f -not -name '*.pyc')
+
+# $(call patched_copy,FOLDER,PATCHES,DESIGN_OPTIONS) copies the sources to
+# FOLDER, applies PATCHES in order, writes the copy's vectors with its own
+# model and the copy's design.json
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model design.json $(1)/
+	for patch in $(2); do \
+	  echo "patched copy: $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch; \
+	done
+	cd $(1) && python3 model/gen_vectors.py > gen_vectors.log
+	python3 scripts/copy_design.py --source $(1) --out $@.new $(3)
+	mv $@.new $@
+endef
 
 .PHONY: eco1-source eco1-synth
 
 eco1-source: $(ECO1_SRC)/design.json
 
 $(ECO1_SRC)/design.json: $(STAMPS)/eco1_source.sha
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  echo "eco1: $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch; \
-	done
-	cd $(ECO1_SRC) && python3 model/gen_vectors.py > gen_vectors.log
-	python3 scripts/eco1_design.py --source $(ECO1_SRC) --out $@.new
-	mv $@.new $@
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES))
 
 # Synthesis of the patched sources by the project's own script, redone
 # when the copy's RTL changes
@@ -798,6 +825,82 @@ model-test-eco1: $(ECO1_SRC)/design.json
 	cd $(ECO1_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
 
 # ============================================================================
+# Speed grade 900: the grade's copy of the sources
+# ============================================================================
+
+# Release 1.2's function at a 1.111 ns core clock. The grade's copy takes
+# the change's patches and then the grade's own, and its design.json gives
+# the bench and sign-off the grade's period and constraints.
+G900_DIR       := $(BUILD)/g900
+G900_SRC       ?= $(G900_DIR)/src
+G900_PATCHES   := $(ECO1_PATCHES) $(sort $(wildcard g900/patches/*.patch))
+G900_RTL       := $(addprefix $(G900_SRC)/,$(RTL_FILES))
+G900_START     := $(G900_DIR)/start
+G900_RESULTS   := $(G900_DIR)/flow/results/asap7/vpu/g900
+G900_PERIOD_NS := 1.111
+G900_SDC_FILES := $(wildcard g900/constraints/*.sdc g900/constraints/*.tcl) constraints/shift.sdc
+
+STAGE_INPUTS_g900_source := $(G900_PATCHES) scripts/copy_design.py design.json \
+  $(shell find rtl tb model -type f -not -name '*.pyc')
+
+.PHONY: g900-source g900-start signoff-g900 equivalence-g900 check-function-g900
+
+g900-source: $(G900_SRC)/design.json
+
+$(G900_SRC)/design.json: $(STAMPS)/g900_source.sha
+	$(call patched_copy,$(G900_SRC),$(G900_PATCHES),--period $(G900_PERIOD_NS) \
+	  --flow-config g900/flow/config.mk --sdc g900/constraints/func.sdc g900/constraints/shift.sdc)
+
+# The grade keeps release 1.2's outline, pins and macro places: its final
+# layout is the grade's start
+g900-start: $(G900_START)/vpu.def
+
+$(G900_START)/vpu.def: $(ECO1_RESULTS)/6_final.gds
+	mkdir -p $(G900_START)
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+# ============================================================================
+# Speed grade 900: layout and checks by the release's rules
+# ============================================================================
+
+# Every stage, timing report, own check, simulation and view of the release
+# runs for the grade with these variables. g900-TARGET makes TARGET of the
+# release for the grade, such as g900-place, g900-gds or g900-views.
+G900_VARS := VARIANT=g900 FLOW_DIR=$(G900_DIR)/flow SYNTH_DIR=$(G900_DIR)/synth STAMPS=$(G900_DIR)/stamps \
+  CONSTRAINTS=g900/constraints FLOW_CONFIG=g900/flow/config.mk SDC_FILES="$(G900_SDC_FILES)" \
+  FLOW_SDC=$(G900_DIR)/flow_sdc/flow.sdc RTL_FILES="$(G900_RTL)" \
+  FLOORPLAN_INPUTS="g900/flow/config.mk g900/flow/floorplan_outline.tcl $(G900_START)/vpu.def" \
+  FLOORPLAN_SETTINGS="flow/config.mk g900/flow/config.mk $(PLATFORM)/config.mk" \
+  FLOORPLAN_ARGS="--macros-def $(G900_START)/vpu.def" \
+  SIGNOFF_CONFIG=signoff/vpu_g900.toml SIGNOFF_OUT=$(BUILD)/signoff/vpu_g900 \
+  OWN_CHECKS_LOG=$(G900_DIR)/own_checks SIM_CHECKS_DIR=$(G900_DIR)/sim_checks \
+  VIEWS_DIR=$(BUILD)/views_g900 VIEWS_WORK=$(BUILD)/views_g900_work \
+  VIEWS_RECORD=$(BUILD)/signoff/vpu_g900/report.json
+
+g900-%: $(G900_SRC)/design.json $(G900_START)/vpu.def
+	$(MAKE) --no-print-directory $* $(G900_VARS)
+
+# The grade's layout and sign-off, then the checks that the release's own
+# sign-off target leaves to CI: the reset check on the RTL and equivalence
+signoff-g900:
+	@failed=0; \
+	$(MAKE) --no-print-directory g900-signoff-vpu || failed=1; \
+	$(MAKE) --no-print-directory g900-xcheck-rtl || failed=1; \
+	$(MAKE) --no-print-directory equivalence-g900 || { echo "signoff-g900: equivalence FAILED"; failed=1; }; \
+	test $$failed -eq 0
+
+# The grade's final netlist against the grade's RTL, with scan_en held low
+# and the scan outputs left out
+equivalence-g900: $(G900_SRC)/design.json
+	$(MAKE) --no-print-directory g900-gds
+	$(call equivalence_run,$(G900_DIR)/equiv,$(G900_RESULTS)/6_final.v,$(G900_DIR)/synth/hints,$(G900_RTL))
+
+# Function checks of the grade's copy at its period, for CI
+check-function-g900: $(G900_SRC)/design.json
+	signoff run signoff/vpu_g900.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_ci_g900
+
+# ============================================================================
 # Cleaning
 # ============================================================================
 
@@ -857,7 +960,7 @@ early: $(RESULTS)/3_3_place_gp.odb
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
-	  --settings $(FLOORPLAN_SETTINGS) --lef $(FLOORPLAN_LEFS)
+	  --settings $(FLOORPLAN_SETTINGS) --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_ARGS)
 
 # The check must reject a core 1.4 points too large, a mirrored macro, a
 # pin on the wrong edge and M8

@@ -3,13 +3,13 @@
 # Hold endpoints under the ECO's target, one mode and corner
 # ============================================================================
 
-# Environment: PLATFORM_DIR, DESIGN_ODB, SPEF, MODE, CORNER, HOLD_TARGET_PS
-# and ENDPOINTS. One corner is loaded, as at sign-off, because with several
+# Environment: PLATFORM_DIR, CONSTRAINTS, DESIGN_ODB, SPEF, MODE, CORNER,
+# HOLD_TARGET_PS and ENDPOINTS. One corner is loaded, as at sign-off, because with several
 # corners in one session the fast corner's clocks take slow delays. Each line
 # of ENDPOINTS gives a pin and its hold slack in ps.
 
 source [file join [file dirname [info script]] slow_corner.tcl]
-load_corner $::env(CORNER) $::env(PLATFORM_DIR) $::env(DESIGN_ODB) constraints/$::env(MODE).sdc \
+load_corner $::env(CORNER) $::env(PLATFORM_DIR) $::env(DESIGN_ODB) $::env(CONSTRAINTS)/$::env(MODE).sdc \
   $::env(SPEF) 1
 
 set paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_TARGET_PS) \

@@ -3,7 +3,7 @@
 # Timing of one mode and corner of a saved step
 # ============================================================================
 
-# Environment: PLATFORM_DIR, DESIGN_ODB, MODE (func or shift), REPORT, and
+# Environment: PLATFORM_DIR, CONSTRAINTS, DESIGN_ODB, MODE (func or shift), REPORT, and
 # optionally CORNER (slow, the default, typical or fast), PARASITICS (placement,
 # the default, global_routing or a SPEF file) and TREE_BUILT (1 behind the
 # clock tree). Before the tree the clocks are ideal; the mode's constraints
@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] slow_corner.tcl]
 set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 set tree_built [expr {[info exists ::env(TREE_BUILT)] ? $::env(TREE_BUILT) : 0}]
-load_corner $corner $::env(PLATFORM_DIR) $::env(DESIGN_ODB) constraints/$::env(MODE).sdc \
+load_corner $corner $::env(PLATFORM_DIR) $::env(DESIGN_ODB) $::env(CONSTRAINTS)/$::env(MODE).sdc \
   $parasitics $tree_built
 
 set wns  [worst_slack -max]

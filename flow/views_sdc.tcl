@@ -3,7 +3,7 @@
 # Stand-alone constraints of one mode, written by the timer
 # ============================================================================
 
-# Environment: PLATFORM_DIR, DESIGN_ODB, SPEF, MODE and SDC_OUT. Runs from
+# Environment: PLATFORM_DIR, CONSTRAINTS, DESIGN_ODB, SPEF, MODE and SDC_OUT. Runs from
 # the project's root, where the mode's constraints find the files they
 # source. The port budgets count from the mean clock arrival, which the
 # sourced sign-off procedures measure on the routed tree, so the
@@ -15,7 +15,7 @@ read_db $::env(DESIGN_ODB)
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $::env(CONSTRAINTS)/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 

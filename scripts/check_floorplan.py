@@ -596,6 +596,30 @@ def check_scan(report, design, masters):
         print(f"  {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} flops in all")
 
 
+def macro_places(design, masters):
+    return {name: place for name, (master_name, place) in design.components.items()
+            if masters.get(master_name) and masters[master_name].kind == "BLOCK"}
+
+
+def check_macro_places(report, design, masters, reference_path):
+    # A layout that must drop into another's place keeps its macros' names,
+    # places and orientations
+    group = "macro places"
+    report.check(group)
+    wanted = macro_places(read_def(reference_path), masters)
+    found = macro_places(design, masters)
+    if not wanted:
+        report.fail(group, f"no macros in {reference_path}")
+    for name in sorted(set(wanted) - set(found)):
+        report.fail(group, f"{name} of {reference_path} is missing")
+    for name in sorted(set(found) - set(wanted)):
+        report.fail(group, f"{name} is not in {reference_path}")
+    for name in sorted(set(wanted) & set(found)):
+        if found[name] is None or found[name][:3] != wanted[name][:3]:
+            report.fail(group, f"{name} is at {found[name] and found[name][:3]}, not {wanted[name][:3]}")
+    print(f"  {len(found)} macros against the {len(wanted)} of {reference_path}")
+
+
 def check_layers(report, settings):
     group = "layers"
     report.check(group)
@@ -616,6 +640,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True,
                         help="flow settings in make syntax, the project's before the platform's")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--macros-def", help="DEF whose macro names, places and orientations must be kept")
     arguments = parser.parse_args()
 
     report = Report()
@@ -629,6 +654,8 @@ def main():
     else:
         check_utilization(report, design, masters, settings, "placed design")
     boxes, spans = check_macros(report, design, masters, core)
+    if arguments.macros_def:
+        check_macro_places(report, design, masters, arguments.macros_def)
     check_keepouts(report, design, masters, boxes, settings)
     check_pins(report, design, spans)
     check_scan(report, design, masters)

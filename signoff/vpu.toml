@@ -7,6 +7,18 @@ include = ["signoff/vpu.limits.toml", "signoff/vpu_common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Build outputs
 # ----------------------------------------------------------------------------
 

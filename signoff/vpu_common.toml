@@ -1,6 +1,6 @@
 # ============================================================================
 # vpu_common.toml
-# Settings that both vpu sign-off configurations share
+# Settings that every vpu sign-off configuration shares
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -16,18 +16,6 @@ lef = [
   "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
 ]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

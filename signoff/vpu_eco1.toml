@@ -7,6 +7,18 @@ include = ["signoff/vpu_eco1.limits.toml", "signoff/vpu_common.toml"]
 design  = "$eco1_src/design.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Build outputs
 # ----------------------------------------------------------------------------
 

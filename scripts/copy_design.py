@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco1_design.py
-# Design description of the patched copy
+# copy_design.py
+# Design description of a patched copy
 # ============================================================================
 
 import argparse
@@ -21,6 +21,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="folder of the patched copy")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", type=float, help="core clock period and target in ns")
+    parser.add_argument("--flow-config", help="flow settings of the copy")
+    parser.add_argument("--sdc", nargs="+", help="constraints of the copy's modes")
     args = parser.parse_args()
 
     with open(os.path.join(args.source, "design.json")) as handle:
@@ -36,18 +39,28 @@ def main():
     # which the patched model writes
     vectors = os.path.join(args.source, "tests", "cases", "model_vectors.hex")
     if not os.path.exists(vectors):
-        print("eco1_design: the copy has no vector file " + vectors, file=sys.stderr)
+        print("copy_design: the copy has no vector file " + vectors, file=sys.stderr)
         return 1
     runs = design["bench"]["plusargs"]
     named = [index for index, run in enumerate(runs) if run.split()[0] == "+test=model_vectors"]
     if len(named) != 1:
-        print("eco1_design: no single +test=model_vectors run", file=sys.stderr)
+        print("copy_design: no single +test=model_vectors run", file=sys.stderr)
         return 1
     runs[named[0]] += " +vectors=" + vectors
 
+    # A speed grade runs the bench and judges the layout at its own period
+    if args.period is not None:
+        for clock in design["clocks"]:
+            clock["period_ns"] = args.period
+            clock["target_ns"] = args.period
+    if args.flow_config is not None:
+        design["flow"]["config"] = args.flow_config
+    if args.sdc is not None:
+        design["flow"]["sdc"] = args.sdc
+
     missing = [path for path in design["files"] + design["bench"]["files"] if not os.path.exists(path)]
     if missing:
-        print("eco1_design: missing " + " ".join(missing), file=sys.stderr)
+        print("copy_design: missing " + " ".join(missing), file=sys.stderr)
         return 1
 
     with open(args.out, "w") as handle:
