@@ -930,9 +930,10 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
   check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift \
-  model-test-eco1 check-function-eco1
+  model-test-eco1 check-function-eco1 check-floorplan-selftest-g900 check-function-g900
 
-.PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest
+.PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest \
+  check-floorplan-selftest-g900
 
 # Every step runs even after a failure, and the last line counts them
 ci:
@@ -978,3 +979,24 @@ check-floorplan-selftest:
 	grep -F "lk_valid[0] is on the south edge, not west" $(BUILD)/floorplan_selftest.log
 	grep -F "MAX_ROUTING_LAYER is M8, not M7" $(BUILD)/floorplan_selftest.log
 	@echo "floorplan check rejects the bad case"
+
+# The grade's check must reject a start 0.26 points above the ceiling of
+# 52.5%, and a moved, a mirrored, a renamed and a missing macro
+FLOORPLAN_BAD_G900 := tests/cases/floorplan_bad_g900
+
+check-floorplan-selftest-g900:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD_G900)/placed.def \
+	    --floorplan $(FLOORPLAN_BAD_G900)/floorplan.def --settings $(FLOORPLAN_BAD_G900)/settings.mk \
+	    --lef $(FLOORPLAN_BAD_LEFS) --macros-def $(FLOORPLAN_BAD_G900)/macros.def \
+	    > $(BUILD)/floorplan_selftest_g900.log; then \
+	  cat $(BUILD)/floorplan_selftest_g900.log; \
+	  echo "floorplan check passed a bad floorplan of the grade"; exit 1; \
+	fi
+	grep -F "floorplan utilization 52.76% is not within 0.5 points of 52%" $(BUILD)/floorplan_selftest_g900.log
+	grep -F "u_sram_last.u_macro is at (2.000, 58.300) N, not (2.160, 58.300) N" $(BUILD)/floorplan_selftest_g900.log
+	grep -F "u_sram_context.u_macro is at (20.360, 58.300) N, not (20.360, 58.300) FN" $(BUILD)/floorplan_selftest_g900.log
+	grep -F "gen_bank[1].u_bank.u_sram_last.u_macro of $(FLOORPLAN_BAD_G900)/macros.def is missing" \
+	  $(BUILD)/floorplan_selftest_g900.log
+	grep -F "gen_bank[0].u_bank.u_sram_meta.u_macro is not in" $(BUILD)/floorplan_selftest_g900.log
+	@echo "floorplan check rejects the grade's bad case"

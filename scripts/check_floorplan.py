@@ -614,9 +614,13 @@ def check_macro_places(report, design, masters, reference_path):
         report.fail(group, f"{name} of {reference_path} is missing")
     for name in sorted(set(found) - set(wanted)):
         report.fail(group, f"{name} is not in {reference_path}")
+    def where(place):
+        if place is None:
+            return "unplaced"
+        return f"({place[0] / design.units:.3f}, {place[1] / design.units:.3f}) {place[2]}"
     for name in sorted(set(wanted) & set(found)):
         if found[name] is None or found[name][:3] != wanted[name][:3]:
-            report.fail(group, f"{name} is at {found[name] and found[name][:3]}, not {wanted[name][:3]}")
+            report.fail(group, f"{name} is at {where(found[name])}, not {where(wanted[name])}")
     print(f"  {len(found)} macros against the {len(wanted)} of {reference_path}")
 
 
