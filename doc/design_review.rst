@@ -17,8 +17,10 @@ clock and power plans, and the hazards of the design itself. Only faults that
 could be shown with a failing case were kept. Items DR-1 to DR-14 come from
 that review. Items DR-15 to DR-17 come from a second review of the revised
 plan, which looked at the duties of the core. Items DR-18 to DR-24 come from
-a third review, of engineering change 1 (section 4). Every fix is now part of
-the VPU architecture plan or the VPU interface specification.
+a third review, of engineering change 1 (section 4), and items DR-25 to DR-29
+from a fourth, of speed grade 900 (section 5). Every fix is now part of the
+VPU architecture plan or the VPU interface specification, and those of the
+fourth review also of the grade's scripts and sign-off configuration.
 
 A serious item gives a wrong architectural result, loses function or misses
 a sign-off target. A minor item harms no result but must be stated so that
@@ -269,3 +271,80 @@ writes the copy's own vector file. The testbench's counter checks and
 directed cases, and the bad copies that each of them fails, are given in the
 testbench document, section 5, and in run record 16. The ECO sign-off runs
 are those of run records 17 and 18.
+
+
+5 Speed grade 900
+=================
+
+Speed grade 900 lays out the function of release 1.2 again for a core clock
+of 1.111 ns, in the outline and with the pins and macro places of release
+1.2 (VPU architecture plan, section 16). The fourth review read the
+requirements, the plan with that section, the draft limits of the grade and
+the block as built, and looked for faults of all three kinds in the grade.
+It found none in ordinary operation or mode changes. Its findings are listed
+below with their fixes and the runs that cover them.
+
+=====  ========  ==============================  ==============================  ================================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ================================
+DR-25  serious   The floorplan script sizes the  The grade's outline script      Sign-off's frozen ``ports``,
+                 core from the netlist at 52%    (``floorplan_outline.tcl`` in   ``pins``, ``pin_order`` and
+                 and keeps release 1.2's 387     ``g900/flow``) takes the die    ``outline`` on ``vpu_g900``;
+                 rows only from about 11,326 to  from the DIEAREA of release     floorplan log of run 21 (die 0 0
+                 11,384 um2, so a new synthesis  1.2's final DEF and the core    217.620 108.810, core 4.320
+                 near 11,390 um2 takes 388 rows  from the extent of its rows,    2.160 213.300 106.650)
+                 (218.16 x 109.08 um) and fails  without sizing.
+                 the frozen outline, pin and
+                 pin-order checks.
+DR-26  serious   The floorplan check holds the   The grade's ceiling is 52.5%    Floorplan of run 21 (52.13% of
+                 starting utilization to 52%     of the fixed core, about 130    the fixed core); the floorplan
+                 within 0.5 points, in CI too,   um2 above release 1.1's         check's bad case of the grade,
+                 so a grade netlist between      netlist. Speed is bought first  ``floorplan_bad_g900`` at 52.76%,
+                 52.5% and the 53% that the      with threshold voltage, then    in CI (rejected)
+                 plan allowed fails every        with sizing after the
+                 landing, and widening the       floorplan check, and a netlist
+                 check would relax the           above the ceiling stays open
+                 requirement.                    in ``signoff/pending`` with
+                                                 its figure.
+DR-27  minor     ``[frozen]`` has no item for    ``[frozen]`` keeps ``ports``,   The floorplan check of the
+                 macro places, and its           ``pins``, ``pin_order`` and     grade in ``make signoff-g900``;
+                 ``placement`` item compares     ``outline``. The floorplan      its bad case with a moved, a
+                 every start cell, which a new   check's ``--macros-def``        mirrored and a renamed macro
+                 layout renames and moves.       option proves each macro's      (rejected)
+                                                 name, place and orientation
+                                                 against release 1.2's final
+                                                 DEF.
+DR-28  minor     The plan listed a compare       Such a change is a retiming.    No RTL change was needed so
+                 moved to the inputs of its      It is listed under              far; see the README.
+                 register among the changes      ``[[retimed]]`` in the grade's
+                 that keep next-state            sign-off configuration with
+                 functions, but the register     its reason and is covered by
+                 then holds the result, so the   the testbench.
+                 register-by-register proof
+                 fails.
+DR-29  minor     The frozen ``func.sdc`` and     Every constraint file that      Run 21 (the flow's constraints
+                 ``flow.sdc`` create             synthesis, layout, the timing   create ``core_clk`` at 1111 ps,
+                 ``core_clk`` at 1.25 ns and     reports and the views read has  and placement timing reads
+                 source the budgets and the      a grade version in              ``g900/constraints/func.sdc``);
+                 ``rst_n`` bound in ps, so with  ``g900/constraints``            sign-off's ``sdc`` check on
+                 grade files for ``func`` and    (``func.sdc``, ``flow.sdc``,    ``vpu_g900``
+                 ``shift`` only, placement, the  ``shift.sdc``,
+                 clock tree and repair run at    ``common.tcl``), with the
+                 1.25 ns.                        reset bound at one grade
+                                                 period. The flow reads
+                                                 ``g900/flow/config.mk``, and
+                                                 the Makefile passes the
+                                                 grade's folder
+                                                 (``CONSTRAINTS``) to the
+                                                 timing reports, the ECO's hold
+                                                 timing, the views and the
+                                                 clock tree check.
+=====  ========  ==============================  ==============================  ================================
+
+The floorplan log of run 21 reads the die and core of DR-25 and 52.13% of
+the fixed core, and the flow's constraints and placement timing of the same
+run are those of DR-29. The grade's bad floorplan case fails the floorplan
+check with the utilization, moved, mirrored and renamed macro messages that
+CI expects. The results of the grade's sign-off runs, its frozen and
+``sdc`` checks among them, are kept in the README and the grade's run
+records.

@@ -17,6 +17,11 @@ stack. Its die is a 2:1 rectangle of 217.62 by 108.81 um whose long side
 runs east-west, with a core of 208.98 by 104.49 um. It runs on the core clock
 at 800 MHz and derives its AXI4-Lite clock inside.
 
+Speed grade 900 (release 1.3, section 14) is the same block for cores that
+run at 900 MHz. It has the outline, pins, pin order and function of release
+1.2, and differs for the chip only in its clock period, its port budgets
+(section 4) and its hand-off views (section 10).
+
 The ports, registers and cycle behaviour are specified in the VPU interface
 specification, and the floorplan, clocking and power grid in the VPU
 architecture plan. These notes give what the chip needs to place, connect,
@@ -104,6 +109,10 @@ of an ``axi_clk`` cycle, which the 1.0 ns budgets assume. The clocks and
 ``axi_phase`` are specified in the VPU interface specification, section 3.1,
 and the protocol timing in section 11.
 
+In speed grade 900 ``core_clk`` has a period of 1.111 ns and ``axi_clk`` of
+2.222 ns. The limits on insertion delay and skew are those of the table
+above, and ``axi_phase`` works in the same way.
+
 4 Port budgets
 ==============
 
@@ -139,6 +148,30 @@ of the ``shift`` mode is not broken down here. The bound on ``rst_n`` is a
 maximum delay from the pin to the first synchronizer stage, with clock
 latency ignored.
 
+Speed grade 900 keeps each budget's share of the period, because the chip's
+logic around the block moves with the core's clock. Its external delays are
+listed below beside those of the 800 MHz block. Drivers, loads and minimum
+delays are unchanged, and the slack of the grade is given with its results
+in the README.
+
+==================  =========  =============  ===========  ==========  ===========
+Ports               Direction  Clock          800 MHz      Share       Grade 900
+                                              (ps)                     (ps)
+==================  =========  =============  ===========  ==========  ===========
+``lk_*``            in         ``core_clk``   560          44.8%       497.7
+``lk_ready``        out        ``core_clk``   690          55.2%       613.3
+``ew_*``            out        ``core_clk``   625          50%         555.5
+``axi_phase``       out        ``core_clk``   625          50%         555.5
+``vl_*``            in         ``core_clk``   680          54.4%       604.4
+``fl_*``            out        ``core_clk``   500          40%         444.4
+``s_axi_*``         in, out    ``axi_clk``    1,000        40%         888.8
+``scan_in``         in         ``core_clk``   625          50%         555.5
+``scan_out``        out        ``core_clk``   625          50%         555.5
+``rst_n``           in         ``core_clk``   bound 1,250  one period  bound 1,111
+Every port,         in, out    ``scan_clk``   2,500                    2,500
+``shift``
+==================  =========  =============  ===========  ==========  ===========
+
 5 Reset
 =======
 
@@ -146,9 +179,9 @@ latency ignored.
 beside its pin. The block enters reset at the third or fourth ``core_clk``
 edge that samples ``rst_n`` low and leaves it at the third edge that samples
 it high. ``core_clk`` must run during reset, and ``rst_n`` must stay low for
-at least 8 ``core_clk`` cycles (10 ns). In test mode one edge is enough,
-because the synchronizer is bypassed. Both clock domains of the block are
-reset together.
+at least 8 ``core_clk`` cycles (10 ns, or 8.9 ns in speed grade 900). In
+test mode one edge is enough, because the synchronizer is bypassed. Both
+clock domains of the block are reset together.
 
 Reset empties the prediction queue and the write buffers, sets the registers
 and counters to their reset values, and holds ``lk_ready``, every valid output
@@ -292,7 +325,7 @@ across it.
 ``make views`` writes the views below into ``build/views`` from the final
 routed database of the layout flow, and then checks each one against the
 block it came from. The views of releases 1.1 and 1.2 come from layouts
-that are signed off (section 14), and section 13 gives each release's
+that are signed off (section 15), and section 13 gives each release's
 source. The table gives each file with the step that makes
 it.
 
@@ -365,6 +398,17 @@ Liberty, SDC            run, checked against it and against the run's
 ``derive_platform.py``  ``flow/derive_platform.py`` of the release commit
 ======================  =================================================
 
+The views of speed grade 900 are the same list of files, built by ``make
+g900-views`` into ``build/views_g900`` from the grade's own final layout
+(``build/g900/flow/results/asap7/vpu/g900``) and checked by the same five
+view checks. The SDC of each mode is written from the grade's constraints,
+so ``vpu_func.sdc`` holds ``core_clk`` at 1.111 ns, ``axi_clk`` at 2.222 ns
+and the budgets of section 4. The Liberty model of each corner is timed at
+the grade's clocks from that SDC, and each corner's model is written in a
+session of its own, as for the release. The views' slack is held to the
+grade's own sign-off run, and the top must time the grade with these views,
+not with those of release 1.2.
+
 11 Estimates
 ============
 
@@ -412,9 +456,40 @@ Target                 Result                                       Status
                        ECO stage and the flow's finish
 =====================  ===========================================  ============
 
-``make signoff`` runs the release-1.1 sign-off (``make signoff-vpu``) and
-then that of the changed layout (``make signoff-eco1``), whatever the first
-gives, and fails if either fails.
+``make signoff`` runs the release-1.1 sign-off (``make signoff-vpu``), then
+that of the changed layout (``make signoff-eco1``) and then that of speed
+grade 900 (``make signoff-g900``), each whatever the others give, and fails
+if any fails.
+
+The grade's targets are listed below. ``g900-TARGET`` makes any target of
+the table above for the grade, in the grade's own build folder and flow
+variant and with its constraints, flow settings and sign-off configuration
+(for example ``make g900-place``, ``make g900-gds`` or ``make g900-views``).
+Their state is kept in the README and the run records.
+
+==============================  ================================================
+Target                          Result
+==============================  ================================================
+``make g900-source``            the grade's copy of the sources in
+                                ``build/g900/src``: the patches of engineering
+                                change 1, then those of ``g900/patches``, and a
+                                ``design.json`` at 1.111 ns
+``make g900-start``             release 1.2's final DEF, copied as the start
+                                from which the grade takes its outline and
+                                macro places
+``make g900-TARGET``            ``TARGET`` of the release for the grade
+``make signoff-g900``           the grade's layout, the whole sign-off run of
+                                ``vpu_g900``, the own checks, the netlist
+                                simulations and the views, then the four-state
+                                reset check on its RTL and its equivalence
+                                proof
+``make equivalence-g900``       the grade's final netlist against the grade's
+                                RTL, with ``scan_en`` held low and the scan
+                                outputs left out
+``make check-function-g900``    lock, design, testbench, coverage and mutant
+                                checks of ``vpu_g900`` on the grade's copy, in
+                                CI
+==============================  ================================================
 
 ``make risk-figures`` needs ``RISK_RUN`` set to the run's number, and reads
 the final DEF, ``build/flow/timing/final.spef``, the sign-off record and power
@@ -466,7 +541,49 @@ Release      Layout                                   Views and their checks
 The views of release 1.2 passed all five view checks in run 17, the
 Liberty check at every corner on all 2,041 port arcs.
 
-14 Status
+14 Release 1.3
+==============
+
+Release 1.3 is speed grade 900, the block for cores that run at 900 MHz in
+the same slow corner (SS, 0.63 V, 100 C). It is the function of release 1.2,
+register map included, laid out again for a ``core_clk`` period of
+1.111 ns, so software cannot tell it from release 1.2. Its die, core, ports,
+pins, pin order and macro places are those of release 1.2, taken from that
+release's final layout, so it drops into the same place on the die. Its
+cells, clock tree and routing are its own. The chip times it with the
+grade's budgets (section 4) and its own views (section 10), and its supply
+is fed at the M7 strap ends on the north and south edges, whose places its
+abstract gives.
+
+The grade has its own sign-off configuration, ``vpu_g900``, with the limits
+of the specification at 1.111 ns. Sign-off holds its ports, pins, pin order
+and outline to release 1.2's final layout, and the floorplan check holds
+each macro to release 1.2's name, place and orientation. Its derivation and
+the order in which timing is closed are given in the VPU architecture plan,
+section 16.
+
+Releases 1.1 and 1.2 are built unchanged by the same ``make``. The grade
+reads its own constraints in ``g900/constraints`` and its own flow settings,
+and is built in ``build/g900``, so neither release's layout or views change.
+Its layout and views are listed below beside theirs.
+
+===========  ===========================================  ======================
+Release      Layout                                       Views
+===========  ===========================================  ======================
+1.1          ``build/flow/results/asap7/vpu/base``        ``make views`` into
+                                                          ``build/views``
+1.2          ``build/flow/results/asap7/vpu/eco1``        ``make views`` of the
+                                                          change, into
+                                                          ``build/views_eco1``
+1.3          ``build/g900/flow/results/asap7/vpu/g900``   ``make g900-views``
+                                                          into
+                                                          ``build/views_g900``
+===========  ===========================================  ======================
+
+The measured results of the grade are kept in the README and the run
+records, from run 21 on.
+
+15 Status
 =========
 
 Release 1.2 is commit 323f2ea. Its ``make signoff`` from a clean checkout

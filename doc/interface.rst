@@ -23,6 +23,11 @@ cycle, and the duties of the core that drives them. It describes release
 internal structure, floorplan and clocking are given in the VPU architecture
 plan.
 
+Speed grade 900 (release 1.3) runs the block at a core clock of 1.111 ns.
+Its function is that of release 1.2, cycle for cycle at every port, so every
+rule, latency and cycle count of this document holds for it. Only the clock
+periods and the port budgets differ, and section 2.6 gives them.
+
 Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
 edge at which it is accepted, and edge 0 of a writeback is the edge at which it
 is captured. Other events are numbered in the same way from their own edge 0.
@@ -39,9 +44,10 @@ ROB indices are 9 bits, an 8-bit index and a wrap bit. Age is compared modulo
 Every port is a scalar or a packed vector. Lane, bank and port ``i`` of a
 multi-lane port takes bits ``[W*i +: W]``, where ``W`` is the width of one
 lane. Port budgets are external delays against the mean clock arrival at the
-block's registers, so the block has the remainder of the period. Minimum
-external delays are 0 ps. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
-every output is loaded with 4 fF.
+block's registers, so the block has the remainder of the period. The budgets
+in sections 2.1 to 2.5 are those of the 800 MHz block, and section 2.6 gives
+those of speed grade 900. Minimum external delays are 0 ps. Every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
 2.1 Clock, reset and test
 -------------------------
@@ -174,6 +180,38 @@ Port                 Direction  Width   Clock       Budget
 The ports of the module header follow the order of sections 2.1 to 2.5, with
 ``core_clk``, ``rst_n`` and ``axi_phase`` first and the scan ports last.
 
+2.6 Speed grade 900
+-------------------
+
+Speed grade 900 has the ports, pins and pin order of release 1.2. The logic
+outside the block moves with the core's clock, so each budget keeps its
+share of the period. Budgets in the grade are computed from the share and
+the period of 1,111 ps (2,222 ps for ``axi_clk``), and both sets are listed
+below in ps.
+
+=====================================  ==========  ==========  =======  =========
+Ports                                  Direction   Clock       800 MHz  Grade 900
+=====================================  ==========  ==========  =======  =========
+``lk_*`` inputs                        in          core_clk    560      497.7
+``lk_ready``                           out         core_clk    690      613.3
+``ew_*``                               out         core_clk    625      555.5
+``axi_phase``                          out         core_clk    625      555.5
+``vl_*``                               in          core_clk    680      604.4
+``fl_*``                               out         core_clk    500      444.4
+``s_axi_*``                            in and out  axi_clk     1,000    888.8
+``scan_*`` and ``test_mode`` in        in and out  core_clk    625      555.5
+``func``
+Every port in ``shift``                in and out  scan_clk    2,500    2,500
+``rst_n`` bound in ``func``            in          core_clk    1,250    1,111
+=====================================  ==========  ==========  =======  =========
+
+The shares of the period are 44.8% for the lookup inputs, 55.2% for
+``lk_ready``, 50% for the early write, ``axi_phase`` and the scan ports in
+``func``, 54.4% for the validation inputs, 40% for the flush outputs and
+40% of ``axi_clk`` for the AXI4-Lite port. The ``rst_n`` bound is one
+``core_clk`` period, and the shift mode is unchanged. Minimum delays,
+drivers and loads are those of the 800 MHz block.
+
 3 Clocks, reset and modes
 =========================
 
@@ -183,15 +221,16 @@ The ports of the module header follow the order of sections 2.1 to 2.5, with
 The block has one clock input and derives the AXI clock from it. The clocks
 of each mode are listed below.
 
-==========  ============  ========  ==========================================
-Mode        Clock         Period    Source
-==========  ============  ========  ==========================================
-``func``    ``core_clk``  1.25 ns   port ``core_clk``
-``func``    ``axi_clk``   2.5 ns    ``core_clk`` through a gate open every
-                                    other cycle
-``shift``   ``scan_clk``  10 ns     port ``core_clk`` with ``scan_en`` and
-                                    ``test_mode`` at 1
-==========  ============  ========  ==========================================
+==========  ============  ========  =========  ==================================
+Mode        Clock         Period    Grade 900  Source
+==========  ============  ========  =========  ==================================
+``func``    ``core_clk``  1.25 ns   1.111 ns   port ``core_clk``
+``func``    ``axi_clk``   2.5 ns    2.222 ns   ``core_clk`` through a gate open
+                                               every other cycle
+``shift``   ``scan_clk``  10 ns     10 ns      port ``core_clk`` with
+                                               ``scan_en`` and ``test_mode``
+                                               at 1
+==========  ============  ========  =========  ==================================
 
 ``axi_clk`` is synchronous to ``core_clk``, and every rising edge of
 ``axi_clk`` is a rising edge of ``core_clk``. An internal register
@@ -205,7 +244,8 @@ edges, the phase of ``axi_clk`` is not fixed by the reset. The AXI master runs
 on ``core_clk`` and aligns itself to ``axi_phase``. It treats a ``core_clk``
 edge that ends a cycle with ``axi_phase`` high as an ``axi_clk`` edge, samples
 the slave outputs only at those edges, and changes its own outputs only just
-after them. The 1.0 ns budgets each way then leave 1.5 ns inside the block.
+after them. The 1.0 ns budgets each way then leave 1.5 ns inside the block,
+and the 888.8 ps budgets of speed grade 900 leave 1,333.2 ps.
 
 ``axi_clk`` keeps running through reset. While the block is in reset,
 ``phase_q`` is 1 in every cycle, so ``axi_clk`` rises at every ``core_clk``
@@ -261,9 +301,10 @@ R+128         The table walk ends. The first lookup that can be predicted is
               R+131.
 ============  ================================================================
 
-The minimum reset length is 8 ``core_clk`` cycles of ``rst_n`` low (10 ns).
-The length is derived as follows. A low pulse of 8 cycles is sampled low by at
-least 7 edges, so the internal reset is high for at least 6 cycles from A to R.
+The minimum reset length is 8 ``core_clk`` cycles of ``rst_n`` low (10 ns,
+or 8.9 ns in speed grade 900). The length is derived as follows. A low pulse
+of 8 cycles is sampled low by at least 7 edges, so the internal reset is high
+for at least 6 cycles from A to R.
 Every register needs one edge with the internal reset high, and in reset
 every edge is an ``axi_clk`` edge, so one cycle is enough and the rest is
 margin. A shorter pulse has no defined outcome.

@@ -26,8 +26,9 @@ the whole static IR budget of 3% per rail belongs to this level and there is
 no flat-timing step between levels.
 
 What is seen at the ports and registers, cycle by cycle, is specified in the
-VPU interface specification. The items DR-1 to DR-17 cited here are those of
-the VPU design review.
+VPU interface specification. The items DR-1 to DR-29 cited here are those of
+the VPU design review. A speed grade of the block at 900 MHz, with the same
+function and outline, is described in section 16.
 
 2 Units
 =======
@@ -998,3 +999,227 @@ The RTL is frozen from commit 0d8b895, its last change, with 100% of lines
 and 100% of branches covered and every drawn mutant caught. A later change
 of the RTL needs a reason from a report, a review or a failing test, named
 in its commit message, and is made as an engineering change in ``eco/``.
+
+16 Speed grade 900
+==================
+
+16.1 Grade
+----------
+
+The faster grade of the server part runs its cores at 900 MHz in the same
+slow corner (SS, 0.63 V, 100 C). Its VPU is the function of release 1.2
+laid out again for a core clock of 1.111 ns. It keeps the outline, ports,
+pins, pin order and macro places of release 1.2, so it drops into the same
+place on the die as the 800 MHz block. The grade is a configuration of the
+same level, ``vpu_g900``, with locked limits of its own, and is handed off
+as release 1.3. Releases 1.1 and 1.2 are still built unchanged by the same
+``make`` and keep their sign-off.
+
+The function is that of release 1.2, cycle for cycle at every port. The
+grade's testbench is the locked testbench with the patches of engineering
+change 1, run at the grade's period, so no change may move a port's cycle.
+The lookup and validation latencies stay at 3 and 2 cycles, and the queue
+read and compare for one writeback stays within one cycle. Every other
+target of the specification holds as written, the die limit of
+23,850 um\ :sup:`2` included.
+
+16.2 Clocks and budgets
+-----------------------
+
+The logic outside the block moves with the core's clock, so every port
+budget keeps the share of the period that it has at 800 MHz. Uncertainty
+(38 ps setup, 10 ps hold), the derates (5%, and 10% on the macros) and the
+100 MHz scan shift clock are unchanged. The clocks and budgets of both are
+listed below. The time inside the block is that left after the external
+delay and the setup uncertainty.
+
+========================  ========  ===============  =========  ==========
+Item                      800 MHz   Share            Grade 900  Inside the
+                                                                block
+========================  ========  ===============  =========  ==========
+``core_clk`` period       1.25 ns                    1.111 ns
+``axi_clk`` period        2.5 ns                     2.222 ns
+``scan_clk`` period       10 ns                      10 ns
+``lk_*`` in               560 ps    44.8%            497.7 ps   575.3 ps
+``lk_ready`` out          690 ps    55.2%            613.3 ps   459.7 ps
+``ew_*`` out              625 ps    50%              555.5 ps   517.5 ps
+``axi_phase`` out         625 ps    50%              555.5 ps   517.5 ps
+``vl_*`` in               680 ps    54.4%            604.4 ps   468.6 ps
+``fl_*`` out              500 ps    40%              444.4 ps   628.6 ps
+``s_axi_*`` each way      1.0 ns    40% of           888.8 ps   1,295.2 ps
+                                    ``axi_clk``
+``scan_*`` in ``func``    625 ps    50%              555.5 ps   517.5 ps
+Every port in ``shift``   2.5 ns                     2.5 ns
+``rst_n`` bound           1,250 ps  one period       1,111 ps
+========================  ========  ===============  =========  ==========
+
+The grade's constraints hold the shares and compute each budget from the
+period.
+
+16.3 Outline and macros
+-----------------------
+
+The release's floorplan script sizes the core from the netlist on the
+0.27 um row grid. Release 1.2's function alone brings a new synthesis near
+11,390 um\ :sup:`2`, which would take 388 rows in place of 387 and move every
+pin (DR-25). The grade therefore takes its outline from release 1.2's final
+DEF without sizing. The die is its DIEAREA and the core the extent of its
+rows, as listed below.
+
+=====================  ===========================  ======================
+Item                   Corners (um)                 Size
+=====================  ===========================  ======================
+Die                    (0, 0) to (217.62, 108.81)   23,679 um\ :sup:`2`
+Core, 387 rows         (4.32, 2.16) to              208.98 x 104.49 um,
+                       (213.30, 106.65)             21,836.3 um\ :sup:`2`
+=====================  ===========================  ======================
+
+Sign-off's frozen table keeps the ports, pins, pin order and outline of
+that DEF. Its placement item would compare every standard cell, which a new
+layout renames and moves, so it is not used. The floorplan check proves
+instead that each of the 12 macros has release 1.2's name, place and
+orientation in that DEF (DR-27).
+
+16.4 Utilization ceiling
+------------------------
+
+The specification's starting utilization of 52% holds for the grade. The
+floorplan check keeps it within 0.5 points, which covers the rounding of
+the core height to a row, so the grade's netlist after the scan swap, with
+the macros, may take at most 52.5% of the fixed core (DR-26). The room
+that this leaves is derived below.
+
+============================================  ==========================
+Item                                          Area (um\ :sup:`2`)
+============================================  ==========================
+Fixed core                                    21,836.3
+Ceiling at 52.5%                              11,464.1
+Release 1.1's netlist with scan flops and     11,331.1 (51.89%)
+macros (section 7.1)
+Room above release 1.1                        about 130
+Release 1.2's counters, of that room          about 60
+============================================  ==========================
+
+A netlist of the grade above 52.5% stays open in ``signoff/pending`` with
+its figure, and the requirement is not widened.
+
+The grade's synthesis at 1.111 ns and its first floorplan (run 21) are
+compared below with release 1.2's synthesis at 1.25 ns. The synthesis counts
+the 12 macros among its cells, so its count of release 1.2's netlist lies 12
+above that of section 14.2.
+
+==========================================  ============  ============
+Figure                                      Release 1.2,  Grade 900,
+                                            1.25 ns       1.111 ns
+==========================================  ============  ============
+Cells after synthesis                       42,832        42,822
+Area after synthesis (um\ :sup:`2`)         10,515.4      10,528.6
+Used area at the floorplan (um\ :sup:`2`)                 11,383.9
+Share of the fixed core                                   52.13%
+==========================================  ============  ============
+
+The grade's netlist holds 10,779 registers. Its first floorplan leaves about
+80 um\ :sup:`2` below the ceiling.
+
+16.5 Closing timing
+-------------------
+
+Speed is bought in the order below, each step only where the one before
+cannot close the path.
+
+#. Threshold voltage. An SLVT cell has the footprint of its LVT twin, so a
+   swap costs no area, and SLVT stands at 4.7% of the cells of release 1.2
+   against the limit of 25%.
+#. Sizing, in the repair steps after the floorplan check, where it does not
+   count against the starting utilization.
+#. Layout: placement, and useful skew within the skew limit of 80 ps.
+#. RTL, only where a timing report of the grade shows a path that layout
+   cannot close. The change is a numbered patch series in ``g900/patches``,
+   which ``make g900-source`` applies after the series of ``eco/`` to a copy
+   of the sources. The frozen RTL and the patches of engineering change 1
+   stay as they are.
+
+An RTL change keeps register names and next-state functions where it can,
+such as a faster adder structure or a duplicated register, and is proved by
+the equivalence checker against release 1.2's patched RTL. A change that
+moves a register across logic, such as a compare moved ahead of the
+register that then holds its result, is a retiming (DR-28). It is listed
+under ``[[retimed]]`` in the grade's sign-off configuration with its reason,
+and is covered by the testbench. A grade that misses 1.111 ns after three
+different, well-founded attempts at each cause stays open in
+``signoff/pending`` with its best period and what limits it.
+
+16.6 Expected short paths
+-------------------------
+
+Run 15's paths at SS show where the grade will be short. Internal paths lose
+139 ps of the period, and port paths lose about 62 ps of their time inside
+the block. The classes are listed below with their slack at 800 MHz and an
+estimate at 1.111 ns.
+
+=========================================  ==============  ================
+Path class at 800 MHz                      Slack, 1.25 ns  Estimate,
+                                                           1.111 ns
+=========================================  ==============  ================
+Metadata macro read, stride add            +105.9 ps       about -33 ps
+Validation compare to training update      +124.2 ps       about -15 ps
+Queue valid bits to entry payload          +130.9 ps       about -8 ps
+Queue read to the validation hit count     +137.8 ps       about -1 ps
+Validation flush select, clock-gate        +147 to         +8 to +36 ps
+enables                                    +175 ps
+Port paths (``vl_*`` in, ``lk_ready``      about +180 ps   about +115 ps
+out)
+=========================================  ==============  ================
+
+The stride add is a ripple of about 20 full adders behind the macro access
+of about 240 ps, and the grade takes 139 ps from the 950 ps or so that
+section 7.5 leaves for the add and the compares. An adder structure chosen
+for the grade's period is therefore the first RTL change to try, should
+threshold voltage and sizing fall short. The other classes are one or two gates and wire short, which
+placement, sizing and useful skew can recover. The first placement of the
+grade read +37.0 ps of setup slack with ideal clocks at SS in ``func``
+(run 21).
+
+16.7 Power and IR drop
+----------------------
+
+Power rises with the clock, from about 69 mW to about 78 mW on the
+workload, and the static drop from 2.52% to about 2.84% of the 3% limit.
+The M6 and M7 straps already stand at their 20% caps, so only M5 could
+widen. The drop is judged on the grade's first placed grid, before any
+change is made for it. Both figures rest on the macros' typical-only view
+and are estimates.
+
+16.8 Constraints and build
+--------------------------
+
+The grade is built by the release's own scripts in a build folder and flow
+variant of its own (``build/g900``, variant ``g900``). The frozen
+constraints create ``core_clk`` at 1.25 ns and hold the budgets and the
+``rst_n`` bound in picoseconds, and synthesis, layout, the timing reports
+and the views each read them by name. Every constraint file that any of
+them reads therefore has a grade version in ``g900/constraints``
+(``func.sdc``, ``flow.sdc``, ``shift.sdc`` and ``common.tcl``), with the reset
+bound at one grade period (DR-29). The shift mode is unchanged, so the
+grade's ``shift.sdc`` reads the release's. The flow reads
+``g900/flow/config.mk``, which takes the release's settings and sets the
+grade's netlist, constraints, outline and folder. The Makefile passes the
+grade's constraints folder to the timing reports, the ECO's hold timing,
+the views and the clock tree check. Without it placement, the clock tree
+and repair would run at 1.25 ns, and paths that synthesis left short would
+stay short at sign-off.
+
+The grade's copy of the sources (``make g900-source``) takes the patches of
+engineering change 1 and then those of the grade, and its ``design.json``
+gives the testbench and sign-off the period and target of 1.111 ns. The
+sign-off configuration ``vpu_g900`` includes the grade's locked limits,
+reads that ``design.json``, compares the layout with the grade's RTL and
+holds the frozen table of section 16.3. The grade's hand-off views carry
+its own SDC and Liberty.
+
+16.9 Results
+------------
+
+The measured figures of the grade are kept in the targets table of the
+README (section 1, Targets and results) and in the records of the grade's
+runs, from run 21 onward.
