@@ -31,3 +31,15 @@ results = "build/flow/results/asap7/vpu/base"
 synth = "$results/1_2_yosys.v"
 def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Floods of each bank's write buffer and one-edge resets through the
+# test-mode bypass, counted by coverage and mutants
+[[extra_bench]]
+top       = "vpu_train_flood_tb"
+files     = ["tb/vpu_tb_pkg.sv", "tb/vpu_tb_core.sv", "tests/benches/vpu_train_flood_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]

@@ -36,6 +36,18 @@ def   = "$results/6_final.def"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Floods of each bank's write buffer and one-edge resets through the
+# test-mode bypass, counted by coverage and mutants
+[[extra_bench]]
+top       = "vpu_train_flood_tb"
+files     = ["$eco1_src/tb/vpu_tb_pkg.sv", "$eco1_src/tb/vpu_tb_core.sv", "tests/benches/vpu_train_flood_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]
+
+# ----------------------------------------------------------------------------
 # Frozen: the change against the release-1.1 layout
 # ----------------------------------------------------------------------------
 
