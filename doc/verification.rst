@@ -270,6 +270,58 @@ have no simulation case. The case of a squash captured at the same edge as a
 writeback that it covers is not run, because duty 3 of the interface
 specification forbids that writeback.
 
+3.1 Extra bench: write-buffer floods
+------------------------------------
+
+A second testbench, module ``vpu_train_flood_tb`` in
+``tests/benches/vpu_train_flood_tb.sv``, drives the block at its ports
+with the reference, the duty checker and the comparison of every output of
+section 1. It reuses the bench package and the core package and has an
+AXI4-Lite master of its own, which holds one transfer at a time. Its one
+run, ``+seed=1``, takes 3,641 cycles.
+
+The run floods the write buffer of each bank in turn. One lookup a cycle
+on lane 0 fills the 24 queue entries with 24 rows of that bank, under a tag
+that no earlier flood used, and the 24 writebacks then arrive three a cycle
+for 8 cycles. The buffer takes three updates in the first cycle, two in the
+second and one in each later cycle, so 11 updates reach the tables and 13
+are dropped (interface specification, section 8.2). With both thresholds
+at 0 the 24 PCs are looked up again and then squashed, so that they train
+nothing. Every PC whose update was accepted must be predicted with its
+written-back value, no other PC may be predicted, and TRAIN_DROPS, read
+over AXI4-Lite, must equal the drops since the last reset. The bench
+derives these expectations from the buffer rule itself, besides comparing
+every output with the reference.
+
+Between floods each bank is reset for one edge through the test-mode
+bypass, while its buffer holds four, three or two updates and takes no new
+one. One low edge in test mode is a complete reset (interface
+specification, section 3.3), so the buffer must be empty afterwards. An
+occupancy count that survived the reset would drain during the table walk
+and leave the buffer's read and write pointers apart, and the next flood
+of that bank would then lose updates. Each bank gets four floods read back
+and three such resets, 28 floods and 12 resets in all.
+
+Sign-off runs the extra bench beside the main bench for coverage and
+mutants, as the ``[[extra_bench]]`` table of ``signoff/vpu.toml`` and
+``signoff/vpu_eco1.toml``. A release run (``--release``) does not count an
+extra bench, so the release bars of coverage and mutants are met by the
+main bench alone. The extra bench catches the survivor of the second mutant
+draw in the training unit's write-buffer count (record of run 20). It is
+built and run as follows, and it passes in the four-state simulator as
+well.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 2 --timescale 1ns/1ps \
+       --top-module vpu_train_flood_tb -Mdir build/tb/flood \
+       rtl/vpu_pkg.sv rtl/vpu_sync.sv rtl/vpu_clock_gate.sv rtl/vpu_clock_reset.sv \
+       rtl/vpu_sram_128x64.sv rtl/vpu_csr.sv rtl/vpu_lookup.sv rtl/vpu_bank.sv \
+       rtl/vpu_queue.sv rtl/vpu_validate.sv rtl/vpu_train.sv rtl/vpu.sv \
+       tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv \
+       tb/vpu_tb_pkg.sv tb/vpu_tb_core.sv tests/benches/vpu_train_flood_tb.sv
+   build/tb/flood/Vvpu_train_flood_tb +seed=1 +period_ns=1.25
+
 4 Figures
 =========
 

@@ -34,6 +34,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 17    cf28149   ECO, partial sign-off      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``17_eco1_layout.rst``
 18    323f2ea   make signoff, release      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``18_release_1_2.rst``
 19    c7f67cb   make signoff, PASS         +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``18_release_1_2.rst``
+20    36bbfae   bench study, no layout     n/a        n/a     n/a       n/a       n/a     n/a             ``20_extra_bench.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -56,6 +57,7 @@ of the incremental global route of the touched nets. Run 18 is release
 PASS for both configurations, and so did both release runs; its slack is
 that of the changed layout. Run 19 repeated ``make signoff`` in the working
 build after three commits that change code but no layout (record 18,
-section 4). Overflow is the global
-route's, counted against the capacity less the 25% adjustment (run 02,
-section 2). DRC counts the judged markers.
+section 4). Record 20 added an extra bench for a survivor of the second
+mutant draw and ran the design, bench, coverage and mutant checks only.
+Overflow is the global route's, counted against the capacity less the 25%
+adjustment (run 02, section 2). DRC counts the judged markers.
