@@ -875,7 +875,7 @@ G900_VARS := VARIANT=g900 FLOW_DIR=$(G900_DIR)/flow SYNTH_DIR=$(G900_DIR)/synth 
   SIGNOFF_CONFIG=signoff/vpu_g900.toml SIGNOFF_OUT=$(BUILD)/signoff/vpu_g900 \
   OWN_CHECKS_LOG=$(G900_DIR)/own_checks SIM_CHECKS_DIR=$(G900_DIR)/sim_checks \
   VIEWS_DIR=$(BUILD)/views_g900 VIEWS_WORK=$(BUILD)/views_g900_work \
-  VIEWS_RECORD=$(BUILD)/signoff/vpu_g900/report.json
+  VIEWS_RECORD=$(BUILD)/signoff/vpu_g900/report.json EARLY_OUT=$(G900_DIR)/signoff_early
 
 g900-%: $(G900_SRC)/design.json $(G900_START)/vpu.def
 	$(MAKE) --no-print-directory $* $(G900_VARS)
@@ -956,8 +956,10 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Constraints and taps on the placed design with its chains stitched
+EARLY_OUT ?= $(BUILD)/signoff_early
+
 early: $(RESULTS)/3_3_place_gp.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \

@@ -44,3 +44,15 @@ gds   = "$results/6_final.gds"
 [frozen]
 start = "build/g900/start/vpu.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# Floods of each bank's write buffer and one-edge resets through the
+# test-mode bypass, counted by coverage and mutants
+[[extra_bench]]
+top       = "vpu_train_flood_tb"
+files     = ["$g900_src/tb/vpu_tb_pkg.sv", "$g900_src/tb/vpu_tb_core.sv", "tests/benches/vpu_train_flood_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1"]
