@@ -47,3 +47,28 @@ vpu_eco1,setup_slack_ns,0.105907
 vpu_eco1,synth_cells,42820
 vpu_eco1,timed_endpoints,47768
 vpu_eco1,wire_length_um,693746
+vpu_g900,bench_cycles,6253
+vpu_g900,bench_lookup_to_early_write_cycles,3
+vpu_g900,bench_lookups_per_cycle,4
+vpu_g900,bench_offered_edges,5886
+vpu_g900,bench_queue_full_drops,2455
+vpu_g900,bench_unoffered_edges,108
+vpu_g900,bench_validation_loss_per_squash,6.636
+vpu_g900,bench_validations_per_cycle,3
+vpu_g900,bench_validations_per_window_cycle,2.951
+vpu_g900,bench_workload_unmatched_counted,294
+vpu_g900,bench_workload_validations_counted,17114
+vpu_g900,bench_writeback_to_flush_cycles,2
+vpu_g900,cell_area_um2,9379.61
+vpu_g900,core_area_um2,21836.3
+vpu_g900,die_area_um2,23679.2
+vpu_g900,excepted_endpoints,4
+vpu_g900,exceptions,6
+vpu_g900,hold_slack_ns,0.007197
+vpu_g900,max_delays_ns,1.111
+vpu_g900,period_ns,1.111
+vpu_g900,power_mw,77.4205
+vpu_g900,setup_slack_ns,0.043676
+vpu_g900,synth_cells,42810
+vpu_g900,timed_endpoints,47765
+vpu_g900,wire_length_um,663417
