@@ -270,17 +270,18 @@ have no simulation case. The case of a squash captured at the same edge as a
 writeback that it covers is not run, because duty 3 of the interface
 specification forbids that writeback.
 
-3.1 Extra bench: write-buffer floods
-------------------------------------
+3.1 Extra bench: write-buffer floods and enables
+------------------------------------------------
 
 A second testbench, module ``vpu_train_flood_tb`` in
 ``tests/benches/vpu_train_flood_tb.sv``, drives the block at its ports
 with the reference, the duty checker and the comparison of every output of
 section 1. It reuses the bench package and the core package and has an
-AXI4-Lite master of its own, which holds one transfer at a time. Its one
-run, ``+seed=1``, takes 3,641 cycles.
+AXI4-Lite master of its own, which holds one transfer at a time. It has two
+runs. The flood run, ``+seed=1``, takes 3,641 cycles, and the enables run,
+``+test=enables +seed=1``, takes 519.
 
-The run floods the write buffer of each bank in turn. One lookup a cycle
+The flood run floods the write buffer of each bank in turn. One lookup a cycle
 on lane 0 fills the 24 queue entries with 24 rows of that bank, under a tag
 that no earlier flood used, and the 24 writebacks then arrive three a cycle
 for 8 cycles. The buffer takes three updates in the first cycle, two in the
@@ -302,14 +303,54 @@ and leave the buffer's read and write pointers apart, and the next flood
 of that bank would then lose updates. Each bank gets four floods read back
 and three such resets, 28 floods and 12 resets in all.
 
-Sign-off runs the extra bench beside the main bench for coverage and
-mutants, as the ``[[extra_bench]]`` table of ``signoff/vpu.toml`` and
-``signoff/vpu_eco1.toml``. A release run (``--release``) does not count an
+The enables run trains two PCs in every bank and then looks them up under
+each setting of CTRL and THRESH. The first PC is written back with a
+constant value, so both of its components reach confidence 5 with the same
+candidate. The second is written back with a constant stride, so its stride
+component reaches confidence 4, while its context component mismatches at
+every validation and hits at confidence 0 with the last value, one stride
+below the stride candidate. Six rounds of lookups and writebacks train
+them, and no bank takes more than one update a cycle, so none is dropped.
+Each setting is then written over AXI4-Lite, the eight PCs are looked up on
+lanes 0 to 3, one bank a lane, and the lookups are squashed so that the
+tables stay as trained. Every early write must come from the provider that
+the setting selects (interface specification, section 5.3), with that
+provider's candidate, on its bank's port, and no other PC may be predicted.
+At the end PREDICTIONS must equal the early writes seen.
+
+The settings and the provider that each selects for the two PCs are listed
+below. THRESH is given as the context threshold over the stride threshold,
+and none means that neither component provides.
+
+========  ==========  ================  ================
+CTRL      THRESH      Constant PC       Strided PC
+========  ==========  ================  ================
+0xF       3 / 3       context           stride
+0xF       0 / 3       context           context
+0x7       0 / 3       stride            stride
+0xB       0 / 3       context           context
+0x3       0 / 3       none              none
+0x3       3 / 3       none              none
+0x7       0 / 7       none              none
+0xB       7 / 0       none              none
+0xE       0 / 0       context, unsent   context, unsent
+========  ==========  ================  ================
+
+A context enable that stays set in one bank shows in the third setting as
+the strided PC's context value in place of its stride candidate, and in the
+fifth to seventh as early writes where none may be sent. A stride enable
+that stays set shows in the fifth, sixth and eighth.
+
+Sign-off runs both runs of the extra bench beside the main bench for
+coverage and mutants, as the ``[[extra_bench]]`` table of
+``signoff/vpu.toml``, ``signoff/vpu_eco1.toml`` and
+``signoff/vpu_g900.toml``. A release run (``--release``) does not count an
 extra bench, so the release bars of coverage and mutants are met by the
-main bench alone. The extra bench catches the survivor of the second mutant
-draw in the training unit's write-buffer count (record of run 20). It is
-built and run as follows, and it passes in the four-state simulator as
-well.
+main bench alone. In the second mutant draw the flood run catches survivor
+96 in the training unit's write-buffer count, and the enables run catches
+survivor 95 of release 1.1, bank 2's context enable held at 1 (record of
+run 20). The bench is built and run as follows, and both runs pass in the
+four-state simulator as well.
 
 .. code-block:: sh
 
@@ -321,6 +362,7 @@ well.
        tb/models/fakeregfile_128x64.sv tb/models/asap7_icg.sv \
        tb/vpu_tb_pkg.sv tb/vpu_tb_core.sv tests/benches/vpu_train_flood_tb.sv
    build/tb/flood/Vvpu_train_flood_tb +seed=1 +period_ns=1.25
+   build/tb/flood/Vvpu_train_flood_tb +test=enables +seed=1 +period_ns=1.25
 
 4 Figures
 =========

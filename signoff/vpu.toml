@@ -36,10 +36,11 @@ gds   = "$results/6_final.gds"
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# Floods of each bank's write buffer and one-edge resets through the
-# test-mode bypass, counted by coverage and mutants
+# Floods of each bank's write buffer with one-edge resets through the
+# test-mode bypass, and trained rows looked up under each setting of the
+# component enables, counted by coverage and mutants
 [[extra_bench]]
 top       = "vpu_train_flood_tb"
 files     = ["tb/vpu_tb_pkg.sv", "tb/vpu_tb_core.sv", "tests/benches/vpu_train_flood_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+seed=1"]
+plusargs  = ["+seed=1", "+test=enables +seed=1"]

@@ -49,10 +49,11 @@ keep  = ["ports", "pins", "pin_order", "outline"]
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# Floods of each bank's write buffer and one-edge resets through the
-# test-mode bypass, counted by coverage and mutants
+# Floods of each bank's write buffer with one-edge resets through the
+# test-mode bypass, and trained rows looked up under each setting of the
+# component enables, counted by coverage and mutants
 [[extra_bench]]
 top       = "vpu_train_flood_tb"
 files     = ["$g900_src/tb/vpu_tb_pkg.sv", "$g900_src/tb/vpu_tb_core.sv", "tests/benches/vpu_train_flood_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+seed=1"]
+plusargs  = ["+seed=1", "+test=enables +seed=1"]

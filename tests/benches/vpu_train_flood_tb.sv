@@ -1,6 +1,6 @@
 // ============================================================================
 // vpu_train_flood_tb.sv
-// Write-buffer floods and one-edge resets of each bank
+// Write-buffer floods, one-edge resets and component enables
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -18,13 +18,15 @@ module vpu_train_flood_tb;
   // Clock and plusargs
   // ==========================================================================
 
-  real  period_ns;
-  int   seed;
-  logic core_clk;
+  real   period_ns;
+  int    seed;
+  string test_name;
+  logic  core_clk;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "flood";
   end
 
   initial begin
@@ -209,19 +211,27 @@ module vpu_train_flood_tb;
   // Early writes against the bench's own expectation
   // ==========================================================================
 
-  // While a bank is observed, each early write must name a lookup whose
-  // update the buffer accepted, with that update's value
+  // While lookups are observed, each early write must name one of them
+  // that is expected to be predicted, on its bank's port, with the
+  // expected value
   bit        observing;
-  int        observed_bank;
   int        observed_writes;
+  int        early_writes;
   bit        expect_sent  [int];
+  int        expect_port  [int];
   bit [63:0] expect_value [int];
 
   initial begin
     observing = 0;
-    observed_bank = 0;
     observed_writes = 0;
+    early_writes = 0;
   end
+
+  function automatic void expect_lookup(bit [7:0] ptag, int bank, bit sent, bit [63:0] value);
+    expect_sent[int'(ptag)] = sent;
+    expect_port[int'(ptag)] = bank;
+    expect_value[int'(ptag)] = value;
+  endfunction
 
   function automatic void watch_early_writes();
     int ptag;
@@ -229,14 +239,14 @@ module vpu_train_flood_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (seen.ew_valid[bank] === 1'b1) begin
         ptag = int'(seen.ew_ptag[bank]);
-        if (bank != observed_bank || !expect_sent.exists(ptag)) begin
+        if (!expect_sent.exists(ptag) || expect_port[ptag] != bank) begin
           fail($sformatf("early write on port %0d with tag %0d, which no observed lookup holds", bank, ptag));
         end else if (!expect_sent[ptag]) begin
-          fail($sformatf("early write with tag %0d for a row whose update was dropped", ptag));
+          fail($sformatf("early write on port %0d with tag %0d, which must not be predicted", bank, ptag));
         end else begin
           observed_writes++;
           if (seen.ew_value[bank] !== expect_value[ptag]) begin
-            fail($sformatf("early write with tag %0d carries %h, the update wrote %h", ptag, seen.ew_value[bank], expect_value[ptag]));
+            fail($sformatf("early write with tag %0d carries %h, expected %h", ptag, seen.ew_value[bank], expect_value[ptag]));
           end
         end
       end
@@ -360,6 +370,7 @@ module vpu_train_flood_tb;
       end
       compare_outputs();
       watch_early_writes();
+      if (model.known) early_writes += count_ones(seen.ew_valid);
     end
     cycle++;
     drive.lk_valid = 0;
@@ -403,15 +414,15 @@ module vpu_train_flood_tb;
     return {24'd0, 13'(tag), 7'(row), 2'(bank)};
   endfunction
 
-  function automatic bit [8:0] lookup(bit [45:0] pc);
+  function automatic bit [8:0] lookup(bit [45:0] pc, int lane = 0);
     bit [8:0] rob;
     rob = next_rob;
     next_rob++;
-    drive.lk_valid[0] = 1;
-    drive.lk_pc[0] = pc;
-    drive.lk_ghist[0] = 0;
-    drive.lk_rob[0] = rob;
-    drive.lk_ptag[0] = next_ptag;
+    drive.lk_valid[lane] = 1;
+    drive.lk_pc[lane] = pc;
+    drive.lk_ghist[lane] = 0;
+    drive.lk_rob[lane] = rob;
+    drive.lk_ptag[lane] = next_ptag;
     next_ptag++;
     return rob;
   endfunction
@@ -504,14 +515,13 @@ module vpu_train_flood_tb;
 
     accepted = 0;
     expect_sent.delete();
+    expect_port.delete();
     expect_value.delete();
-    observed_bank = bank;
     observed_writes = 0;
     observing = 1;
     first_rob = next_rob;
     for (int index = 0; index < FLOOD_UPDATES; index++) begin
-      expect_sent[int'(next_ptag)] = flood_accepted[index];
-      expect_value[int'(next_ptag)] = flood_value[index];
+      expect_lookup(next_ptag, bank, flood_accepted[index], flood_value[index]);
       if (flood_accepted[index]) accepted++;
       void'(lookup(flood_pc[index]));
       next();
@@ -576,25 +586,169 @@ module vpu_train_flood_tb;
   endtask
 
   // ==========================================================================
-  // Run
+  // Component enables
   // ==========================================================================
 
-  initial begin
+  // Each bank holds two trained rows. The constant PC has both components
+  // confident with the same candidate. The strided PC has a confident stride
+  // component, and its context component hits at confidence 0 with the last
+  // value, so that the two candidates differ. A confidence rises once a round
+  // from the second round on, and the strided PC's stride from the third.
+  // Lookups under each setting are squashed, so the tables stay as trained.
+  localparam int TRAIN_ROUNDS = 6;
+
+  bit [45:0] constant_pc    [BANKS];
+  bit [63:0] constant_value [BANKS];
+  bit [45:0] strided_pc     [BANKS];
+  bit [63:0] strided_first  [BANKS];
+  bit [63:0] strided_step   [BANKS];
+  bit [3:0]  ctrl_setting;
+  bit [2:0]  stride_threshold;
+  bit [2:0]  context_threshold;
+  int        settings_checked;
+
+  initial settings_checked = 0;
+
+  function automatic bit [63:0] strided_value(int bank, int round);
+    return strided_first[bank] + 64'(round) * strided_step[bank];
+  endfunction
+
+  // One instance of every trained PC, written back three a cycle. Each bank
+  // takes one update a cycle at most, so none is dropped, and the next
+  // round's lookups read the rows as written.
+  task automatic train_round(int round);
+    bit [8:0]  robs   [2 * BANKS];
+    bit [63:0] values [2 * BANKS];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      robs[bank] = lookup(constant_pc[bank], bank);
+      values[bank] = constant_value[bank];
+    end
+    next();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      robs[BANKS + bank] = lookup(strided_pc[bank], bank);
+      values[BANKS + bank] = strided_value(bank, round);
+    end
+    next(6);
+
+    for (int first = 0; first < 2 * BANKS; first += PORTS) begin
+      for (int port = 0; port < PORTS && first + port < 2 * BANKS; port++) begin
+        drive.vl_valid[port] = 1;
+        drive.vl_rob[port] = robs[first + port];
+        drive.vl_value[port] = values[first + port];
+      end
+      next();
+    end
+    next(8);
+    drive.vl_retire_valid = 1;
+    drive.vl_retire_rob = next_rob;
+    next();
+  endtask
+
+  // Expected provider under the present setting
+  function automatic void expect_provider(bit [7:0] ptag, int bank,
+                                          int stride_confidence, bit [63:0] stride_candidate,
+                                          int context_confidence, bit [63:0] context_candidate);
+    bit context_provides;
+    bit stride_provides;
+    context_provides = ctrl_setting[3] && context_confidence >= int'(context_threshold);
+    stride_provides = ctrl_setting[2] && stride_confidence >= int'(stride_threshold);
+    expect_lookup(ptag, bank, ctrl_setting[0] && (context_provides || stride_provides),
+                  context_provides ? context_candidate : stride_candidate);
+  endfunction
+
+  // CTRL and THRESH written over AXI4-Lite, then every trained PC looked up
+  // once and squashed
+  task automatic check_setting(bit [3:0] ctrl, bit [2:0] stride_level, bit [2:0] context_level);
+    bit [8:0] first_rob;
+    int expected_writes;
+    ctrl_setting = ctrl;
+    stride_threshold = stride_level;
+    context_threshold = context_level;
+    axi_write(ADDR_CTRL, 32'(ctrl));
+    axi_write(ADDR_THRESH, {21'd0, context_level, 5'd0, stride_level});
+    next(2);
+
+    expect_sent.delete();
+    expect_port.delete();
+    expect_value.delete();
+    observed_writes = 0;
+    observing = 1;
+    first_rob = next_rob;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_provider(next_ptag, bank, TRAIN_ROUNDS - 1, constant_value[bank], TRAIN_ROUNDS - 1, constant_value[bank]);
+      void'(lookup(constant_pc[bank], bank));
+    end
+    next();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expect_provider(next_ptag, bank, TRAIN_ROUNDS - 2, strided_value(bank, TRAIN_ROUNDS),
+                      0, strided_value(bank, TRAIN_ROUNDS - 1));
+      void'(lookup(strided_pc[bank], bank));
+    end
+    next(5);
+    observing = 0;
+
+    expected_writes = 0;
+    foreach (expect_sent[ptag]) begin
+      if (expect_sent[ptag]) expected_writes++;
+    end
+    expect_true(observed_writes == expected_writes,
+                $sformatf("%0d early writes with CTRL %h and THRESH %0d/%0d, expected %0d",
+                          observed_writes, ctrl, context_level, stride_level, expected_writes));
+    drive.vl_squash_valid = 1;
+    drive.vl_squash_rob = first_rob;
+    next(3);
+    drive.vl_retire_valid = 1;
+    drive.vl_retire_rob = next_rob;
+    next();
+    settings_checked++;
+  endtask
+
+  task automatic run_enables();
+    bit [31:0] data;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      constant_pc[bank] = make_pc(bank, $urandom_range(0, ROWS / 2 - 1), $urandom_range(1, 8191));
+      strided_pc[bank] = make_pc(bank, $urandom_range(ROWS / 2, ROWS - 1), $urandom_range(1, 8191));
+      constant_value[bank] = {$urandom(), $urandom()};
+      strided_first[bank] = {$urandom(), $urandom()};
+      strided_step[bank] = 64'($urandom_range(1, 32'h00FF_FFFF));
+    end
+    for (int round = 0; round < TRAIN_ROUNDS; round++) begin
+      train_round(round);
+    end
+
+    // Settings in order: both components, the context threshold at 0, each
+    // component alone, neither, a component below its threshold with the
+    // other off, and predictions off
+    check_setting(4'hF, 3'd3, 3'd3);
+    check_setting(4'hF, 3'd3, 3'd0);
+    check_setting(4'h7, 3'd3, 3'd0);
+    check_setting(4'hB, 3'd3, 3'd0);
+    check_setting(4'h3, 3'd3, 3'd0);
+    check_setting(4'h3, 3'd3, 3'd3);
+    check_setting(4'h7, 3'd7, 3'd0);
+    check_setting(4'hB, 3'd0, 3'd7);
+    check_setting(4'hE, 3'd0, 3'd0);
+
+    axi_read(ADDR_PREDICTIONS, data);
+    expect_true(data == 32'(early_writes),
+                $sformatf("PREDICTIONS reads %0d, %0d early writes were seen", data, early_writes));
+    expect_true(settings_checked == 9, $sformatf("%0d settings checked, expected 9", settings_checked));
+    next(4);
+    if (!model.known) fail("the reference never left its first reset");
+    $display("RUN enables seed %0d: %0d cycles, %0d settings, %0d early writes, %0d mismatches, %0d failed checks, %0d duty violations",
+             seed, cycle, settings_checked, early_writes, mismatches, failures, duties.violations);
+  endtask
+
+  // ==========================================================================
+  // Floods of every bank
+  // ==========================================================================
+
+  // Each bank is flooded and read back, then reset with one, two and three
+  // updates left in its buffer, and flooded and read back again
+  task automatic run_floods();
     bit [31:0] data;
     int drops_seen;
-    void'($urandom(seed));
-    wait (started);
-    next();
-
-    drive.rst_n = 0;
-    next(10);
-    drive.rst_n = 1;
-    while (seen.lk_ready !== 1'b1) next();
-    wait_walk();
     axi_write(ADDR_THRESH, 32'h0000_0000);
-
-    // Each bank is flooded and read back, then reset with one, two and
-    // three updates left in its buffer, and flooded and read back again
     drops_seen = model.seen[SEEN_TRAIN_DROP];
     for (int bank = 0; bank < BANKS; bank++) begin
       flood_and_observe(bank);
@@ -612,9 +766,34 @@ module vpu_train_flood_tb;
     if (!model.known) fail("the reference never left its first reset");
     $display("RUN flood seed %0d: %0d cycles, %0d floods, %0d one-edge resets, %0d mismatches, %0d failed checks, %0d duty violations",
              seed, cycle, flood_number, short_resets, mismatches, failures, duties.violations);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    void'($urandom(seed));
+    wait (started);
+    next();
+
+    drive.rst_n = 0;
+    next(10);
+    drive.rst_n = 1;
+    while (seen.lk_ready !== 1'b1) next();
+    wait_walk();
+
+    if (test_name == "flood") begin
+      run_floods();
+    end else if (test_name == "enables") begin
+      run_enables();
+    end else begin
+      fail($sformatf("no test named %s", test_name));
+    end
+
     if (mismatches > 0 || failures > 0 || duties.violations > 0) begin
       $display("BENCH FAIL");
-      $error("flood run failed");
+      $error("%s run failed", test_name);
     end else begin
       $display("BENCH PASS");
     end
