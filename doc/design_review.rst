@@ -296,8 +296,8 @@ DR-25  serious   The floorplan script sizes the  The grade's outline script     
                  (218.16 x 109.08 um) and fails  without sizing.
                  the frozen outline, pin and
                  pin-order checks.
-DR-26  serious   The floorplan check holds the   The grade's ceiling is 52.5%    Floorplan of run 21 (52.13% of
-                 starting utilization to 52%     of the fixed core, about 130    the fixed core); the floorplan
+DR-26  serious   The floorplan check holds the   The grade's ceiling is 52.5%    Floorplan check of run 21
+                 starting utilization to 52%     of the fixed core, about 130    (52.25%); the floorplan
                  within 0.5 points, in CI too,   um2 above release 1.1's         check's bad case of the grade,
                  so a grade netlist between      netlist. Speed is bought first  ``floorplan_bad_g900`` at 52.76%,
                  52.5% and the 53% that the      with threshold voltage, then    in CI (rejected)
@@ -314,11 +314,11 @@ DR-27  minor     ``[frozen]`` has no item for    ``[frozen]`` keeps ``ports``,  
                                                  name, place and orientation
                                                  against release 1.2's final
                                                  DEF.
-DR-28  minor     The plan listed a compare       Such a change is a retiming.    No RTL change was needed so
-                 moved to the inputs of its      It is listed under              far; see the README.
-                 register among the changes      ``[[retimed]]`` in the grade's
-                 that keep next-state            sign-off configuration with
-                 functions, but the register     its reason and is covered by
+DR-28  minor     The plan listed a compare       Such a change is a retiming.    No RTL change was needed: the
+                 moved to the inputs of its      It is listed under              grade met 1.111 ns with
+                 register among the changes      ``[[retimed]]`` in the grade's  release 1.2's RTL (run 22), so
+                 that keep next-state            sign-off configuration with     no ``[[retimed]]`` entry exists
+                 functions, but the register     its reason and is covered by    and none was tested.
                  then holds the result, so the   the testbench.
                  register-by-register proof
                  fails.
@@ -341,10 +341,12 @@ DR-29  minor     The frozen ``func.sdc`` and     Every constraint file that     
                                                  clock tree check.
 =====  ========  ==============================  ==============================  ================================
 
-The floorplan log of run 21 reads the die and core of DR-25 and 52.13% of
-the fixed core, and the flow's constraints and placement timing of the same
-run are those of DR-29. The grade's bad floorplan case fails the floorplan
-check with the utilization, moved, mirrored and renamed macro messages that
-CI expects. The results of the grade's sign-off runs, its frozen and
-``sdc`` checks among them, are kept in the README and the grade's run
-records.
+The floorplan log of run 21 reads the die and core of DR-25, and its
+floorplan check 52.25% of the fixed core with the 12 macros at release
+1.2's places. The flow's constraints and placement timing of the same run
+are those of DR-29, and sign-off's early run on its placed design passed
+the ``sdc`` check. The grade's bad floorplan case fails the floorplan check
+with the utilization, moved, mirrored, renamed and missing macro messages
+that CI expects. The whole sign-off run of the grade's first layout (run
+22) passed the frozen and ``sdc`` checks, and the floorplan check with the
+macro places passed in the same ``make signoff-g900``.

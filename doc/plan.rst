@@ -1114,12 +1114,17 @@ Figure                                      Release 1.2,  Grade 900,
 ==========================================  ============  ============
 Cells after synthesis                       42,832        42,822
 Area after synthesis (um\ :sup:`2`)         10,515.4      10,528.6
-Used area at the floorplan (um\ :sup:`2`)                 11,383.9
-Share of the fixed core                                   52.13%
+Used area, floorplan hook (um\ :sup:`2`)                  11,383.9
+Share of the fixed core, floorplan hook                   52.13%
+Used area, floorplan check (um\ :sup:`2`)                 11,410.5
+Share of the fixed core, floorplan check                  52.25%
 ==========================================  ============  ============
 
-The grade's netlist holds 10,779 registers. Its first floorplan leaves about
-80 um\ :sup:`2` below the ceiling.
+The floorplan hook counts each scan flop by the release's estimate of
+0.073 um\ :sup:`2` over its plain flop, and the floorplan check reads the
+floorplan after the scan swap with the scan flops' own areas. The check's
+figure is the one held to the ceiling, and leaves about 54 um\ :sup:`2`
+below it. The grade's netlist holds 10,779 registers.
 
 16.5 Closing timing
 -------------------
@@ -1186,9 +1191,12 @@ grade read +37.0 ps of setup slack with ideal clocks at SS in ``func``
 Power rises with the clock, from about 69 mW to about 78 mW on the
 workload, and the static drop from 2.52% to about 2.84% of the 3% limit.
 The M6 and M7 straps already stand at their 20% caps, so only M5 could
-widen. The drop is judged on the grade's first placed grid, before any
-change is made for it. Both figures rest on the macros' typical-only view
-and are estimates.
+widen. The drop is judged on the grade's first grid, before any change is
+made for it. Sign-off's drop analysis needs routed nets and does not run on
+a placed design, and no step after the floorplan changes the grid, so the
+first figure is that of the first routed layout on the grid as placed:
+77.4 mW and 2.84% of the worst rail (run 22). Both figures rest on the
+macros' typical-only view and are estimates.
 
 16.8 Constraints and build
 --------------------------
@@ -1220,6 +1228,11 @@ its own SDC and Liberty.
 16.9 Results
 ------------
 
-The measured figures of the grade are kept in the targets table of the
-README (section 1, Targets and results) and in the records of the grade's
-runs, from run 21 onward.
+The first layout of the grade met 1.111 ns with the release's settings and
+no RTL patch (run 22): synthesis at the grade's period chose faster
+structures for the short classes of section 16.6 within the area ceiling,
+and threshold voltage, sizing and useful skew were not needed beyond what
+the release flow's repair does (SLVT 6.2% of the cells). The measured
+figures of the grade are kept in the targets table of the README (section
+1, Targets and results) and in the records of the grade's runs, from run 21
+onward.
