@@ -967,15 +967,18 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 
 # The check must reject a core 1.4 points too large, a mirrored macro, a
 # pin on the wrong edge and M8
-check-floorplan-selftest:
+# $(call floorplan_bad_case,CASE,LOG,OPTIONS) runs the check on a bad case,
+# which must fail
+define floorplan_bad_case
 	@mkdir -p $(BUILD)
-	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/placed.def \
-	    --floorplan $(FLOORPLAN_BAD)/floorplan.def \
-	    --settings $(FLOORPLAN_BAD)/settings.mk --lef $(FLOORPLAN_BAD_LEFS) \
-	    > $(BUILD)/floorplan_selftest.log; then \
-	  cat $(BUILD)/floorplan_selftest.log; \
-	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	@if python3 scripts/check_floorplan.py --def $(1)/placed.def --floorplan $(1)/floorplan.def \
+	    --settings $(1)/settings.mk --lef $(FLOORPLAN_BAD_LEFS) $(3) > $(2); then \
+	  cat $(2); echo "floorplan check passed the bad case $(1)"; exit 1; \
 	fi
+endef
+
+check-floorplan-selftest:
+	$(call floorplan_bad_case,$(FLOORPLAN_BAD),$(BUILD)/floorplan_selftest.log)
 	grep -F "floorplan utilization 50.65% is not within 0.5 points of 52%" $(BUILD)/floorplan_selftest.log
 	grep -F "orientation FS (MX)" $(BUILD)/floorplan_selftest.log
 	grep -F "lk_valid[0] is on the south edge, not west" $(BUILD)/floorplan_selftest.log
@@ -987,14 +990,8 @@ check-floorplan-selftest:
 FLOORPLAN_BAD_G900 := tests/cases/floorplan_bad_g900
 
 check-floorplan-selftest-g900:
-	@mkdir -p $(BUILD)
-	@if python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD_G900)/placed.def \
-	    --floorplan $(FLOORPLAN_BAD_G900)/floorplan.def --settings $(FLOORPLAN_BAD_G900)/settings.mk \
-	    --lef $(FLOORPLAN_BAD_LEFS) --macros-def $(FLOORPLAN_BAD_G900)/macros.def \
-	    > $(BUILD)/floorplan_selftest_g900.log; then \
-	  cat $(BUILD)/floorplan_selftest_g900.log; \
-	  echo "floorplan check passed a bad floorplan of the grade"; exit 1; \
-	fi
+	$(call floorplan_bad_case,$(FLOORPLAN_BAD_G900),$(BUILD)/floorplan_selftest_g900.log,\
+	  --macros-def $(FLOORPLAN_BAD_G900)/macros.def)
 	grep -F "floorplan utilization 52.76% is not within 0.5 points of 52%" $(BUILD)/floorplan_selftest_g900.log
 	grep -F "u_sram_last.u_macro is at (2.000, 58.300) N, not (2.160, 58.300) N" $(BUILD)/floorplan_selftest_g900.log
 	grep -F "u_sram_context.u_macro is at (20.360, 58.300) N, not (20.360, 58.300) FN" $(BUILD)/floorplan_selftest_g900.log
