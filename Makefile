@@ -741,12 +741,14 @@ $(ECO1_DIR)/cones.tcl: $(ECO1_SYNTH)/vpu.v $(ECO1_RESULTS)/eco1_1_start.odb flow
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Logic, placement, scan, clock, repair and the incremental global route,
-# a database after each step. The change is judged here, before the router.
+# a database after each step. The change is judged here, before the router. The
+# start is a prerequisite of its own, since the cones can stay the same
+# while the release layout under them changes.
 STAGE_INPUTS_eco1_edit := flow/config.mk flow/eco1.tcl $(SDC_FILES)
 
 eco1-grt: $(ECO1_RESULTS)/eco1_7_grt.odb
 
-$(ECO1_RESULTS)/eco1_7_grt.odb: $(ECO1_DIR)/cones.tcl $(STAMPS)/eco1_edit.sha
+$(ECO1_RESULTS)/eco1_7_grt.odb: $(ECO1_RESULTS)/eco1_1_start.odb $(ECO1_DIR)/cones.tcl $(STAMPS)/eco1_edit.sha
 	ECO1_CONES=$(CURDIR)/$(ECO1_DIR)/cones.tcl ECO1_CHAINS_IN=$(CURDIR)/$(ECO1_START)/scan_chains.txt \
 	  ECO1_CHAINS_OUT=$(CURDIR)/$(ECO1_DIR)/scan_chains.txt ECO1_FIGURES=$(CURDIR)/$(ECO1_DIR)/figures_edit.tsv \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit
