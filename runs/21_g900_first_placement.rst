@@ -74,20 +74,21 @@ The table sets the classes of the plan's estimate (section 16) beside the
 placed figures. Hold is repaired after the clock tree, so its placed figure
 is not judged.
 
-=========================================  ==========  ===========  ==========================================
-Class                                      Run 15      Estimate     Placed, grade (class of the script)
-=========================================  ==========  ===========  ==========================================
-Metadata macro read, stride add            +105.9 ps   about -33    +37.0 (``gen_bank u_sram_meta read ->
-                                                                    gen_bank``)
-Validation compare to training update      +124.2 ps   about -15    +114.6 (``u_validate -> u_train``)
-Queue valid bits to entry payload          +130.9 ps   about -8     +197.1 (``u_queue -> u_queue``)
-Queue read to validation hit count         +137.8 ps   about -1     +71.3 (``u_validate -> u_validate``,
-                                                                    the ROB compare inside validation)
-Flush select, clock-gate enables           +147 to     +8 to +36    +244.1 (``u_queue -> clock gate
-                                           +175                     enable``)
-Port paths (``vl_*`` in, ``lk_ready`` out) about +180  about +115   +176.3 (``port vl_ -> u_validate``),
-                                                                    +100.6 (``lk_ready``)
-=========================================  ==========  ===========  ==========================================
+===========================================  ==========  ===========  ==========================================
+Class                                        Run 15      Estimate     Placed, grade (class of the script)
+===========================================  ==========  ===========  ==========================================
+Metadata macro read, stride add              +105.9 ps   about -33    +37.0 (``gen_bank u_sram_meta read ->
+                                                                      gen_bank``)
+Validation compare to training update        +124.2 ps   about -15    +114.6 (``u_validate -> u_train``)
+Queue valid bits to entry payload            +130.9 ps   about -8     +197.1 (``u_queue -> u_queue``)
+Queue read to validation hit count           +137.8 ps   about -1     +232.9 (``u_queue -> u_validate``);
+                                                                      +71.3 from the writeback ROB index
+                                                                      (``u_validate -> u_validate``)
+Flush select, clock-gate enables             +147 to     +8 to +36    +244.1 (``u_queue -> clock gate
+                                             +175                     enable``)
+Port paths (``vl_*`` in, ``lk_ready`` out)   about +180  about +115   +176.3 (``port vl_ -> u_validate``),
+                                                                      +100.6 (``lk_ready``)
+===========================================  ==========  ===========  ==========================================
 
 The estimate took run 15's paths and their adders as they were. Synthesis
 at the grade's period chose other structures: the stride add met the

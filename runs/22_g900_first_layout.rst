@@ -3,9 +3,9 @@
 .. Run 22: first layout of speed grade 900 and its sign-off
 .. ============================================================================
 
-###############################################
+###################################################
 Run 22: speed grade 900, first layout, SIGNOFF PASS
-###############################################
+###################################################
 
 Run 22 took the placement of run 21 through the clock tree, global and
 detailed routing, the hold ECO and the flow's finish (``make g900-gds``),

@@ -37,6 +37,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 20    36bbfae   bench study, no layout     n/a        n/a     n/a       n/a       n/a     n/a             ``20_extra_bench.rst``
 21    b72e4bd   grade 900, placement       +37.0      0       -11.8     n/a       n/a     209.0 x 104.5   ``21_g900_first_placement.rst``
 22    b72e4bd   grade 900, sign-off PASS   +43.7      0       +7.20     171       0       209.0 x 104.5   ``22_g900_first_layout.rst``
+23    29412cb   make signoff, release      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``23_release_1_3.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -63,5 +64,9 @@ section 4). Record 20 added an extra bench for a survivor of the second
 mutant draw and ran the design, bench, coverage and mutant checks only.
 Runs 21 and 22 are speed grade 900, timed at its period of 1.111 ns: run
 21 is its first placement, and run 22 its first layout and whole sign-off,
-judged at commit 319cb1a. Overflow is the global route's, counted against the capacity less the 25%
+judged at commit 319cb1a. Run 23 is release 1.3: ``make signoff`` built
+releases 1.1 and 1.2 byte for byte and the grade, and ended SIGNOFF PASS
+for all three configurations, and so did the three release runs; its slack
+is that of release 1.2's layout, and the grade's is run 22's, whose layout
+it rebuilt byte for byte. Overflow is the global route's, counted against the capacity less the 25%
 adjustment (run 02, section 2). DRC counts the judged markers.
