@@ -586,6 +586,13 @@ records, from run 21 on.
 15 Status
 =========
 
+Release 1.3 is commit 29412cb. Its ``make signoff`` from a clean checkout
+(run 23) rebuilt releases 1.1 and 1.2 byte for byte, built speed grade 900
+and ended SIGNOFF PASS for all three sign-off configurations, with every
+own check and every views check passing on the three layouts, and the
+release runs passed. The grade meets setup and hold in both modes at every
+corner at 1.111 ns, and its drop passes on both rails.
+
 Release 1.2 is commit 323f2ea. Its ``make signoff`` from a clean checkout
 (run 18) rebuilt release 1.1, applied the change and ended SIGNOFF PASS for
 both sign-off configurations, with every own check and every views check

@@ -979,6 +979,15 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
+Release 1.3 is commit 29412cb (run 23). ``make signoff`` from a clean
+checkout of that commit rebuilt releases 1.1 and 1.2 byte for byte, built
+speed grade 900 (section 16) and ended SIGNOFF PASS for ``vpu``,
+``vpu_eco1`` and ``vpu_g900``, with every own check, both equivalence
+proofs and every views check passing, and the release runs of the three
+configurations passed as well. The grade meets 1.111 ns with 43.7 ps of
+setup slack at SS and 7.2 ps of hold slack at FF, and its static drop is
+2.84% on the worst rail.
+
 Release 1.2 is commit 323f2ea (run 18 of the run table). ``make signoff``
 from a clean checkout of that commit rebuilt release 1.1 byte for byte,
 applied engineering change 1 (section 14) to its routed layout and ended
