@@ -842,8 +842,7 @@ G900_RESULTS   := $(G900_DIR)/flow/results/asap7/vpu/g900
 G900_PERIOD_NS := 1.111
 G900_SDC_FILES := $(wildcard g900/constraints/*.sdc g900/constraints/*.tcl) constraints/shift.sdc
 
-STAGE_INPUTS_g900_source := $(G900_PATCHES) scripts/copy_design.py design.json \
-  $(shell find rtl tb model -type f -not -name '*.pyc')
+STAGE_INPUTS_g900_source := $(STAGE_INPUTS_eco1_source) $(G900_PATCHES)
 
 .PHONY: g900-source g900-start signoff-g900 equivalence-g900 check-function-g900
 
@@ -967,8 +966,6 @@ check-floorplan: $(RESULTS)/3_3_place_gp.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) \
 	  --settings $(FLOORPLAN_SETTINGS) --lef $(FLOORPLAN_LEFS) $(FLOORPLAN_ARGS)
 
-# The check must reject a core 1.4 points too large, a mirrored macro, a
-# pin on the wrong edge and M8
 # $(call floorplan_bad_case,CASE,LOG,OPTIONS) runs the check on a bad case,
 # which must fail
 define floorplan_bad_case
@@ -979,6 +976,8 @@ define floorplan_bad_case
 	fi
 endef
 
+# The check must reject a core 1.4 points too large, a mirrored macro, a
+# pin on the wrong edge and M8
 check-floorplan-selftest:
 	$(call floorplan_bad_case,$(FLOORPLAN_BAD),$(BUILD)/floorplan_selftest.log)
 	grep -F "floorplan utilization 50.65% is not within 0.5 points of 52%" $(BUILD)/floorplan_selftest.log
