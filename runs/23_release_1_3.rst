@@ -90,5 +90,9 @@ CI on the release commit, in a clean clone with an empty home folder and 4
 threads beside run 23, gave 15 passed, 0 failed in 13.1 minutes; on commit
 9837ef2, alone with 8 threads, it took 9.1 minutes. Commit 37bcd20, after
 the release, adds the ECO's start as a prerequisite of the ECO stage of
-engineering change 1 (a reused build could skip that stage), and changes
-no recipe; ``make signoff`` was not repeated on it.
+engineering change 1 (a reused build could skip that stage), and commit
+789637c lists the grade copy's inputs once and moves a comment; neither
+changes a recipe. In the working build a make of the three layouts on
+789637c found them up to date and rebuilt nothing. ``make signoff`` was not
+repeated on them. CI on 789637c, in a clean clone with an empty home folder
+and 8 threads, gave 15 passed, 0 failed in 8.5 minutes.
