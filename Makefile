@@ -540,7 +540,7 @@ FINAL_GDS      := $(RESULTS)/6_final.gds
 FINAL_SPEF     := $(FLOW_DIR)/timing/final.spef
 POWER_TABLE     = $(SIGNOFF_OUT)/power/instances.tsv
 
-.PHONY: check-layers check-tracks check-vt check-clock-tree check-macro-power check-own-selftest
+.PHONY: check-layers check-tracks check-vt check-clock-tree check-macro-power check-spares check-own-selftest
 
 # The kit's own layer map still names M8, M9, V7 and V8; the derived one does not.
 check-layers:
@@ -558,6 +558,14 @@ check-clock-tree:
 
 check-macro-power:
 	python3 scripts/check_macro_power.py $(POWER_TABLE)
+
+# Spare cells of a layout that has them; a metal change names the ones it used
+SPARES_USED ?=
+
+check-spares:
+	python3 scripts/check_spares.py --def $(FINAL_DEF) \
+	  --lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeregfile_128x64.lef \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # Each check must miss on its bad case with exit status 1, not 2, which
 # would only mean that it could not run.
@@ -581,6 +589,8 @@ check-own-selftest:
 	@$(call expect_miss,PLATFORM_DIR=$(KIT_PLATFORM) DESIGN_DEF=tests/cases/check_clock_tree/far_sinks.def \
 	  SPEF=tests/cases/check_clock_tree/far_sinks.spef SDC=tests/cases/check_clock_tree/far_sinks.sdc \
 	  openroad -no_splash -exit scripts/check_clock_tree.tcl,clock_tree,"core_clk skew 507.1 ps is over 80 ps")
+	@$(call expect_miss,python3 scripts/check_spares.py --def tests/cases/check_spares/short_cluster.def \
+	  --lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,spares,"FAIL spares: spare inputs not tied low: 1 of 48")
 	@echo "own checks reject their bad cases"
 
 # ============================================================================
@@ -599,13 +609,15 @@ OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-ma
 
 .PHONY: signoff signoff-vpu signoff-eco1
 
-# Release 1.1, the change on it, and the speed grade, each judged whatever
-# the others give
+# Release 1.1, the change on it, the speed grade, the spare-cell base and
+# change 2 on it, each judged whatever the others give
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-vpu || { echo "signoff: vpu FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-eco1 || { echo "signoff: vpu_eco1 FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-g900 || { echo "signoff: vpu_g900 FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-spare || { echo "signoff: vpu_spare FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-eco2 || { echo "signoff: vpu_eco2 FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 # The sign-off run writes the power table that the macro power check reads,
@@ -700,11 +712,16 @@ eco1-synth: $(ECO1_SYNTH)/vpu.v
 
 $(STAMPS)/eco1_synth.sha: $(ECO1_SRC)/design.json
 
+# $(call copy_synthesis,FOLDER,RTL_FILES) synthesizes a patched copy
+define copy_synthesis
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SYNTH) $(PLATFORM) $(SYNTH_SDC) $(1) $(2) 2>&1 | tee $(1)/synth.log
+	python3 flow/cell_report.py $(1)/vpu.v | tee $(1)/cell_report.txt
+endef
+
 $(ECO1_SYNTH)/vpu.v: $(STAMPS)/eco1_synth.sha $(PLATFORM)/CHANGES.txt
-	rm -rf $(ECO1_SYNTH)
-	mkdir -p $(ECO1_SYNTH)
-	$(SYNTH) $(PLATFORM) $(SYNTH_SDC) $(ECO1_SYNTH) $(ECO1_RTL) 2>&1 | tee $(ECO1_SYNTH)/synth.log
-	python3 flow/cell_report.py $@ | tee $(ECO1_SYNTH)/cell_report.txt
+	$(call copy_synthesis,$(ECO1_SYNTH),$(ECO1_RTL))
 
 # ============================================================================
 # Engineering change 1: the change on the routed release layout
@@ -900,6 +917,257 @@ equivalence-g900: $(G900_SRC)/design.json
 check-function-g900: $(G900_SRC)/design.json
 	signoff run signoff/vpu_g900.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_ci_g900
+
+# ============================================================================
+# Engineering change 2: the patched copy and its synthesis
+# ============================================================================
+
+# Change 2's patches stand in a folder of their own and are applied after
+# change 1's, to this copy alone. The copies of release 1.2 and of the
+# speed grade read only eco/*.patch.
+ECO2_DIR     := $(BUILD)/eco2
+ECO2_SRC     ?= $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/change2/*.patch))
+ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_SYNTH   := $(ECO2_DIR)/synth
+
+STAGE_INPUTS_eco2_source := $(STAGE_INPUTS_eco1_source) $(ECO2_PATCHES)
+STAGE_INPUTS_eco2_synth = $(ECO2_RTL) tools/synth.tcl $(SDC_FILES)
+
+.PHONY: eco2-source eco2-synth check-function-eco2 model-test-eco2
+
+eco2-source: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(STAMPS)/eco2_source.sha
+	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
+
+eco2-synth: $(ECO2_SYNTH)/vpu.v
+
+$(STAMPS)/eco2_synth.sha: $(ECO2_SRC)/design.json
+
+$(ECO2_SYNTH)/vpu.v: $(STAMPS)/eco2_synth.sha $(PLATFORM)/CHANGES.txt
+	$(call copy_synthesis,$(ECO2_SYNTH),$(ECO2_RTL))
+
+# Function checks and model tests of the change-2 copy, for CI
+check-function-eco2: $(ECO2_SRC)/design.json
+	signoff run signoff/vpu_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_ci_eco2
+
+model-test-eco2: $(ECO2_SRC)/design.json
+	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
+
+# ============================================================================
+# Spare cells: clusters on release 1.2's routed layout
+# ============================================================================
+
+# A scripted stage on a copy of release 1.2's final database. The flow's own
+# finish runs in a variant of its own, so release 1.2's results stay as they
+# are. Release 1.2's final DEF is the start that sign-off compares with.
+SPARE_VARIANT := spare
+SPARE_DIR     := $(BUILD)/spare
+SPARE_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(SPARE_VARIANT)
+SPARE_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(SPARE_VARIANT)
+SPARE_START   := $(SPARE_DIR)/start
+SPARE_ORFS    := $(ORFS) FLOW_VARIANT=$(SPARE_VARIANT)
+
+# Largest distance from a point of a cell region to its cluster's centre
+SPARE_RADIUS_UM := 14
+
+.PHONY: spare-start spare-place spare-route spare-gds spare-timing
+
+spare-start: $(SPARE_RESULTS)/spare_1_start.odb
+
+$(SPARE_RESULTS)/spare_1_start.odb: $(ECO1_RESULTS)/6_final.gds
+	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_START)
+	mkdir -p $(SPARE_RESULTS) $(SPARE_START)
+	cp $(ECO1_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_final.sdc
+	cp $(ECO1_RESULTS)/6_final.def $(SPARE_START)/vpu.def
+	cp $(ECO1_DIR)/scan_chains.txt $(SPARE_DIR)/scan_chains.txt
+	cp $(ECO1_RESULTS)/6_final.odb $@
+
+# Clusters placed, tied and filled around
+STAGE_INPUTS_spare_place := flow/config.mk flow/spare_place.tcl
+
+spare-place: $(SPARE_RESULTS)/spare_2_place.odb
+
+$(SPARE_RESULTS)/spare_2_place.odb: $(SPARE_RESULTS)/spare_1_start.odb $(STAMPS)/spare_place.sha
+	SPARE_RADIUS_UM=$(SPARE_RADIUS_UM) SPARE_DEF=$(CURDIR)/$(SPARE_DIR)/placed.def \
+	  SPARE_NETS=$(CURDIR)/$(SPARE_DIR)/tie_nets.txt SPARE_MAP=$(CURDIR)/$(SPARE_DIR)/spare_map.tsv \
+	  $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spare_place.tcl RUN_LOG_NAME_STEM=spare_place
+	grep -h "SPARE: " $(SPARE_LOGS)/spare_place.log
+
+# Tie nets routed on M2 to M4 with every release net held, and spliced into
+# the placed layout, so that no release wire moves. V4 and above stay as
+# release 1.2 has them, for this stage and for every later metal change.
+STAGE_INPUTS_spare_route := flow/held_route.tcl flow/splice_nets.py flow/routed_def_load.tcl
+
+# $(call held_route,FOLDER,NETS) routes the nets listed in FOLDER/NETS of
+# FOLDER/placed.def on M2 to M4 and writes FOLDER/routed.def
+define held_route
+	mkdir -p $(1)/held
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(1)/placed.def ROUTE_NETS=$(1)/$(2) BOTTOM_LAYER=M2 TOP_LAYER=M4 \
+	  ROUTED_DEF=$(1)/held/routed.def REPORT_DIR=$(1)/held $(PNR) flow/held_route.tcl > $(1)/held/route.log
+	grep -h "FLW-121\|DRT-0199\|Total wire length = " $(1)/held/route.log
+	python3 flow/splice_nets.py --base $(1)/placed.def --routed $(1)/held/routed.def --nets $(1)/$(2) \
+	  --out $(1)/routed.def
+endef
+
+spare-route: $(SPARE_RESULTS)/5_route.odb
+
+$(SPARE_RESULTS)/5_route.odb: $(SPARE_RESULTS)/spare_2_place.odb $(STAMPS)/spare_route.sha
+	$(call held_route,$(SPARE_DIR),tie_nets.txt)
+	ROUTED_DEF=$(CURDIR)/$(SPARE_DIR)/routed.def DB_OUT=spare_3_route.odb \
+	  $(SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_def_load.tcl RUN_LOG_NAME_STEM=spare_route
+	cp $(SPARE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/5_route.sdc
+	cp $(SPARE_RESULTS)/spare_3_route.odb $@
+
+# The flow's own finish: final report with extraction, and the merged GDS
+spare-gds: $(SPARE_RESULTS)/6_final.gds
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(SPARE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(SPARE_DIR)/timing
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(SPARE_RESULTS)/6_final.def SPEF=$(SPARE_DIR)/timing/final.spef \
+	  $(EXTRACT) > $(SPARE_DIR)/timing/final_extract.log
+	$(MAKE) --no-print-directory spare-timing
+
+# Timing of the layout in both modes at both corners
+spare-timing:
+	$(call stage_timing,spare_final,$(SPARE_RESULTS)/6_final.odb,$(SPARE_DIR)/timing/final.spef)
+
+# ============================================================================
+# Spare cells: sign-off of the new base
+# ============================================================================
+
+SPARE_SIGNOFF_OUT := $(BUILD)/signoff/vpu_spare
+
+# The own checks and simulations read the layout with spares. The scan
+# chains are release 1.2's.
+SPARE_CHECK_VARS := FINAL_DEF=$(SPARE_RESULTS)/6_final.def FINAL_GDS=$(SPARE_RESULTS)/6_final.gds \
+  FINAL_SPEF=$(SPARE_DIR)/timing/final.spef POWER_TABLE=$(SPARE_SIGNOFF_OUT)/power/instances.tsv \
+  PLACED_DEF=$(SPARE_RESULTS)/6_final.def OWN_CHECKS_LOG=$(SPARE_DIR)/own_checks \
+  SIM_CHECKS_DIR=$(SPARE_DIR)/sim_checks SCAN_CHAIN_LIST=$(SPARE_DIR)/scan_chains.txt
+
+.PHONY: signoff-spare equivalence-spare check-spares
+
+# vpu_spare is a base and is not shipped, so it has no hand-off views
+signoff-spare: $(SPARE_RESULTS)/6_final.gds
+	@failed=0; \
+	signoff run signoff/vpu_spare.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_OUT) || failed=1; \
+	for step in $(OWN_FINAL_CHECKS) check-spares; do \
+	  $(MAKE) --no-print-directory $$step $(SPARE_CHECK_VARS) || { echo "signoff-spare: $$step FAILED"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(SPARE_RESULTS)/6_final.v $(SPARE_CHECK_VARS) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory equivalence-spare || { echo "signoff-spare: equivalence FAILED"; failed=1; }; \
+	test $$failed -eq 0
+
+# The layout's netlist against release 1.2's patched RTL
+equivalence-spare: $(SPARE_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
+	$(call equivalence_run,$(SPARE_DIR)/equiv,$(SPARE_RESULTS)/6_final.v,$(ECO1_SYNTH)/hints,$(ECO1_RTL))
+
+# ============================================================================
+# Engineering change 2: the change in metal on the spare-cell layout
+# ============================================================================
+
+# The flow's finish runs in a variant of its own. The spare-cell layout's
+# final DEF is the start that sign-off compares with.
+ECO2_VARIANT := eco2
+ECO2_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(ECO2_VARIANT)
+ECO2_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(ECO2_VARIANT)
+ECO2_START   := $(ECO2_DIR)/start
+ECO2_ORFS    := $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT)
+ECO2_LIBS    := $(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*)) \
+  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib*)
+
+.PHONY: eco2-start eco2-plan eco2-edit eco2-route eco2-gds eco2-timing
+
+eco2-start: $(ECO2_RESULTS)/eco2_1_start.odb
+
+$(ECO2_RESULTS)/eco2_1_start.odb: $(SPARE_RESULTS)/6_final.gds
+	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_START)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_START)
+	cp $(SPARE_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_final.sdc
+	cp $(SPARE_RESULTS)/6_final.def $(ECO2_START)/vpu.def
+	cp $(SPARE_RESULTS)/6_final.v $(ECO2_START)/vpu.v
+	cp $(SPARE_DIR)/scan_chains.txt $(ECO2_DIR)/scan_chains.txt
+	cp $(SPARE_RESULTS)/6_final.odb $@
+
+# The changed registers and their corrections with the nearest spares, from
+# the patched synthesis against the layout's netlist
+eco2-plan: $(ECO2_DIR)/edits.tcl
+
+$(ECO2_DIR)/edits.tcl: $(ECO2_SYNTH)/vpu.v $(ECO2_RESULTS)/eco2_1_start.odb flow/eco2_plan.py
+	python3 flow/eco2_plan.py --patched $(ECO2_SYNTH)/vpu.v --layout $(ECO2_START)/vpu.v \
+	  --def $(ECO2_START)/vpu.def --liberty $(ECO2_LIBS) --out-tcl $@.new --out-nets $(ECO2_DIR)/nets.txt \
+	  --out-used $(ECO2_DIR)/used.txt --report $(ECO2_DIR)/changes.tsv | tee $(ECO2_DIR)/plan.log
+	mv $@.new $@
+
+# The connections changed on the database, no cell added, moved or resized
+STAGE_INPUTS_eco2_edit := flow/eco2_edit.tcl
+
+eco2-edit: $(ECO2_RESULTS)/eco2_2_edit.odb
+
+$(ECO2_RESULTS)/eco2_2_edit.odb: $(ECO2_DIR)/edits.tcl $(STAMPS)/eco2_edit.sha
+	ECO2_EDITS=$(CURDIR)/$(ECO2_DIR)/edits.tcl ECO2_DEF=$(CURDIR)/$(ECO2_DIR)/placed.def \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2_edit.tcl RUN_LOG_NAME_STEM=eco2_edit
+	grep -h "ECO2: " $(ECO2_LOGS)/eco2_edit.log
+
+# The change's nets on M2 to M4 with every other net held, spliced in
+eco2-route: $(ECO2_RESULTS)/5_route.odb
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_RESULTS)/eco2_2_edit.odb $(STAMPS)/spare_route.sha
+	$(call held_route,$(ECO2_DIR),nets.txt)
+	ROUTED_DEF=$(CURDIR)/$(ECO2_DIR)/routed.def DB_OUT=eco2_3_route.odb \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_def_load.tcl RUN_LOG_NAME_STEM=eco2_route
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO2_RESULTS)/5_route.sdc
+	cp $(ECO2_RESULTS)/eco2_3_route.odb $@
+
+eco2-gds: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ECO2_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO2_DIR)/timing
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(ECO2_RESULTS)/6_final.def SPEF=$(ECO2_DIR)/timing/final.spef \
+	  $(EXTRACT) > $(ECO2_DIR)/timing/final_extract.log
+	$(MAKE) --no-print-directory eco2-timing
+
+eco2-timing:
+	$(call stage_timing,eco2_final,$(ECO2_RESULTS)/6_final.odb,$(ECO2_DIR)/timing/final.spef)
+
+# ============================================================================
+# Engineering change 2: sign-off and release 1.4's views
+# ============================================================================
+
+ECO2_SIGNOFF_OUT := $(BUILD)/signoff/vpu_eco2
+
+ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_RESULTS)/6_final.def FINAL_GDS=$(ECO2_RESULTS)/6_final.gds \
+  FINAL_SPEF=$(ECO2_DIR)/timing/final.spef POWER_TABLE=$(ECO2_SIGNOFF_OUT)/power/instances.tsv \
+  PLACED_DEF=$(ECO2_RESULTS)/6_final.def OWN_CHECKS_LOG=$(ECO2_DIR)/own_checks \
+  SIM_CHECKS_DIR=$(ECO2_DIR)/sim_checks SCAN_CHAIN_LIST=$(ECO2_DIR)/scan_chains.txt \
+  SPARES_USED=$(ECO2_DIR)/used.txt
+ECO2_VIEW_VARS := VIEWS_RESULTS=$(ECO2_RESULTS) VIEWS_DIR=$(BUILD)/views_eco2 \
+  VIEWS_WORK=$(BUILD)/views_eco2_work VIEWS_RECORD=$(ECO2_SIGNOFF_OUT)/report.json
+
+.PHONY: signoff-eco2 equivalence-eco2
+
+# Release 1.4's hand-off views are the change's
+signoff-eco2: $(ECO2_RESULTS)/6_final.gds
+	@failed=0; \
+	signoff run signoff/vpu_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || failed=1; \
+	for step in $(OWN_FINAL_CHECKS) check-spares; do \
+	  $(MAKE) --no-print-directory $$step $(ECO2_CHECK_VARS) || { echo "signoff-eco2: $$step FAILED"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO2_RTL)" $(ECO2_CHECK_VARS) || failed=1; \
+	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(ECO2_RESULTS)/6_final.v $(ECO2_CHECK_VARS) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory equivalence-eco2 || { echo "signoff-eco2: equivalence FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory views $(ECO2_VIEW_VARS) || { echo "signoff-eco2: views FAILED"; failed=1; }; \
+	test $$failed -eq 0
+
+# The changed layout's netlist against change 2's patched RTL
+equivalence-eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH)/vpu.v
+	$(call equivalence_run,$(ECO2_DIR)/equiv,$(ECO2_RESULTS)/6_final.v,$(ECO2_SYNTH)/hints,$(ECO2_RTL))
 
 # ============================================================================
 # Cleaning
