@@ -1066,6 +1066,21 @@ signoff-spare: $(SPARE_RESULTS)/6_final.gds
 equivalence-spare: $(SPARE_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
 	$(call equivalence_run,$(SPARE_DIR)/equiv,$(SPARE_RESULTS)/6_final.v,$(ECO1_SYNTH)/hints,$(ECO1_RTL))
 
+# Picture of the layout with the spare clusters marked, for the run records;
+# on change 2's layout the spares that it used are marked apart
+SPARE_PICTURE_LEFS := $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef
+
+.PHONY: spare-picture eco2-picture
+
+spare-picture: $(SPARE_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/spare_picture.py --def $(SPARE_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	  --out $(SPARE_DIR)/spare_final.png
+
+eco2-picture: $(ECO2_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	  --used $(ECO2_DIR)/used.txt --out $(ECO2_DIR)/eco2_final.png
+
 # ============================================================================
 # Engineering change 2: the change in metal on the spare-cell layout
 # ============================================================================
@@ -1078,7 +1093,7 @@ ECO2_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(ECO2_VARIANT)
 ECO2_START   := $(ECO2_DIR)/start
 ECO2_ORFS    := $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT)
 ECO2_LIBS    := $(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*)) \
-  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib*)
+  $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib*) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
 .PHONY: eco2-start eco2-plan eco2-edit eco2-route eco2-gds eco2-timing
 
@@ -1199,7 +1214,8 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
   check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift \
-  model-test-eco1 check-function-eco1 check-floorplan-selftest-g900 check-function-g900
+  model-test-eco1 check-function-eco1 check-floorplan-selftest-g900 check-function-g900 \
+  model-test-eco2 check-function-eco2
 
 .PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest \
   check-floorplan-selftest-g900
