@@ -388,6 +388,17 @@ def centre(design, masters, name):
     return x / design.units + width / 2, y / design.units + height / 2
 
 
+def nearest_distances(points, targets):
+    distance = numpy.empty(len(points))
+    nearest = numpy.empty(len(points), dtype=int)
+    for start in range(0, len(points), 8192):
+        chunk = points[start:start + 8192]
+        squared = ((chunk[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)
+        nearest[start:start + 8192] = squared.argmin(axis=1)
+        distance[start:start + 8192] = numpy.sqrt(squared.min(axis=1))
+    return distance, nearest
+
+
 def check_distance(design, masters, spares, used, limit, faults):
     groups = Counter()
     cells = []
@@ -401,39 +412,43 @@ def check_distance(design, masters, spares, used, limit, faults):
         if group == "standard":
             cells.append(name)
     left_out = ", ".join(f"{count} {group}" for group, count in sorted(groups.items()) if group != "standard")
-    print(f"distance from each standard cell's centre to the centre of the nearest unused spare of each type, "
+    print(f"distance from each standard cell's centre to the centre of the nearest spare of each type, "
           f"in a straight line: {len(cells)} cells, left out {left_out or 'none'}")
     if not cells:
         faults.append("no standard cell to measure from")
         return
     points = numpy.array([centre(design, masters, name) for name in cells])
 
-    print(f"{'type':<22} {'spares':>6} {'worst um':>9} {'limit um':>9} {'over':>6}  "
-          f"{'cell':<40} {'nearest spare':<18} result")
-    for master in MIX:
-        if master == TIE_MASTER:
-            continue
-        names = sorted(name for name, (kind, _) in spares.items() if kind == master and name not in used)
-        if not names:
-            print(f"{master:<22} {0:>6} {'-':>9} {limit:>9.1f} {len(cells):>6}  {'-':<40} {'-':<18} FAIL")
-            faults.append(f"{master} has no unused spare to measure to")
-            continue
-        targets = numpy.array([centre(design, masters, name) for name in names])
-        distance = numpy.empty(len(points))
-        nearest = numpy.empty(len(points), dtype=int)
-        for start in range(0, len(points), 8192):
-            chunk = points[start:start + 8192]
-            squared = ((chunk[:, None, :] - targets[None, :, :]) ** 2).sum(axis=2)
-            nearest[start:start + 8192] = squared.argmin(axis=1)
-            distance[start:start + 8192] = numpy.sqrt(squared.min(axis=1))
-        worst = int(distance.argmax())
-        over = int((distance > limit).sum())
-        verdict = "FAIL" if over else "pass"
-        print(f"{master:<22} {len(names):>6} {distance[worst]:>9.2f} {limit:>9.1f} {over:>6}  "
-              f"{cells[worst]:<40} {names[nearest[worst]]:<18} {verdict}")
-        if over:
-            faults.append(f"{master} is {distance[worst]:.2f} um from {cells[worst]}, over {limit:.1f} um "
-                          f"({over} of {len(cells)} cells over)")
+    # The grid as placed is judged, used spares included. After a change the
+    # reach of the spares still free is printed beside it and not judged.
+    tables = [("every spare", False, True)]
+    if used:
+        tables.append(("unused spares, not judged", True, False))
+    for title, free_only, judged in tables:
+        print(f"{title}:")
+        print(f"{'type':<22} {'spares':>6} {'worst um':>9} {'limit um':>9} {'over':>6}  "
+              f"{'cell':<40} {'nearest spare':<18} result")
+        for master in MIX:
+            if master == TIE_MASTER:
+                continue
+            names = sorted(name for name, (kind, _) in spares.items()
+                           if kind == master and not (free_only and name in used))
+            if not names:
+                print(f"{master:<22} {0:>6} {'-':>9} {limit:>9.1f} {len(cells):>6}  {'-':<40} {'-':<18} "
+                      f"{'FAIL' if judged else '-'}")
+                if judged:
+                    faults.append(f"{master} has no spare to measure to")
+                continue
+            targets = numpy.array([centre(design, masters, name) for name in names])
+            distance, nearest = nearest_distances(points, targets)
+            worst = int(distance.argmax())
+            over = int((distance > limit).sum())
+            verdict = ("FAIL" if over else "pass") if judged else "-"
+            print(f"{master:<22} {len(names):>6} {distance[worst]:>9.2f} {limit:>9.1f} {over:>6}  "
+                  f"{cells[worst]:<40} {names[nearest[worst]]:<18} {verdict}")
+            if over and judged:
+                faults.append(f"{master} is {distance[worst]:.2f} um from {cells[worst]}, over {limit:.1f} um "
+                              f"({over} of {len(cells)} cells over)")
 
 
 # ----------------------------------------------------------------------------
