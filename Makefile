@@ -589,6 +589,9 @@ check-own-selftest:
 	@$(call expect_miss,PLATFORM_DIR=$(KIT_PLATFORM) DESIGN_DEF=tests/cases/check_clock_tree/far_sinks.def \
 	  SPEF=tests/cases/check_clock_tree/far_sinks.spef SDC=tests/cases/check_clock_tree/far_sinks.sdc \
 	  openroad -no_splash -exit scripts/check_clock_tree.tcl,clock_tree,"core_clk skew 507.1 ps is over 80 ps")
+	@$(call expect_miss,python3 scripts/check_mask_changes.py --before tests/cases/check_mask_changes/before.txt \
+	  --after tests/cases/check_mask_changes/after.txt --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt \
+	  --allowed M2 M3 M4 V1 V2 V3,mask_changes,"FAIL masks: M1 (19/0) and M5 (50/0) changed and may not")
 	@$(call expect_miss,python3 scripts/check_spares.py --def tests/cases/check_spares/short_cluster.def \
 	  --lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,spares,"FAIL spares: spare inputs not tied low: 1 of 48")
 	@echo "own checks reject their bad cases"
@@ -1074,11 +1077,11 @@ SPARE_PICTURE_LEFS := $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1
 .PHONY: spare-picture eco2-picture
 
 spare-picture: $(SPARE_RESULTS)/6_final.gds
-	$(PYTHON_EXE) flow/spare_picture.py --def $(SPARE_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	python3 flow/spare_picture.py --def $(SPARE_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
 	  --out $(SPARE_DIR)/spare_final.png
 
 eco2-picture: $(ECO2_RESULTS)/6_final.gds
-	$(PYTHON_EXE) flow/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	python3 flow/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
 	  --used $(ECO2_DIR)/used.txt --out $(ECO2_DIR)/eco2_final.png
 
 # ============================================================================
@@ -1170,7 +1173,7 @@ ECO2_VIEW_VARS := VIEWS_RESULTS=$(ECO2_RESULTS) VIEWS_DIR=$(BUILD)/views_eco2 \
 signoff-eco2: $(ECO2_RESULTS)/6_final.gds
 	@failed=0; \
 	signoff run signoff/vpu_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || failed=1; \
-	for step in $(OWN_FINAL_CHECKS) check-spares; do \
+	for step in $(OWN_FINAL_CHECKS) check-spares check-mask-changes; do \
 	  $(MAKE) --no-print-directory $$step $(ECO2_CHECK_VARS) || { echo "signoff-eco2: $$step FAILED"; failed=1; }; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO2_RTL)" $(ECO2_CHECK_VARS) || failed=1; \
@@ -1179,6 +1182,17 @@ signoff-eco2: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-eco2 || { echo "signoff-eco2: equivalence FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory views $(ECO2_VIEW_VARS) || { echo "signoff-eco2: views FAILED"; failed=1; }; \
 	test $$failed -eq 0
+
+# Every mask of the change's GDS against the spare-cell layout's, merged;
+# only M2 to M4 and V1 to V3 may differ. Sign-off's frozen layers count a
+# via by each layer that it touches, so this check reads the masks
+# themselves.
+.PHONY: check-mask-changes
+
+check-mask-changes: $(ECO2_RESULTS)/6_final.gds
+	python3 scripts/check_mask_changes.py --before $(SPARE_RESULTS)/6_final.gds \
+	  --after $(ECO2_RESULTS)/6_final.gds --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt \
+	  --allowed M2 M3 M4 V1 V2 V3
 
 # The changed layout's netlist against change 2's patched RTL
 equivalence-eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH)/vpu.v

@@ -52,11 +52,20 @@ plusargs  = ["+seed=1", "+test=enables +seed=1"]
 
 # Every cell stays as it is, fill included, and M1 and every layer from V4
 # up keep each shape. The change's wires lie on M2 to M4 and V1 to V3.
+# Sign-off counts a via by every layer that it touches, so the VIA12 vias
+# of the change's own 18 nets on the cells' M1 pins read as M1 changes.
+# Their M1 enclosures lie inside the pins, and the merged M1 of the GDS is
+# unchanged (make check-mask-changes). Those nets are listed below, as the
+# change's plan names them: the old data nets of the six flops, the reset
+# nets that the spares read, the new nets and the tie nets of the clusters
+# used.
 [frozen]
 start  = "build/eco2/start/vpu.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "engineering change 2 is made in metal with spare cells, on M2 to M4"
+except = ["_017302_", "_017303_", "_017304_", "_017587_", "_017588_", "_017589_", "net8777", "net8778",
+          "eco2_*", "spare_0_low", "spare_1_low", "spare_2_low", "spare_12_low"]
+reason = "engineering change 2 is made in metal with spare cells, on M2 to M4; its own nets' VIA12 vias land inside the cells' M1 pins"
 
 # ----------------------------------------------------------------------------
 # Own targets of the change
