@@ -15,14 +15,19 @@ from collections import namedtuple
 # Ports held in functional mode
 FUNCTIONAL_MODE = {"scan_en": 0, "test_mode": 0}
 
-# Two-input spare kinds in order of preference, and the inverter
+# Two-input spare kinds in order of preference, the inverter and the buffer
 GATE_KINDS = ["and2", "or2", "nand2", "nor2", "xor2"]
 INVERTER_KIND = "inv"
+BUFFER_KIND = "buf"
 SPARE_PATTERN = re.compile(r"^spare_(\d+)_([a-z0-9]+?)(?:_(\d+))?$")
 
 # Layers that the change may add wiring on
 ROUTE_LAYERS = {"M2", "M3", "M4"}
 ROUTE_VIAS = {"V1", "V2", "V3"}
+
+# Extra distance to the flop (um) that a buffered correction's spare may
+# take to sit nearer its buffer
+BUFFER_SLACK = 3.0
 
 
 class InputError(Exception):
@@ -779,18 +784,20 @@ def spare_forms(library, spare_masters):
     return forms
 
 
-def check_inverter(library, spare_masters):
-    master = spare_masters.get(INVERTER_KIND)
+def check_single(library, spare_masters, kind, inverts):
+    """Input and output pins of the inverter or the buffer, after checking
+    its function."""
+    master = spare_masters.get(kind)
     if master is None:
         return None
     cell = library[master]
     inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
     if len(inputs) != 1 or len(cell.functions) != 1:
-        raise InputError(f"{master}: spare {INVERTER_KIND} is not an inverter")
+        raise InputError(f"{master}: spare {kind} is not a one-input cell")
     output = next(iter(cell.functions))
     _, function = cell.function(output)
-    if function(0) & 1 != 1 or function(-1) & 1 != 0:
-        raise InputError(f"{master}: spare {INVERTER_KIND} does not invert")
+    if function(0) & 1 != int(inverts) or function(-1) & 1 != int(not inverts):
+        raise InputError(f"{master}: spare {kind} does not {'invert' if inverts else 'repeat'} its input")
     return inputs[0], output
 
 
@@ -837,6 +844,43 @@ def free_spares(layout, library):
 Choice = namedtuple("Choice", "kind name place tie distance")
 
 
+def assign_buffers(layout, changes, spares, pins):
+    """Gives each X net that two or more corrections read the free buffer
+    nearest to the net's pins, settling the shortest distance first."""
+    readers = {}
+    for change in changes:
+        readers.setdefault(change["x_def"], []).append(change)
+    shared = {net: group for net, group in readers.items() if len(group) > 1}
+    if shared and pins is None:
+        return None
+    buffers = []
+    taken = set()
+    buffered = set()
+    while len(buffers) < len(shared):
+        best = None
+        for net in shared:
+            if net in buffered:
+                continue
+            for name, place, tie in spares.get(BUFFER_KIND, []):
+                if name in taken:
+                    continue
+                distance = layout.nearest_pin(layout.nets[clean(net)], place)
+                if best is None or (distance, name) < best[:2]:
+                    best = (distance, name, net, place, tie)
+        if best is None:
+            return None
+        distance, name, net, place, tie = best
+        taken.add(name)
+        buffered.add(net)
+        label = re.sub(r"\W+", "_", clean(net).replace("]", "")).strip("_")
+        buffer = {"x_def": net, "cell": Choice(BUFFER_KIND, name, place, tie, distance),
+                  "net": f"eco2_{label}_buffered", "pins": pins, "changes": shared[net]}
+        for change in shared[net]:
+            change["buffer"] = buffer
+        buffers.append(buffer)
+    return buffers
+
+
 def assign_spares(layout, changes, spares):
     """Gives each needed cell the nearest free spare of its kind to the
     flop, settling the shortest of all such distances first."""
@@ -853,10 +897,25 @@ def assign_spares(layout, changes, spares):
                     continue
                 distance = layout.distance(place, change["place"])
                 if best is None or (distance, name) < best[:2]:
-                    best = (distance, name, slot, place, tie)
+                    best = (distance, name, slot)
         if best is None:
             return False
-        distance, name, slot, place, tie = best
+        nearest, _, slot = best
+        change, kind = slots[slot]
+
+        # A buffered correction takes the spare nearest its buffer among
+        # those within the slack of the nearest to the flop, because a few
+        # um more to the flop can save most of a cluster pitch on the
+        # buffered net.
+        buffer = change.get("buffer")
+        slack = BUFFER_SLACK if buffer else 0.0
+        candidates = []
+        for name, place, tie in spares[kind]:
+            distance = layout.distance(place, change["place"])
+            if name not in taken and distance <= nearest + slack:
+                to_buffer = layout.distance(place, buffer["cell"].place) if buffer else 0.0
+                candidates.append((to_buffer, distance, name, place, tie))
+        _, distance, name, place, tie = min(candidates)
         taken.add(name)
         chosen[slot] = (name, place, tie, distance)
     for slot, (change, kind) in enumerate(slots):
@@ -919,18 +978,38 @@ def braced(word):
     return "{" + word + "}"
 
 
-def write_tcl(path, changes):
+def write_tcl(path, changes, buffers):
     lines = [TCL_HEADER]
+    for buffer in buffers:
+        cell = buffer["cell"]
+        buffer_input, buffer_output = buffer["pins"]
+        lines.append("# " + "-" * 76)
+        lines.append(f"# {buffer['x_def']} to {len(buffer['changes'])} corrections through {cell.name}")
+        lines.append("# " + "-" * 76)
+        lines.append("")
+        lines.append(f"set x        [eco2_net $block {braced(buffer['x_def'])}]")
+        lines.append(f"set buffer   [eco2_inst $block {braced(cell.name)}]")
+        lines.append(f"set buffered [eco2_new_net $block {buffer['net']}]")
+        lines.append("")
+        lines.append("$buffer setDoNotTouch 0")
+        lines.append(f"eco2_move $buffer {buffer_input} {braced(cell.tie)} $x")
+        lines.append(f"eco2_move $buffer {buffer_output} {{}} $buffered")
+        lines.append("$buffer setDoNotTouch 1")
+        lines.append("")
+
     for change in changes:
         flop = change["flop_def"]
         form = change["form"]
+        buffer = change.get("buffer")
+        x_net = buffer["net"] if buffer else change["x_def"]
+        through = f" through {buffer['cell'].name}" if buffer else ""
         lines.append("# " + "-" * 76)
-        lines.append(f"# {change['register']}: D = {form.text()}, X = {change['x_def']}")
+        lines.append(f"# {change['register']}: D = {form.text()}, X = {change['x_def']}{through}")
         lines.append("# " + "-" * 76)
         lines.append("")
         lines.append(f"set flop     [eco2_inst $block {braced(flop)}]")
         lines.append(f"set old_d    [eco2_net $block {braced(change['old_def'])}]")
-        lines.append(f"set x        [eco2_net $block {braced(change['x_def'])}]")
+        lines.append(f"set x        [eco2_net $block {braced(x_net)}]")
         gate = change["spares"][0]
         inverter = change["spares"][1] if len(change["spares"]) > 1 else None
         lines.append(f"set gate     [eco2_inst $block {braced(gate.name)}]")
@@ -959,8 +1038,9 @@ def write_tcl(path, changes):
         for spare in spares:
             lines.append(f"{spare} setDoNotTouch 1")
         lines.append("")
+    cells = sum(len(change["spares"]) for change in changes) + len(buffers)
     lines.append(f'utl::info FLW 1305 "ECO2: {len(changes)} registers corrected '
-                 f'with {sum(len(change["spares"]) for change in changes)} spare cells."')
+                 f'with {cells} spare cells, {len(buffers)} of them buffers."')
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -972,12 +1052,20 @@ def write_lines(path, lines):
 
 def write_report(path, changes, layout):
     columns = ["register", "x_um", "y_um", "old_d_net", "function", "x_net", "x_layers",
-               "x_distance_um", "spares", "spare_places_um", "spare_distances_um", "new_nets"]
+               "x_distance_um", "spares", "spare_places_um", "spare_distances_um", "new_nets",
+               "buffer", "buffer_place_um", "buffer_x_distance_um", "buffer_nets"]
     rows = ["\t".join(columns)]
     for change in changes:
         x, y = change["place"]
         spares = change["spares"]
         scale = layout.units
+        buffer = change.get("buffer")
+        if buffer:
+            cell = buffer["cell"]
+            buffer_columns = [cell.name, f"({cell.place[0] / scale:.3f} {cell.place[1] / scale:.3f})",
+                              f"{cell.distance:.3f}", f"{buffer['x_def']},{buffer['net']}"]
+        else:
+            buffer_columns = ["-"] * 4
         rows.append("\t".join([
             change["register"],
             f"{x / scale:.3f}", f"{y / scale:.3f}",
@@ -990,6 +1078,7 @@ def write_report(path, changes, layout):
             ",".join(f"({spare.place[0] / scale:.3f} {spare.place[1] / scale:.3f})" for spare in spares),
             ",".join(f"{spare.distance:.3f}" for spare in spares),
             ",".join([change["new_net"]] + ([change["inverted_net"]] if len(spares) > 1 else [])),
+            *buffer_columns,
         ]))
     write_lines(path, rows)
 
@@ -1073,10 +1162,12 @@ def plan(args):
 
     # Spares and the forms they can build
     spares, spare_masters = free_spares(layout, library)
-    inverter_pins = check_inverter(library, spare_masters)
+    inverter_pins = check_single(library, spare_masters, INVERTER_KIND, True)
+    # The buffer repeats X, so each proof over X holds for the buffered net
+    buffer_pins = check_single(library, spare_masters, BUFFER_KIND, False)
     forms = spare_forms(library, spare_masters)
     print("eco2_plan: free spares " + ", ".join(f"{kind} {len(spares.get(kind, []))}"
-                                                for kind in GATE_KINDS + [INVERTER_KIND]))
+                                                for kind in GATE_KINDS + [INVERTER_KIND, BUFFER_KIND]))
 
     # Nets that may serve as X
     excluded = set()
@@ -1153,6 +1244,12 @@ def plan(args):
             "too_large": too_large, "care": best["care"], "inputs": best["inputs"],
         })
 
+    # One buffer on each X net that several corrections read, so that the
+    # net gains a single input near its own pins
+    buffers = assign_buffers(layout, changes, spares, buffer_pins)
+    if buffers is None:
+        buffers = []
+        failures.append("too few free spare buffers for the shared X nets")
     if changes and not assign_spares(layout, changes, spares):
         failures.append("too few free spare cells of the needed kinds")
 
@@ -1163,22 +1260,38 @@ def plan(args):
 
     # Edits, nets, spares and report
     nets = []
+    for buffer in buffers:
+        nets += [buffer["x_def"], buffer["net"], buffer["cell"].tie]
     for change in changes:
         nets += [change["old_def"], change["x_def"], change["new_net"]]
         if len(change["spares"]) > 1:
             nets.append(change["inverted_net"])
         nets += [spare.tie for spare in change["spares"]]
     nets = list(dict.fromkeys(nets))
-    write_tcl(args.out_tcl, changes)
+    used = [buffer["cell"].name for buffer in buffers]
+    used += [spare.name for change in changes for spare in change["spares"]]
+    write_tcl(args.out_tcl, changes, buffers)
     write_lines(args.out_nets, nets)
-    write_lines(args.out_used, [spare.name for change in changes for spare in change["spares"]])
+    write_lines(args.out_used, used)
     write_report(args.report, changes, layout)
 
-    print(f"eco2_plan: {len(changes)} corrections, {len(nets)} nets touched "
+    print(f"eco2_plan: {len(changes)} corrections and {len(buffers)} buffers, {len(nets)} nets touched "
           f"({time.time() - start:.1f} s)")
+    scale = layout.units
+    for buffer in buffers:
+        cell = buffer["cell"]
+        print(f"  {buffer['x_def']}: {cell.name} at ({cell.place[0] / scale:.3f} {cell.place[1] / scale:.3f}), "
+              f"{cell.distance:.1f} um from the net's nearest pin\n"
+              f"    drives {buffer['net']} to {len(buffer['changes'])} corrections")
     for change in changes:
+        buffer = change.get("buffer")
         spare_text = ", ".join(f"{spare.name} at {spare.distance:.1f} um" for spare in change["spares"])
-        print(f"  {change['register']}: D = {change['form'].text()}, X = {change['x_def']}\n"
+        through = ""
+        if buffer:
+            through = f" through {buffer['cell'].name}"
+            spare_text += (f", {layout.distance(change['spares'][0].place, buffer['cell'].place):.1f} um "
+                           f"from the buffer")
+        print(f"  {change['register']}: D = {change['form'].text()}, X = {change['x_def']}{through}\n"
               f"    X on {change['x_layers']}, its nearest pin {change['x_distance']:.1f} um away, "
               f"fixed on {change['care']} of {args.vectors} vectors\n"
               f"    proved on all {1 << change['inputs']} values of {change['inputs']} cut points; "
