@@ -1069,20 +1069,16 @@ signoff-spare: $(SPARE_RESULTS)/6_final.gds
 equivalence-spare: $(SPARE_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
 	$(call equivalence_run,$(SPARE_DIR)/equiv,$(SPARE_RESULTS)/6_final.v,$(ECO1_SYNTH)/hints,$(ECO1_RTL))
 
-# Picture of the layout with the spare clusters marked, for the run records;
-# on change 2's layout the spares that it used are marked apart
+# Picture of the layout with the spare clusters marked, for the run records
 SPARE_PICTURE_LEFS := $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: spare-picture eco2-picture
+.PHONY: spare-picture
 
 spare-picture: $(SPARE_RESULTS)/6_final.gds
 	python3 flow/spare_picture.py --def $(SPARE_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
 	  --out $(SPARE_DIR)/spare_final.png
 
-eco2-picture: $(ECO2_RESULTS)/6_final.gds
-	python3 flow/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
-	  --used $(ECO2_DIR)/used.txt --out $(ECO2_DIR)/eco2_final.png
 
 # ============================================================================
 # Engineering change 2: the change in metal on the spare-cell layout
@@ -1152,6 +1148,13 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb $(STAMPS)/final.sha
 
 eco2-timing:
 	$(call stage_timing,eco2_final,$(ECO2_RESULTS)/6_final.odb,$(ECO2_DIR)/timing/final.spef)
+
+# The spare-cell picture with the spares that the change used marked apart
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_RESULTS)/6_final.gds
+	python3 flow/spare_picture.py --def $(ECO2_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	  --used $(ECO2_DIR)/used.txt --out $(ECO2_DIR)/eco2_final.png
 
 # ============================================================================
 # Engineering change 2: sign-off and release 1.4's views
