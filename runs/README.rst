@@ -38,6 +38,8 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 21    b72e4bd   grade 900, placement       +37.0      0       -11.8     n/a       n/a     209.0 x 104.5   ``21_g900_first_placement.rst``
 22    b72e4bd   grade 900, sign-off PASS   +43.7      0       +7.20     171       0       209.0 x 104.5   ``22_g900_first_layout.rst``
 23    29412cb   make signoff, release      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``23_release_1_3.rst``
+24    c97d425   spares, sign-off PASS      +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``24_spare_cells.rst``
+25    ec2ad58   change 2, sign-off PASS    +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``25_eco2.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -68,5 +70,8 @@ judged at commit 319cb1a. Run 23 is release 1.3: ``make signoff`` built
 releases 1.1 and 1.2 byte for byte and the grade, and ended SIGNOFF PASS
 for all three configurations, and so did the three release runs; its slack
 is that of release 1.2's layout, and the grade's is run 22's, whose layout
-it rebuilt byte for byte. Overflow is the global route's, counted against the capacity less the 25%
-adjustment (run 02, section 2). DRC counts the judged markers.
+it rebuilt byte for byte. Run 24 is the spare-cell base and run 25
+engineering change 2 on it, whose slack is sign-off's. Their nets are routed
+with every other net held, so they have no global route of their own
+(held). Overflow is the global route's, counted against the capacity less
+the 25% adjustment (run 02, section 2). DRC counts the judged markers.

@@ -47,6 +47,31 @@ vpu_eco1,setup_slack_ns,0.105907
 vpu_eco1,synth_cells,42820
 vpu_eco1,timed_endpoints,47768
 vpu_eco1,wire_length_um,693746
+vpu_eco2,bench_cycles,6253
+vpu_eco2,bench_lookup_to_early_write_cycles,3
+vpu_eco2,bench_lookups_per_cycle,4
+vpu_eco2,bench_offered_edges,5915
+vpu_eco2,bench_queue_full_drops,2469
+vpu_eco2,bench_unoffered_edges,79
+vpu_eco2,bench_validation_loss_per_squash,5.972
+vpu_eco2,bench_validations_per_cycle,3
+vpu_eco2,bench_validations_per_window_cycle,2.964
+vpu_eco2,bench_workload_unmatched_counted,230
+vpu_eco2,bench_workload_validations_counted,17185
+vpu_eco2,bench_writeback_to_flush_cycles,2
+vpu_eco2,cell_area_um2,9340.78
+vpu_eco2,core_area_um2,21836.3
+vpu_eco2,die_area_um2,23679.2
+vpu_eco2,excepted_endpoints,10
+vpu_eco2,exceptions,6
+vpu_eco2,hold_slack_ns,0.006583
+vpu_eco2,max_delays_ns,1.25
+vpu_eco2,period_ns,1.25
+vpu_eco2,power_mw,69.0847
+vpu_eco2,setup_slack_ns,0.105911
+vpu_eco2,synth_cells,42816
+vpu_eco2,timed_endpoints,47768
+vpu_eco2,wire_length_um,694401
 vpu_g900,bench_cycles,6253
 vpu_g900,bench_lookup_to_early_write_cycles,3
 vpu_g900,bench_lookups_per_cycle,4
@@ -72,3 +97,28 @@ vpu_g900,setup_slack_ns,0.043676
 vpu_g900,synth_cells,42810
 vpu_g900,timed_endpoints,47765
 vpu_g900,wire_length_um,663417
+vpu_spare,bench_cycles,6253
+vpu_spare,bench_lookup_to_early_write_cycles,3
+vpu_spare,bench_lookups_per_cycle,4
+vpu_spare,bench_offered_edges,5886
+vpu_spare,bench_queue_full_drops,2455
+vpu_spare,bench_unoffered_edges,108
+vpu_spare,bench_validation_loss_per_squash,6.636
+vpu_spare,bench_validations_per_cycle,3
+vpu_spare,bench_validations_per_window_cycle,2.951
+vpu_spare,bench_workload_unmatched_counted,294
+vpu_spare,bench_workload_validations_counted,17114
+vpu_spare,bench_writeback_to_flush_cycles,2
+vpu_spare,cell_area_um2,9340.78
+vpu_spare,core_area_um2,21836.3
+vpu_spare,die_area_um2,23679.2
+vpu_spare,excepted_endpoints,10
+vpu_spare,exceptions,6
+vpu_spare,hold_slack_ns,0.006584
+vpu_spare,max_delays_ns,1.25
+vpu_spare,period_ns,1.25
+vpu_spare,power_mw,68.9976
+vpu_spare,setup_slack_ns,0.105911
+vpu_spare,synth_cells,42820
+vpu_spare,timed_endpoints,47768
+vpu_spare,wire_length_um,694095
