@@ -350,3 +350,66 @@ with the utilization, moved, mirrored, renamed and missing macro messages
 that CI expects. The whole sign-off run of the grade's first layout (run
 22) passed the frozen and ``sdc`` checks, and the floorplan check with the
 macro places passed in the same ``make signoff-g900``.
+
+6 Spare cells and engineering change 2
+======================================
+
+Release 1.4 adds spare cells to release 1.2's routed layout and then makes
+engineering change 2, the THRESH reset of 0x00000404, on that layout in
+metal alone (VPU architecture plan, sections 17 and 18). The fifth review
+read the requirements, the plan with those sections and the block as built,
+and worked the change's patches, the spare mix, the routing of the tie and
+change nets and the hand-off through the build. Its findings are listed
+below with their fixes and the runs that cover them.
+
+=====  ========  ==============================  ==============================  ================================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ================================
+DR-30  serious   Change 2's patches placed in    Change 2's patches stand in     Release run 26: releases 1.2
+                 ``eco/`` are picked up by the   ``eco/change2/`` and are        and 1.3 rebuilt with run 23's
+                 Makefile's ``eco/*.patch``,     applied after ``eco/*.patch``   final DEFs, and ``vpu_eco1``
+                 which builds release 1.2's and  only for the change-2 copy.     and ``vpu_g900`` passed
+                 the grade's copies. Release     Releases 1.2 and 1.3 keep       ``equiv``; the change-2 copy's
+                 1.2's ``files.synth`` then      reading ``eco/*.patch``.        bench reads 0x00000404 after
+                 resets THRESH to 0x404 while                                    reset (``check-function-eco2``
+                 its layout keeps 0x303, and                                     in CI)
+                 release 1.3 is laid out again.
+DR-31  serious   A spare flop with its clock     The mix holds no flop. A        Spare check of run 24 (13 cell
+                 and data tied fails the clock   change that needs a register    types per cluster, none a
+                 tree check, the scan group of   needs base masks.               flop); sign-off's ``clocks``
+                 the floorplan check and the                                     and the own clock tree, scan
+                 scan shift check, and a flop                                    shift and floorplan checks on
+                 clocked later by a metal                                        ``vpu_spare`` (run 24)
+                 change sits outside every
+                 chain.
+DR-32  serious   Routed as change 1 was, the     The change's nets are routed    ``vpu_eco2`` in run 25: frozen
+                 router moves untouched          with every other net held as    ``base_layers`` and ``layers``
+                 neighbours and clock trunks     special wiring, on M2 to M4     (V4 to M7; M1 with the
+                 (about 270 nets in change 1),   only, and spliced into the      change's own nets excepted)
+                 so ``[frozen] layers`` fails    database.                       unchanged, ``nets_rerouted``
+                 on V4 to M7, and so does a                                      20 against a bound of 20, and
+                 bound on nets rerouted from                                     the mask check (only M2 to M4
+                 the change's own nets.                                          and V1 to V3 differ in the GDS)
+DR-33  serious   Tie nets routed incrementally   The tie nets are routed the     ``vpu_spare`` in run 24:
+                 move neighbours near the macro  same way, so no release wire    ``nets_rerouted`` 57 (the tie
+                 inputs, where FF hold has       moves and no hold repair        nets), frozen ``netlist``,
+                 6.6 ps of margin, and a hold    follows. A run that loses       ``placement`` and
+                 ECO then adds cells outside     timing fails, and the next      ``clock_tree`` unchanged,
+                 ``spare_*``.                    plans its goals again.          setup 105.9 ps and hold 6.6 ps
+                                                                                 as in release 1.2
+DR-34  minor     A 20 um pitch with about 45     Each region gets the fewest     Spare check of run 24: every
+                 clusters leaves cells in the    clusters that keep it within    type within 14.39 um of every
+                 33.6 um pin channels and the    14 um of a centre, 57 in all,   standard cell (limit 15 um);
+                 band about 17.5 um from a       and the goal on cells added     ``cells_added`` 741 against
+                 cluster.                        comes from that grid.           741
+DR-35  minor     A non-inverting 2:1 select      The plan states any two-input   Not exercised by a change: the
+                 needs an inverter, an AOI22     function from at most two       spare check of run 24 counts
+                 and a second inverter, so it    cells and a 2:1 select from     two inverters and an AOI22 in
+                 takes three cells, not two.     three.                          every cluster, which such a
+                                                                                 select needs
+DR-36  minor     Only change 2's layout goes on  Release 1.4's views come from   ``make signoff-eco2`` builds
+                 the die, and views of           ``vpu_eco2``; ``vpu_spare`` is  the views from ``vpu_eco2``
+                 ``vpu_spare`` would describe a  the base only.                  and passes their five checks
+                 THRESH reset of 0x303 that no                                   (run 26); no views target
+                 release-1.4 part has.                                           reads ``vpu_spare``
+=====  ========  ==============================  ==============================  ================================

@@ -457,9 +457,10 @@ Target                 Result                                       Status
 =====================  ===========================================  ============
 
 ``make signoff`` runs the release-1.1 sign-off (``make signoff-vpu``), then
-that of the changed layout (``make signoff-eco1``) and then that of speed
-grade 900 (``make signoff-g900``), each whatever the others give, and fails
-if any fails.
+that of the changed layout (``make signoff-eco1``), that of speed grade 900
+(``make signoff-g900``), that of the spare-cell base (``make
+signoff-spare``) and that of change 2 (``make signoff-eco2``), each whatever
+the others give, and fails if any fails.
 
 The grade's targets are listed below. ``g900-TARGET`` makes any target of
 the table above for the grade, in the grade's own build folder and flow
@@ -489,6 +490,31 @@ Target                          Result
 ``make check-function-g900``    lock, design, testbench, coverage and mutant
                                 checks of ``vpu_g900`` on the grade's copy, in
                                 CI
+==============================  ================================================
+
+The targets of release 1.4 are listed below.
+
+==============================  ================================================
+Target                          Result
+==============================  ================================================
+``make spare-gds``              spare clusters on release 1.2's routed layout,
+                                the tie nets routed with every release net
+                                held, and the flow's finish
+``make signoff-spare``          the whole sign-off run of ``vpu_spare``, the
+                                own checks with the spare check, the netlist
+                                simulations and the equivalence proof against
+                                release 1.2's RTL
+``make eco2-source``            the change-2 copy of the sources in
+                                ``build/eco2/src``
+``make eco2-gds``               change 2 on the spare-cell layout: the plan,
+                                the edits, the held route and the finish
+``make signoff-eco2``           the whole sign-off run of ``vpu_eco2``, the own
+                                checks, the four-state reset check on its RTL
+                                and netlist, the scan shift, the equivalence
+                                proof and release 1.4's views
+``make check-function-eco2``    lock, design, testbench, coverage and mutant
+                                checks of ``vpu_eco2`` on the change-2 copy,
+                                in CI
 ==============================  ================================================
 
 ``make risk-figures`` needs ``RISK_RUN`` set to the run's number, and reads
@@ -583,7 +609,124 @@ Release      Layout                                       Views
 The measured results of the grade are kept in the README and the run
 records, from run 21 on.
 
-15 Status
+15 Release 1.4
+==============
+
+15.1 Content
+------------
+
+Release 1.4 is release 1.2 with spare cells and one change made in metal on
+them, the THRESH reset of 0x00000404 (VPU interface specification, section
+10.1). Every other register, rule, latency, port budget and view format is
+that of release 1.2, and so are the die, core, ports, pins, pin order, macro
+places, placement of every release-1.2 cell, clock tree and power grid. The
+chip times release 1.4 with release 1.2's budgets (section 4) and its own
+views.
+
+It is built in two steps, each a configuration of its own. ``vpu_spare`` is
+release 1.2's routed layout with 57 clusters of spare cells, a base that is
+not shipped. ``vpu_eco2`` is engineering change 2 made on that base in M2 to
+M4 and V1 to V3, and is the layout that goes on the die. The VPU
+architecture plan, sections 17 and 18, derives both.
+
+15.2 Spare map
+--------------
+
+Each cluster holds two INVx2, one BUFx4, two NAND2x1, two NOR2x1, one
+AND2x2, one OR2x2, one AOI22x1, one OAI22x1, one XOR2x2 and one TIELOx1, all
+of the LVT flavour. The cells are named ``spare_<cluster>_<kind>`` (kinds
+``inv_0``, ``inv_1``, ``buf``, ``nand2_0``, ``nand2_1``, ``nor2_0``,
+``nor2_1``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``xor2`` and ``tie``),
+every input of a spare is on the tie net ``spare_<cluster>_low`` and every
+output is open. Every standard cell lies within 14.4 um of a spare of each
+type (run 24). The clusters' centres are listed below, as the spare stage
+wrote them in run 24. A cluster's cells stand within about 2 um of its
+centre, and the final DEF gives each cell's place.
+
+=======  ========  ========  =======  =======  ========  ========  =======  =======  ========  ========  =======
+Cluster  x (um)    y (um)    Region   Cluster  x (um)    y (um)    Region   Cluster  x (um)    y (um)    Region
+=======  ========  ========  =======  =======  ========  ========  =======  =======  ========  ========  =======
+0        13.8      12.4      south    19       165.8     32.9      south    38       65.5      90.7      gap
+1        32.8      12.4      south    20       184.8     32.9      south    39       94.4      72.7      gap
+2        51.8      12.4      south    21       203.8     32.9      south    40       94.4      90.7      gap
+3        70.8      12.4      south    22       13.8      53.5      south    41       123.2     72.7      gap
+4        89.8      12.4      south    23       32.8      53.5      south    42       123.2     90.7      gap
+5        108.8     12.4      south    24       51.8      53.5      south    43       152.1     72.7      gap
+6        127.8     12.4      south    25       70.8      53.5      south    44       152.1     90.7      gap
+7        146.8     12.4      south    26       89.8      53.5      south    45       181.1     72.7      gap
+8        165.8     12.4      south    27       108.8     53.5      south    46       181.1     90.7      gap
+9        184.8     12.4      south    28       127.8     53.5      south    47       204.5     72.7      channel
+10       203.8     12.4      south    29       146.8     53.5      south    48       204.5     90.7      channel
+11       13.8      32.9      south    30       165.8     53.5      south    49       17.4      103.1     band
+12       32.8      32.9      south    31       184.8     53.5      south    50       43.5      103.1     band
+13       51.8      32.9      south    32       203.8     53.5      south    51       69.6      103.1     band
+14       70.8      32.9      south    33       13.3      72.7      channel  52       95.7      103.1     band
+15       89.8      32.9      south    34       13.3      90.7      channel  53       121.9     103.1     band
+16       108.8     32.9      south    35       36.6      72.7      gap      54       148.0     103.1     band
+17       127.8     32.9      south    36       36.6      90.7      gap      55       174.1     103.1     band
+18       146.8     32.9      south    37       65.5      72.7      gap      56       200.2     103.1     band
+=======  ========  ========  =======  =======  ========  ========  =======  =======  ========  ========  =======
+
+15.3 A change in metal
+----------------------
+
+A change that needs no new register is made on the routed spare-cell
+database as follows.
+
+1. The RTL, model and testbench changes are a patch series in a folder of
+   its own under ``eco/``, applied after the earlier changes' patches to a
+   copy of the sources, which is synthesized by the project's script.
+2. The ECO script compares that synthesis with the layout's netlist,
+   register by register, finds the registers whose next state changed, and
+   writes each correction with the nearest free spares and the nets that it
+   touches (``flow/eco2_plan.py``).
+3. The connections are changed on the database (``flow/eco2_edit.tcl``),
+   and the script fails if a cell was added, removed, moved or resized.
+4. The touched nets are routed on M2 to M4 with every other net held as
+   special wiring, and spliced into the layout (``flow/held_route.tcl``,
+   ``flow/splice_nets.py``).
+5. The flow's finish extracts, times and streams the layout, and the
+   change's sign-off configuration holds M1, every layer from V4 up and
+   every base layer to the base.
+
+A change that needs a new register, or a connection that M2 to M4 cannot
+make, needs base masks or more masks, and the plan names them with the
+reason.
+
+15.4 Masks
+----------
+
+Change 2 alters the masks of M2, M3, M4, V1, V2 and V3. Every base layer,
+M1, and every layer from V4 to M7 are those of ``vpu_spare``, which sign-off
+holds in ``vpu_eco2``'s frozen table (base layers, and layers M1 and V4 to
+M7). The spare stage itself altered the base layers and M1 (the new cells)
+and M2 to M4 and V1 to V3 (the tie nets) of release 1.2.
+
+15.5 Views
+----------
+
+Release 1.4's views are built from the ``vpu_eco2`` layout. Views of
+``vpu_spare`` are not built, since they would describe a THRESH reset of
+0x00000303 that no release-1.4 part has. The views of every release are
+listed below.
+
+===========  ===========================================  ======================
+Release      Layout                                       Views
+===========  ===========================================  ======================
+1.1          ``build/flow/results/asap7/vpu/base``        ``make views`` into
+                                                          ``build/views``
+1.2          ``build/flow/results/asap7/vpu/eco1``        ``make views`` of the
+                                                          change, into
+                                                          ``build/views_eco1``
+1.3          ``build/g900/flow/results/asap7/vpu/g900``   ``make g900-views``
+                                                          into
+                                                          ``build/views_g900``
+1.4          ``build/flow/results/asap7/vpu/eco2``        ``make views`` of the
+                                                          change, into
+                                                          ``build/views_eco2``
+===========  ===========================================  ======================
+
+16 Status
 =========
 
 Release 1.3 is commit 29412cb. Its ``make signoff`` from a clean checkout

@@ -28,6 +28,11 @@ Its function is that of release 1.2, cycle for cycle at every port, so every
 rule, latency and cycle count of this document holds for it. Only the clock
 periods and the port budgets differ, and section 2.6 gives them.
 
+Release 1.4 is release 1.2 made in metal with one change, the reset value of
+THRESH (section 10.1). Both confidence thresholds reset to 4 there, and to 3
+in releases 1.1 to 1.3. Every other rule, latency and register is that of
+release 1.2.
+
 Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
 edge at which it is accepted, and edge 0 of a writeback is the edge at which it
 is captured. Other events are numbered in the same way from their own edge 0.
@@ -648,7 +653,7 @@ address, as listed below.
 Address  Name                Access      Reset         Content
 =======  ==================  ==========  ============  ======================
 0x00     CTRL                RW          0x0000000F    enables
-0x04     THRESH              RW          0x00000303    confidence thresholds
+0x04     THRESH              RW          0x00000404    confidence thresholds
 0x08     STATUS              RO          0x00000000    table walk state
 0x10     LOOKUPS             RW counter  0x00000000    accepted lookup lanes
 0x14     PREDICTIONS         RW counter  0x00000000    early writes sent
@@ -676,10 +681,15 @@ addresses were unmapped, so a read of 0x2C or 0x30 returned RDATA 0 with
 RRESP SLVERR, and a write to either changed nothing and returned BRESP
 SLVERR.
 
+THRESH resets to 0x00000404 from release 1.4. Releases 1.1, 1.2 and 1.3
+reset it to 0x00000303. Its fields, access and timing are the same in every
+release.
+
 10.2 Fields
 -----------
 
-The fields of CTRL, THRESH and STATUS are listed below.
+The fields of CTRL, THRESH and STATUS are listed below, with the reset
+values of release 1.4.
 
 ========  =====  =====================  =====  ==============================
 Register  Bits   Field                  Reset  Function
@@ -690,9 +700,9 @@ CTRL      2      ``stride_enable``      1      stride component provides and
                                                trains
 CTRL      3      ``context_enable``     1      context component provides
                                                and trains
-THRESH    2:0    ``stride_threshold``   3      least stride confidence that
+THRESH    2:0    ``stride_threshold``   4      least stride confidence that
                                                provides
-THRESH    10:8   ``context_threshold``  3      least context confidence that
+THRESH    10:8   ``context_threshold``  4      least context confidence that
                                                provides
 STATUS    0      ``walk_done``          0      the table walk has ended
 ========  =====  =====================  =====  ==============================

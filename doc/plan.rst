@@ -1245,3 +1245,256 @@ the release flow's repair does (SLVT 6.2% of the cells). The measured
 figures of the grade are kept in the targets table of the README (section
 1, Targets and results) and in the records of the grade's runs, from run 21
 onward.
+
+17 Spare cells
+==============
+
+17.1 Purpose
+------------
+
+Release 1.2 holds no spare cells, so each later change to it needs new base
+masks, as engineering change 1 did. The spare-cell stage adds clusters of
+spare gates to release 1.2's routed and filled layout, so that a small
+change can be made in metal alone (section 18). The result is a new base,
+``vpu_spare``. It keeps release 1.2's placement, clock tree and closure as
+signed off, and it is not shipped as it is.
+
+17.2 Mix
+--------
+
+A cluster holds gates of the LVT flavour, which most of the block uses. The
+mix builds any two-input function from at most two of its cells and a 2:1
+select from three (an inverter, an AOI22 and a second inverter). It is
+listed below.
+
+=========================  ===========  =========  ========
+Cell                       Master       Cluster    Block
+=========================  ===========  =========  ========
+Inverter, drive 2          INVx2        2          114
+Buffer, drive 4            BUFx4        1          57
+NAND2                      NAND2x1      2          114
+NOR2                       NOR2x1       2          114
+AND2                       AND2x2       1          57
+OR2                        OR2x2        1          57
+AOI22                      AOI22x1      1          57
+OAI22                      OAI22x1      1          57
+XOR2                       XOR2x2       1          57
+Tie-low cell               TIELOx1      1          57
+Total                                   13         741
+=========================  ===========  =========  ========
+
+The 741 cells are 1.35% of the block's cells. The mix holds no flop. A spare
+flop would have its clock tied, so the clock-tree, scan-flop and scan-shift
+checks would each need an exception for it, and a flop clocked later by a
+metal change would sit outside every scan chain (DR-31). A change that needs
+a new register therefore needs base masks, as change 1 did.
+
+Every spare input is tied low by its own cluster's tie cell, so the spares
+draw no switching power, and every spare output is left open. Spares, tie
+cells and tie nets carry the prefix ``spare_`` (cells
+``spare_<cluster>_<kind>``, tie nets ``spare_<cluster>_low``) and the cells
+are dont_touch, so that no repair step uses or removes one before an ECO
+does.
+
+17.3 Grid
+---------
+
+The clusters cover every standard-cell region. The stage finds the regions
+by query from the rows, which already stop at the macros and their halos,
+by joining row pieces of equal extent in consecutive rows. Four kinds of
+region result: the south half, the side channels west and east of the macro
+row, the gaps between macro pairs and the band above the macros. Each region
+gets the fewest clusters on an even grid that keep every point of it within
+14 um of a cluster's centre, which leaves 1 um under the spread target of
+15 um for the cells' own spread around the centre. The grid is listed
+below.
+
+==========================  ==============  =======  ========
+Region                      Size (um)       Grid     Clusters
+==========================  ==============  =======  ========
+South half                  209.0 x 61.6    11 x 3   33
+Side channels (2)           17.9 x 35.9     1 x 2    4
+Gaps between pairs (6)      8.0 x 35.9      1 x 2    12
+Band above the macros       209.0 x 7.0     8 x 1    8
+Total                                                57
+==========================  ==============  =======  ========
+
+A gap between macro pairs is 35.9 um tall, so a single cluster at its middle
+would leave its ends 18 um away, and the grid gives it two (DR-34).
+
+17.4 Placement
+--------------
+
+Each cell of a cluster goes to the free site nearest to the cluster's
+centre. A site is free where only filler and decap cells stand, outside
+every placement blockage. Filler cells are removed where a spare goes and
+the sites left over are filled again at the end. No release-1.2 cell moves.
+
+Every release wire stays in place, so a spare's input pin can only be
+reached on an M2 track that no M2 wire or via of another net crosses within
+90 nm of the pin. The stage indexes the M2 shapes of every net and takes a
+site only where each input pin of the cell, and the tie cell's output, has
+at least two such free crossings. Without this rule 18 pins of the first
+trial had no access point for the router.
+
+17.5 Tie nets
+-------------
+
+The router moves untouched neighbours and clock trunks when it routes
+incrementally, and FIXED wires do not stop it (DR-32, DR-33). The tie nets
+are therefore routed in a separate session from the placed DEF, in which
+every other net is made special wiring with its own wires and vias as
+special shapes, so that the router reads them only as obstructions. The tie
+nets are routed on M2 to M4 and V1 to V3, and only their wiring is spliced
+back into the placed DEF, from which the database is read again. No release
+wire moves, so no hold repair follows. The tie nets stay below V4, so that a
+later metal change that frees a spare reroutes them without touching V4 and
+above. The DEF carries no dont_touch, so the spares get theirs again when
+the database is read.
+
+17.6 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``vpu_spare`` starts from release 1.2's final
+DEF and keeps its ports, pins, pin order, outline, placement, clock tree
+and netlist, with the spares under ``except`` by their prefix. The layout is
+compared with release 1.2's synthesis, and the equivalence proof compares
+it with release 1.2's patched RTL. Its goals were set from the grid before
+the layout run, as listed below. Sign-off does not count filler cells.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    741     57 clusters of 13 cells, at least and at most
+``cells_removed``  0       release cells stay
+``cells_moved``    0       release cells stay
+``cells_resized``  0       release cells stay
+``nets_rerouted``  57      the tie nets, and no release net
+=================  ======  ===================================================
+
+An own check reads the final DEF and counts each spare type against the
+mix, checks that every spare input is on its cluster's tie net and every
+output open, and measures each type's largest distance from a standard
+cell's centre to the nearest spare of that type, against 15 um.
+
+18 Engineering change 2
+=======================
+
+18.1 Change
+-----------
+
+The core team raises both default confidence thresholds from 3 to 4, so
+that software that never writes THRESH sends fewer predictions that later
+fail. The change is the reset value of THRESH, from 0x00000303 to
+0x00000404. Every field, address, access rule and latency stays as in
+release 1.2. The workload's sustained figures do not depend on the
+thresholds, because every eligible lookup allocates an entry whether or not
+it is sent.
+
+The change is a series of patches in ``eco/change2/``, which ``make``
+applies to a copy of the sources after the three patches of change 1. The
+copies of releases 1.2 and 1.3 read only ``eco/*.patch``, so they keep
+their THRESH reset of 0x00000303 and build byte for byte (DR-30). The
+series is listed below.
+
+==================================  =========================================
+Patch                               Change
+==================================  =========================================
+``0001-rtl-thresh-reset.patch``     reset values of both threshold fields
+``0002-model-thresh-reset.patch``   reference model, and its tests that
+                                    trained entries to the old threshold
+``0003-tb-thresh-reset.patch``      testbench's reference state and reset
+                                    checks, and the directed runs that train
+                                    to a threshold
+==================================  =========================================
+
+The directed runs ``rules`` and ``review`` of the locked testbench train a
+PC until a component provides, so they need one more training round at the
+new threshold. The testbench passes unchanged otherwise.
+
+18.2 Registers and corrections
+------------------------------
+
+The ECO script starts from the routed ``vpu_spare`` database. It finds the
+changed registers by simulating the synthesis of the patched RTL and the
+layout's netlist side by side on 4,096 random vectors, with the same values
+at every register, input port and macro output, and comparing each
+register's next state. It finds the six THRESH flops whose reset value
+flips and no other register. Bits 0 and 1 of each field go from 1 to 0 in
+reset and bit 2 from 0 to 1.
+
+Each flop is corrected at its functional data input, combining the present
+data with the synchronous reset. For each flop the script searches the
+layout's nets for a net X such that the new data is one gate of the present
+data and X, keeps the candidates whose existing wires lie on M2 to M4 and
+proves each on every value of the registers, ports and macro outputs that
+it reads. The nearest spare of that gate type is then taken. The
+corrections are listed below.
+
+=========================  ==========================  =========  ============
+Register                   New data input              Spare      From flop
+=========================  ==========================  =========  ============
+``stride_threshold_q[0]``  AND2 of data and not reset  cluster 1  8.4 um
+``stride_threshold_q[1]``  AND2 of data and not reset  cluster 0  26.9 um
+``stride_threshold_q[2]``  OR2 of data and reset       cluster 1  7.8 um
+``context_threshold_q[0]`` AND2 of data and not reset  cluster 13 26.6 um
+``context_threshold_q[1]`` AND2 of data and not reset  cluster 2  14.8 um
+``context_threshold_q[2]`` OR2 of data and reset       cluster 2  16.4 um
+=========================  ==========================  =========  ============
+
+The inverted reset is ``net8777`` and the reset ``net8778``, both buffered
+copies of the internal reset in the reset tree, routed on M2 to M4 and
+driven by INVx1 cells whose outputs also feed the rest of the tree. A
+cluster holds one AND2, so the four AND corrections take the AND2 of four
+clusters. Taken directly, the four AND inputs and 64 um of new wire on
+``net8777`` slowed the whole tree below it, and sign-off's path from the
+reset register to ``fl_valid`` lost about 65 ps (run 25, first layout).
+Where two or more corrections read one reset net, they therefore read it
+through one spare BUFx4 from the cluster nearest to that net's pins:
+``spare_2_buf`` for ``net8777`` and ``spare_1_buf`` for ``net8778``. A
+buffered correction takes, among the spares within 3 um of the nearest one
+to its flop, the one nearest to its buffer, which moved one correction from
+cluster 12 to cluster 13. The reset nets then gain one gate input and a few
+um of wire each. The spare inputs that a correction uses leave the tie net,
+and the others stay tied. No cell is added, removed, moved or resized, and
+eight spares are used.
+
+18.3 Routing and masks
+----------------------
+
+The change's 20 nets are routed as the tie nets were (section 17.5), with
+every other net held as special wiring, on M2 to M4 and V1 to V3, and
+spliced into the database. They are the six old data nets, the two reset
+nets, the two buffered reset nets, the six new nets from the spares to the
+flops and the tie nets of the four clusters used. The masks that change 2
+alters are therefore M2, M3, M4, V1, V2 and V3. M1, every layer from V4 up
+and every base layer stay as they are, which the mask check reads from the
+merged GDS. No connection needed another layer.
+
+18.4 Frozen items and goals
+---------------------------
+
+The sign-off configuration ``vpu_eco2`` starts from ``vpu_spare``'s final
+DEF and keeps its ports, pins, pin order, outline, clock tree and base
+layers, with ``layers`` holding M1 and V4 to M7. Sign-off counts a via by
+every layer that it touches, so the VIA12 vias of the change's nets on the
+cells' M1 pins read as M1 changes, although their M1 enclosures lie inside
+the pins and the merged M1 is unchanged. The table's ``except`` therefore
+names the change's own 20 nets, and the mask check holds every layer of the
+GDS but M2 to M4 and V1 to V3 to the base. Its ``files.synth`` is the
+synthesis of the patched RTL, and the equivalence proof compares the final
+netlist with the patched RTL. Its goals were set from the script's plan
+before the whole sign-off run, as listed below.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    0       a metal change
+``cells_removed``  0       a metal change
+``cells_moved``    0       a metal change
+``cells_resized``  0       a metal change
+``nets_rerouted``  20      the change's own nets of section 18.3
+=================  ======  ===================================================
+
+Release 1.4's hand-off views are built from the ``vpu_eco2`` layout, which
+is the one that goes on the die (DR-36).

@@ -679,3 +679,47 @@ Run                     Release 1.1    Release 1.2
 ``sustained +seed=11``  6,255          6,255
 ``sustained +seed=19``  6,251          6,251
 ======================  =============  =============
+
+6 Release 1.4: THRESH reset
+===========================
+
+6.1 Testbench patch
+-------------------
+
+Engineering change 2 resets both confidence thresholds to 4. The change's
+testbench patch sets the reference state's thresholds to 4, expects
+0x00000404 where the ``reset`` run reads THRESH after a reset and after a
+test-mode reset, and adds one training round where the directed ``rules`` and
+``review`` runs train a PC until a component provides, since a component
+now provides one confidence step later. The extra bench writes THRESH
+itself before every lookup that it judges and is unchanged. The reference
+model's tests that trained rows to confidence 3 use 4, and the one that
+reads THRESH after a partial write expects 0x0704.
+
+6.2 Figures
+-----------
+
+The workload's capacity figures are those of release 1.2, since every
+eligible lookup allocates an entry whether it is sent or not. Fewer
+predictions reach the threshold, fewer of them are wrong, and the workload
+then has fewer flushes and squashes, so the window-wide figures move as
+listed below. The values are the workload run's in the whole sign-off runs
+of ``vpu_spare`` (run 24, release 1.2's copy) and ``vpu_eco2`` (run 25, the
+change-2 copy).
+
+====================================  ===========  ===========
+Figure                                Release 1.2  Release 1.4
+====================================  ===========  ===========
+Lookups per cycle                     4            4
+Validations per offered edge          3.000        3.000
+Offered edges                         5,886        5,915
+Validations per window cycle          2.951        2.964
+Predictions sent                      7,466        7,323
+Correct predictions                   7,237        7,124
+Flushes                               45           36
+Queue-full drops                      2,455        2,469
+Validations lost per squash           6.636        5.972
+``workload_validations_counted``      17,114       17,185
+``workload_unmatched_counted``        294          230
+Cycles                                6,253        6,253
+====================================  ===========  ===========
