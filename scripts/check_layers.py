@@ -21,16 +21,20 @@ def fail(text):
 # Layer map
 # ----------------------------------------------------------------------------
 
+class LayerMapError(Exception):
+    pass
+
+
 def read_layer_map(path):
     # Entries of the KLayout technology's map, such as 'M8.PIN : 80/251'
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
-        fail(f"cannot read the layer map {path}: {error}")
+        raise LayerMapError(f"cannot read the layer map {path}: {error}")
     entries = re.findall(r"'\s*([A-Za-z][A-Za-z0-9_.]*)\s*:\s*(\d+)\s*/\s*(\d+)\s*'", text)
     if not entries:
-        fail(f"no layer map entries in {path}")
+        raise LayerMapError(f"no layer map entries in {path}")
     return {(int(layer), int(datatype)): name for name, layer, datatype in entries}
 
 
@@ -86,7 +90,10 @@ def main():
     except ImportError:
         fail("the klayout Python module is missing")
 
-    names = read_layer_map(arguments.layer_map)
+    try:
+        names = read_layer_map(arguments.layer_map)
+    except LayerMapError as error:
+        fail(str(error))
     forbidden_numbers = {}
     for (layer, datatype), name in names.items():
         base = name.split(".", 1)[0]

@@ -10,6 +10,8 @@ import os
 import re
 import sys
 
+from check_layers import LayerMapError, read_layer_map
+
 SHOWN = 5
 
 
@@ -22,18 +24,6 @@ def fail(text):
 # ----------------------------------------------------------------------------
 # Layer map
 # ----------------------------------------------------------------------------
-
-def read_layer_map(path):
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        fail(f"cannot read the layer map {path}: {error}")
-    entries = re.findall(r"'\s*([A-Za-z][A-Za-z0-9_.]*)\s*:\s*(\d+)\s*/\s*(\d+)\s*'", text)
-    if not entries:
-        fail(f"no layer map entries in {path}")
-    return {(int(layer), int(datatype)): name for name, layer, datatype in entries}
-
 
 def label(key, names):
     return names.get(key, f"{key[0]}/{key[1]}")
@@ -205,7 +195,10 @@ def main():
     except ImportError:
         fail("the klayout Python module is missing")
 
-    names = read_layer_map(arguments.layer_map)
+    try:
+        names = read_layer_map(arguments.layer_map)
+    except LayerMapError as error:
+        fail(str(error))
     numbers = {name: key for key, name in names.items()}
     allowed = set()
     for entry in arguments.allowed:
