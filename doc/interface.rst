@@ -28,8 +28,8 @@ Its function is that of release 1.2, cycle for cycle at every port, so every
 rule, latency and cycle count of this document holds for it. Only the clock
 periods and the port budgets differ, and section 2.6 gives them.
 
-Release 1.4 is release 1.2 made in metal with one change, the reset value of
-THRESH (section 10.1). Both confidence thresholds reset to 4 there, and to 3
+Release 1.4 is release 1.2 with spare cells and one change made in metal,
+the reset value of THRESH (section 10.1). Both confidence thresholds reset to 4 there, and to 3
 in releases 1.1 to 1.3. Every other rule, latency and register is that of
 release 1.2.
 

@@ -83,6 +83,27 @@ metadata read into ``stride_candidate_2``, +86.5 ps), and the path from the
 reset register to ``fl_valid`` has 154.7 ps against 164.0 ps on the spare
 layout, by a timing session of the same extraction.
 
+The spares that the second layout uses are listed below, with their places
+(lower-left corner) and the nets that they join.
+
+=================  ================  =====================================  ===========================
+Spare              Place (um)        Inputs                                 Output
+=================  ================  =====================================  ===========================
+``spare_1_and2``   (31.752, 12.150)  ``_017302_``, buffered ``net8777``     ``stride_threshold_q[0]``
+``spare_0_and2``   (14.418, 12.690)  ``_017303_``, buffered ``net8777``     ``stride_threshold_q[1]``
+``spare_1_or2``    (31.752, 12.420)  ``_017304_``, buffered ``net8778``     ``stride_threshold_q[2]``
+``spare_13_and2``  (50.706, 32.130)  ``_017587_``, buffered ``net8777``     ``context_threshold_q[0]``
+``spare_2_and2``   (50.868, 11.610)  ``_017588_``, buffered ``net8777``     ``context_threshold_q[1]``
+``spare_2_or2``    (52.704, 12.420)  ``_017589_``, buffered ``net8778``     ``context_threshold_q[2]``
+``spare_2_buf``    (52.110, 11.880)  ``net8777``                            ``eco2_net8777_buffered``
+``spare_1_buf``    (32.670, 12.420)  ``net8778``                            ``eco2_net8778_buffered``
+=================  ================  =====================================  ===========================
+
+Each output net runs to the flop's D pin (``eco2_<register>``). The six
+THRESH flops stand at about (38 to 40, 14 to 16) um, beside the AXI
+registers on the south edge.
+
+
 4 Sign-off
 ==========
 
