@@ -1109,20 +1109,24 @@ $(ECO2_RESULTS)/eco2_1_start.odb: $(SPARE_RESULTS)/6_final.gds
 
 # The changed registers and their corrections with the nearest spares, from
 # the patched synthesis against the layout's netlist
+STAGE_INPUTS_eco2_plan := flow/eco2_plan.py
+
 eco2-plan: $(ECO2_DIR)/edits.tcl
 
-$(ECO2_DIR)/edits.tcl: $(ECO2_SYNTH)/vpu.v $(ECO2_RESULTS)/eco2_1_start.odb flow/eco2_plan.py
+$(ECO2_DIR)/edits.tcl: $(ECO2_SYNTH)/vpu.v $(ECO2_RESULTS)/eco2_1_start.odb $(STAMPS)/eco2_plan.sha
 	python3 flow/eco2_plan.py --patched $(ECO2_SYNTH)/vpu.v --layout $(ECO2_START)/vpu.v \
 	  --def $(ECO2_START)/vpu.def --liberty $(ECO2_LIBS) --out-tcl $@.new --out-nets $(ECO2_DIR)/nets.txt \
 	  --out-used $(ECO2_DIR)/used.txt --report $(ECO2_DIR)/changes.tsv | tee $(ECO2_DIR)/plan.log
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The connections changed on the database, no cell added, moved or resized
+# The connections changed on the database, no cell added, moved or
+# resized. The start is a prerequisite of its own, since the edits can stay
+# the same while the layout under them changes.
 STAGE_INPUTS_eco2_edit := flow/eco2_edit.tcl
 
 eco2-edit: $(ECO2_RESULTS)/eco2_2_edit.odb
 
-$(ECO2_RESULTS)/eco2_2_edit.odb: $(ECO2_DIR)/edits.tcl $(STAMPS)/eco2_edit.sha
+$(ECO2_RESULTS)/eco2_2_edit.odb: $(ECO2_RESULTS)/eco2_1_start.odb $(ECO2_DIR)/edits.tcl $(STAMPS)/eco2_edit.sha
 	ECO2_EDITS=$(CURDIR)/$(ECO2_DIR)/edits.tcl ECO2_DEF=$(CURDIR)/$(ECO2_DIR)/placed.def \
 	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco2_edit.tcl RUN_LOG_NAME_STEM=eco2_edit
 	grep -h "ECO2: " $(ECO2_LOGS)/eco2_edit.log
