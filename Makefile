@@ -1117,7 +1117,7 @@ $(ECO2_DIR)/edits.tcl: $(ECO2_SYNTH)/vpu.v $(ECO2_RESULTS)/eco2_1_start.odb $(ST
 	python3 flow/eco2_plan.py --patched $(ECO2_SYNTH)/vpu.v --layout $(ECO2_START)/vpu.v \
 	  --def $(ECO2_START)/vpu.def --liberty $(ECO2_LIBS) --out-tcl $@.new --out-nets $(ECO2_DIR)/nets.txt \
 	  --out-used $(ECO2_DIR)/used.txt --report $(ECO2_DIR)/changes.tsv | tee $(ECO2_DIR)/plan.log
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	mv $@.new $@
 
 # The connections changed on the database, no cell added, moved or
 # resized. The start is a prerequisite of its own, since the edits can stay
