@@ -729,6 +729,14 @@ Release      Layout                                       Views
 16 Status
 =========
 
+Release 1.4 is commit 08b74e2. Its ``make signoff`` from a clean checkout
+(run 26) rebuilt releases 1.1, 1.2 and 1.3 byte for byte, built the
+spare-cell base and change 2 on it, and ended SIGNOFF PASS for all five
+sign-off configurations, with every own check and every views check
+passing, and the release runs of the two new configurations passed.
+Release 1.4's views are those of
+``vpu_eco2`` (section 15.5).
+
 Release 1.3 is commit 29412cb. Its ``make signoff`` from a clean checkout
 (run 23) rebuilt releases 1.1 and 1.2 byte for byte, built speed grade 900
 and ended SIGNOFF PASS for all three sign-off configurations, with every

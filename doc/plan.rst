@@ -979,6 +979,16 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
+Release 1.4 is commit 08b74e2 (run 26). ``make signoff`` from a clean
+checkout of that commit rebuilt releases 1.1, 1.2 and 1.3 byte for byte,
+added the spare cells of section 17 to release 1.2's layout, made
+engineering change 2 of section 18 on it in M2 to M4 and V1 to V3, and
+ended SIGNOFF PASS for ``vpu``, ``vpu_eco1``, ``vpu_g900``, ``vpu_spare``
+and ``vpu_eco2``, with every own check, equivalence proof and views check
+passing. The release runs of ``vpu_spare`` and ``vpu_eco2`` passed as
+well. Change 2's layout keeps release 1.2's timing (setup +105.9 ps at SS,
+hold +6.6 ps at FF) and drops 2.53% on the worst rail.
+
 Release 1.3 is commit 29412cb (run 23). ``make signoff`` from a clean
 checkout of that commit rebuilt releases 1.1 and 1.2 byte for byte, built
 speed grade 900 (section 16) and ended SIGNOFF PASS for ``vpu``,

@@ -40,6 +40,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 23    29412cb   make signoff, release      +105.9     0       +6.58     48 incr.  0       209.0 x 104.5   ``23_release_1_3.rst``
 24    c97d425   spares, sign-off PASS      +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``24_spare_cells.rst``
 25    ec2ad58   change 2, sign-off PASS    +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``25_eco2.rst``
+26    08b74e2   make signoff, release      +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``26_release_1_4.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -71,7 +72,10 @@ releases 1.1 and 1.2 byte for byte and the grade, and ended SIGNOFF PASS
 for all three configurations, and so did the three release runs; its slack
 is that of release 1.2's layout, and the grade's is run 22's, whose layout
 it rebuilt byte for byte. Run 24 is the spare-cell base and run 25
-engineering change 2 on it, whose slack is sign-off's. Their nets are routed
+engineering change 2 on it, whose slack is sign-off's. Run 26 is release
+1.4: ``make signoff`` built releases 1.1 to 1.3 byte for byte, the spare
+base and change 2, and ended SIGNOFF PASS for all five configurations; its
+slack is that of change 2's layout. Their nets are routed
 with every other net held, so they have no global route of their own
 (held). Overflow is the global route's, counted against the capacity less
 the 25% adjustment (run 02, section 2). DRC counts the judged markers.
