@@ -1436,9 +1436,12 @@ reset and bit 2 from 0 to 1.
 Each flop is corrected at its functional data input, combining the present
 data with the synchronous reset. For each flop the script searches the
 layout's nets for a net X such that the new data is one gate of the present
-data and X, keeps the candidates whose existing wires lie on M2 to M4 and
-proves each on every value of the registers, ports and macro outputs that
-it reads. The nearest spare of that gate type is then taken. The
+data and X, puts first the candidates whose existing wires lie on M2 to M4
+and then those with a pin nearest the flop, and proves each in that order
+on every value of the registers, ports and macro outputs that it reads
+until one holds. The held route redraws X on M2 to M4, so an X with wires
+above M4 would change a frozen layer, which the frozen check and the mask
+check would show. The nearest spare of that gate type is then taken. The
 corrections are listed below.
 
 =========================  ==========================  =========  ============
