@@ -25,7 +25,11 @@ STAMPS   := $(BUILD)/stamps
 CONSTRAINTS := constraints
 FLOW_CONFIG := flow/config.mk
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design's RTL files as design.json names them; a configuration may
+# name a copy's files as RTL_FILES, and the copies take their names from
+# DESIGN_RTL
+DESIGN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES  := $(DESIGN_RTL)
 # Synthesis builds for the functional mode; the flow's own constraints leave
 # the test inputs free for hold repair, which gives false paths from
 # test_mode through the reset that would set the clock's aim.
@@ -594,6 +598,9 @@ check-own-selftest:
 	  --allowed M2 M3 M4 V1 V2 V3,mask_changes,"FAIL masks: M1 (19/0) and M5 (50/0) changed and may not")
 	@$(call expect_miss,python3 scripts/check_spares.py --def tests/cases/check_spares/short_cluster.def \
 	  --lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,spares,"FAIL spares: spare inputs not tied low: 1 of 48")
+	@$(call expect_miss,python3 scripts/compare_outputs.py --list tests/cases/compare_outputs/list.txt \
+	  --before tests/cases/compare_outputs/before --after tests/cases/compare_outputs/after \
+	  --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt,compare_outputs,"FAIL outputs: 1 of 2 files differ, first tie_nets.txt")
 	@echo "own checks reject their bad cases"
 
 # ============================================================================
@@ -613,7 +620,8 @@ OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-ma
 .PHONY: signoff signoff-vpu signoff-eco1
 
 # Release 1.1, the change on it, the speed grade, the spare-cell base and
-# change 2 on it, each judged whatever the others give
+# change 2 on it, and the grade's spare-cell base and change 2 on it, each
+# judged whatever the others give
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-vpu || { echo "signoff: vpu FAILED"; failed=1; }; \
@@ -621,6 +629,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-g900 || { echo "signoff: vpu_g900 FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-spare || { echo "signoff: vpu_spare FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-eco2 || { echo "signoff: vpu_eco2 FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-g900-spare || { echo "signoff: vpu_g900_spare FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-g900-eco2 || { echo "signoff: vpu_g900_eco2 FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 # The sign-off run writes the power table that the macro power check reads,
@@ -678,7 +688,7 @@ risk-figures: $(VIEWS_SEQ_DIR)/copied
 ECO1_DIR     := $(BUILD)/eco1
 ECO1_SRC     ?= $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(DESIGN_RTL))
 ECO1_SYNTH   := $(ECO1_DIR)/synth
 
 STAGE_INPUTS_eco1_source := $(ECO1_PATCHES) scripts/copy_design.py design.json \
@@ -856,7 +866,7 @@ model-test-eco1: $(ECO1_SRC)/design.json
 G900_DIR       := $(BUILD)/g900
 G900_SRC       ?= $(G900_DIR)/src
 G900_PATCHES   := $(ECO1_PATCHES) $(sort $(wildcard g900/patches/*.patch))
-G900_RTL       := $(addprefix $(G900_SRC)/,$(RTL_FILES))
+G900_RTL       := $(addprefix $(G900_SRC)/,$(DESIGN_RTL))
 G900_START     := $(G900_DIR)/start
 G900_RESULTS   := $(G900_DIR)/flow/results/asap7/vpu/g900
 G900_PERIOD_NS := 1.111
@@ -928,11 +938,15 @@ check-function-g900: $(G900_SRC)/design.json
 # Change 2's patches stand in a folder of their own and are applied after
 # change 1's, to this copy alone. The copies of release 1.2 and of the
 # speed grade read only eco/*.patch.
-ECO2_DIR     := $(BUILD)/eco2
+# The speed grade names its own folder, copy options and configuration.
+ECO2_DIR     ?= $(BUILD)/eco2
 ECO2_SRC     ?= $(ECO2_DIR)/src
 ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/change2/*.patch))
-ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
+ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(DESIGN_RTL))
 ECO2_SYNTH   := $(ECO2_DIR)/synth
+ECO2_COPY_OPTIONS    ?=
+ECO2_SIGNOFF_CONFIG  ?= signoff/vpu_eco2.toml
+ECO2_FUNCTION_OUT    ?= $(BUILD)/signoff_ci_eco2
 
 STAGE_INPUTS_eco2_source := $(STAGE_INPUTS_eco1_source) $(ECO2_PATCHES)
 STAGE_INPUTS_eco2_synth = $(ECO2_RTL) tools/synth.tcl $(SDC_FILES)
@@ -942,7 +956,7 @@ STAGE_INPUTS_eco2_synth = $(ECO2_RTL) tools/synth.tcl $(SDC_FILES)
 eco2-source: $(ECO2_SRC)/design.json
 
 $(ECO2_SRC)/design.json: $(STAMPS)/eco2_source.sha
-	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES))
+	$(call patched_copy,$(ECO2_SRC),$(ECO2_PATCHES),$(ECO2_COPY_OPTIONS))
 
 eco2-synth: $(ECO2_SYNTH)/vpu.v
 
@@ -953,8 +967,8 @@ $(ECO2_SYNTH)/vpu.v: $(STAMPS)/eco2_synth.sha $(PLATFORM)/CHANGES.txt
 
 # Function checks and model tests of the change-2 copy, for CI
 check-function-eco2: $(ECO2_SRC)/design.json
-	signoff run signoff/vpu_eco2.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff_ci_eco2
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO2_FUNCTION_OUT)
 
 model-test-eco2: $(ECO2_SRC)/design.json
 	cd $(ECO2_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
@@ -966,8 +980,15 @@ model-test-eco2: $(ECO2_SRC)/design.json
 # A scripted stage on a copy of release 1.2's final database. The flow's own
 # finish runs in a variant of its own, so release 1.2's results stay as they
 # are. Release 1.2's final DEF is the start that sign-off compares with.
+# The speed grade names its own start layout, scan chains, synthesis, RTL,
+# folder and configuration (release 1.5).
 SPARE_VARIANT := spare
-SPARE_DIR     := $(BUILD)/spare
+SPARE_DIR     ?= $(BUILD)/spare
+SPARE_BASE_RESULTS   ?= $(ECO1_RESULTS)
+SPARE_BASE_CHAINS    ?= $(ECO1_DIR)/scan_chains.txt
+SPARE_SYNTH          ?= $(ECO1_SYNTH)
+SPARE_EQUIV_RTL      ?= $(ECO1_RTL)
+SPARE_SIGNOFF_CONFIG ?= signoff/vpu_spare.toml
 SPARE_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(SPARE_VARIANT)
 SPARE_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(SPARE_VARIANT)
 SPARE_START   := $(SPARE_DIR)/start
@@ -980,13 +1001,13 @@ SPARE_RADIUS_UM := 14
 
 spare-start: $(SPARE_RESULTS)/spare_1_start.odb
 
-$(SPARE_RESULTS)/spare_1_start.odb: $(ECO1_RESULTS)/6_final.gds
+$(SPARE_RESULTS)/spare_1_start.odb: $(SPARE_BASE_RESULTS)/6_final.gds
 	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_START)
 	mkdir -p $(SPARE_RESULTS) $(SPARE_START)
-	cp $(ECO1_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_final.sdc
-	cp $(ECO1_RESULTS)/6_final.def $(SPARE_START)/vpu.def
-	cp $(ECO1_DIR)/scan_chains.txt $(SPARE_DIR)/scan_chains.txt
-	cp $(ECO1_RESULTS)/6_final.odb $@
+	cp $(SPARE_BASE_RESULTS)/6_final.sdc $(SPARE_RESULTS)/6_final.sdc
+	cp $(SPARE_BASE_RESULTS)/6_final.def $(SPARE_START)/vpu.def
+	cp $(SPARE_BASE_CHAINS) $(SPARE_DIR)/scan_chains.txt
+	cp $(SPARE_BASE_RESULTS)/6_final.odb $@
 
 # Clusters placed, tied and filled around
 STAGE_INPUTS_spare_place := flow/config.mk flow/spare_place.tcl
@@ -1042,7 +1063,7 @@ spare-timing:
 # Spare cells: sign-off of the new base
 # ============================================================================
 
-SPARE_SIGNOFF_OUT := $(BUILD)/signoff/vpu_spare
+SPARE_SIGNOFF_OUT ?= $(BUILD)/signoff/vpu_spare
 
 # The own checks and simulations read the layout with spares. The scan
 # chains are release 1.2's.
@@ -1056,7 +1077,7 @@ SPARE_CHECK_VARS := FINAL_DEF=$(SPARE_RESULTS)/6_final.def FINAL_GDS=$(SPARE_RES
 # vpu_spare is a base and is not shipped, so it has no hand-off views
 signoff-spare: $(SPARE_RESULTS)/6_final.gds
 	@failed=0; \
-	signoff run signoff/vpu_spare.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_OUT) || failed=1; \
+	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_OUT) || failed=1; \
 	for step in $(OWN_FINAL_CHECKS) check-spares; do \
 	  $(MAKE) --no-print-directory $$step $(SPARE_CHECK_VARS) || { echo "signoff-spare: $$step FAILED"; failed=1; }; \
 	done; \
@@ -1065,9 +1086,10 @@ signoff-spare: $(SPARE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-spare || { echo "signoff-spare: equivalence FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
-# The layout's netlist against release 1.2's patched RTL
-equivalence-spare: $(SPARE_RESULTS)/6_final.gds $(ECO1_SYNTH)/vpu.v
-	$(call equivalence_run,$(SPARE_DIR)/equiv,$(SPARE_RESULTS)/6_final.v,$(ECO1_SYNTH)/hints,$(ECO1_RTL))
+# The layout's netlist against release 1.2's patched RTL (the grade's copy
+# holds the same RTL)
+equivalence-spare: $(SPARE_RESULTS)/6_final.gds $(SPARE_SYNTH)/vpu.v
+	$(call equivalence_run,$(SPARE_DIR)/equiv,$(SPARE_RESULTS)/6_final.v,$(SPARE_SYNTH)/hints,$(SPARE_EQUIV_RTL))
 
 # Picture of the layout with the spare clusters marked, for the run records
 SPARE_PICTURE_LEFS := $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -1153,6 +1175,25 @@ $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb $(STAMPS)/final.sha
 eco2-timing:
 	$(call stage_timing,eco2_final,$(ECO2_RESULTS)/6_final.odb,$(ECO2_DIR)/timing/final.spef)
 
+# Worst setup and hold slack through each net that the change taps and of
+# the endpoints that the net reaches, with the paths through it to fl_valid,
+# on the spare-cell layout (before) and on the changed one (after), in both
+# modes at both corners. Nothing is judged; the figures go to the record.
+.PHONY: eco2-taps
+
+eco2-taps: $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(ECO2_DIR)/taps
+	tail -n +2 $(ECO2_DIR)/changes.tsv | cut -f6 | sort -u > $(ECO2_DIR)/taps/nets.txt
+	for layout in before after; do for mode in func shift; do for corner in slow fast; do \
+	  if [ $$layout = before ]; then odb=$(SPARE_RESULTS)/6_final.odb; spef=$(SPARE_DIR)/timing/final.spef; \
+	  else odb=$(ECO2_RESULTS)/6_final.odb; spef=$(ECO2_DIR)/timing/final.spef; fi; \
+	  PLATFORM_DIR=$(PLATFORM) CONSTRAINTS=$(CONSTRAINTS) DESIGN_ODB=$$odb SPEF=$$spef MODE=$$mode \
+	    CORNER=$$corner NETS=$(ECO2_DIR)/taps/nets.txt OUTPUT=fl_valid \
+	    REPORT=$(ECO2_DIR)/taps/$${layout}_$${mode}_$$corner.tsv \
+	    $(PNR) flow/tap_slack.tcl > $(ECO2_DIR)/taps/$${layout}_$${mode}_$$corner.log; \
+	done; done; done
+	for report in $(ECO2_DIR)/taps/*.tsv; do echo "== $$report"; cat $$report; done
+
 # The spare-cell picture with the spares that the change used marked apart
 .PHONY: eco2-picture
 
@@ -1164,22 +1205,23 @@ eco2-picture: $(ECO2_RESULTS)/6_final.gds
 # Engineering change 2: sign-off and release 1.4's views
 # ============================================================================
 
-ECO2_SIGNOFF_OUT := $(BUILD)/signoff/vpu_eco2
+ECO2_SIGNOFF_OUT ?= $(BUILD)/signoff/vpu_eco2
+ECO2_VIEWS_DIR   ?= $(BUILD)/views_eco2
 
 ECO2_CHECK_VARS := FINAL_DEF=$(ECO2_RESULTS)/6_final.def FINAL_GDS=$(ECO2_RESULTS)/6_final.gds \
   FINAL_SPEF=$(ECO2_DIR)/timing/final.spef POWER_TABLE=$(ECO2_SIGNOFF_OUT)/power/instances.tsv \
   PLACED_DEF=$(ECO2_RESULTS)/6_final.def OWN_CHECKS_LOG=$(ECO2_DIR)/own_checks \
   SIM_CHECKS_DIR=$(ECO2_DIR)/sim_checks SCAN_CHAIN_LIST=$(ECO2_DIR)/scan_chains.txt \
   SPARES_USED=$(ECO2_DIR)/used.txt
-ECO2_VIEW_VARS := VIEWS_RESULTS=$(ECO2_RESULTS) VIEWS_DIR=$(BUILD)/views_eco2 \
-  VIEWS_WORK=$(BUILD)/views_eco2_work VIEWS_RECORD=$(ECO2_SIGNOFF_OUT)/report.json
+ECO2_VIEW_VARS := VIEWS_RESULTS=$(ECO2_RESULTS) VIEWS_DIR=$(ECO2_VIEWS_DIR) \
+  VIEWS_WORK=$(ECO2_VIEWS_DIR)_work VIEWS_RECORD=$(ECO2_SIGNOFF_OUT)/report.json
 
 .PHONY: signoff-eco2 equivalence-eco2
 
 # Release 1.4's hand-off views are the change's
 signoff-eco2: $(ECO2_RESULTS)/6_final.gds
 	@failed=0; \
-	signoff run signoff/vpu_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || failed=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || failed=1; \
 	for step in $(OWN_FINAL_CHECKS) check-spares check-mask-changes; do \
 	  $(MAKE) --no-print-directory $$step $(ECO2_CHECK_VARS) || { echo "signoff-eco2: $$step FAILED"; failed=1; }; \
 	done; \
@@ -1204,6 +1246,58 @@ check-mask-changes: $(ECO2_RESULTS)/6_final.gds
 # The changed layout's netlist against change 2's patched RTL
 equivalence-eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH)/vpu.v
 	$(call equivalence_run,$(ECO2_DIR)/equiv,$(ECO2_RESULTS)/6_final.v,$(ECO2_SYNTH)/hints,$(ECO2_RTL))
+
+# ============================================================================
+# Release 1.5: spare cells and change 2 on the speed grade
+# ============================================================================
+
+# The spare stage and change 2 run for the grade by their own rules, with
+# the grade's variables (G900_VARS) and these: release 1.3's routed layout,
+# scan chains and synthesis as the spare stage's start, and change 2's copy
+# with the grade's period, flow settings and constraints, synthesized with
+# the grade's constraints so that its register names are the grade
+# layout's. g900-spare-gds, g900-eco2-gds, g900-eco2-picture and the like
+# make them.
+G900_SPARE_DIR := $(G900_DIR)/spare
+G900_ECO2_DIR  := $(G900_DIR)/eco2
+G900_VARS += SPARE_DIR=$(G900_SPARE_DIR) SPARE_BASE_RESULTS=$(G900_RESULTS) \
+  SPARE_BASE_CHAINS=$(G900_DIR)/flow/scan_chains.txt SPARE_SYNTH=$(G900_DIR)/synth \
+  SPARE_EQUIV_RTL="$(G900_RTL)" SPARE_SIGNOFF_CONFIG=signoff/vpu_g900_spare.toml \
+  SPARE_SIGNOFF_OUT=$(BUILD)/signoff/vpu_g900_spare \
+  ECO2_DIR=$(G900_ECO2_DIR) ECO2_SIGNOFF_CONFIG=signoff/vpu_g900_eco2.toml \
+  ECO2_COPY_OPTIONS="--period $(G900_PERIOD_NS) --flow-config g900/flow/config.mk \
+    --sdc g900/constraints/func.sdc g900/constraints/shift.sdc" \
+  ECO2_FUNCTION_OUT=$(BUILD)/signoff_ci_g900_eco2 ECO2_SIGNOFF_OUT=$(BUILD)/signoff/vpu_g900_eco2 \
+  ECO2_VIEWS_DIR=$(BUILD)/views_g900_eco2
+
+.PHONY: signoff-g900-spare signoff-g900-eco2
+
+# The grade's spare-cell base (not shipped) and change 2 on it, whose
+# layout and views are release 1.5's
+signoff-g900-spare:
+	$(MAKE) --no-print-directory g900-signoff-spare
+
+signoff-g900-eco2:
+	$(MAKE) --no-print-directory g900-signoff-eco2
+
+# ============================================================================
+# Earlier releases' outputs against another build
+# ============================================================================
+
+# A change to a script that the releases share may change none of the
+# earlier releases' outputs: final DEF, netlist and parasitics, the lists
+# that a configuration or a later stage reads, the views, and each GDS mask
+# by mask. OUTPUTS_BEFORE names a build folder of the earlier commit.
+OUTPUTS_LIST   ?= scripts/release_outputs.txt
+OUTPUTS_BEFORE ?=
+
+.PHONY: compare-outputs
+
+compare-outputs:
+	test -n "$(OUTPUTS_BEFORE)"
+	mkdir -p $(BUILD)/outputs
+	python3 scripts/compare_outputs.py --list $(OUTPUTS_LIST) --before $(OUTPUTS_BEFORE) --after $(BUILD) \
+	  --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt --sums $(BUILD)/outputs/sums.txt
 
 # ============================================================================
 # Cleaning

@@ -29,6 +29,13 @@ ROUTE_VIAS = {"V1", "V2", "V3"}
 # take to sit nearer its buffer
 BUFFER_SLACK = 3.0
 
+# Longest tap (um from the X net's nearest pin to the flop) that a
+# correction reads directly. A direct tap loads the X net with its new wire,
+# about 1 ps a micrometre on a reset tree (release 1.4's first layout lost
+# 65 ps on a 62 um tap), so a longer one goes through a spare buffer at the
+# cluster nearest the net, whether or not other corrections share the net.
+DIRECT_TAP_UM = 5.0
+
 
 class InputError(Exception):
     pass
@@ -845,20 +852,22 @@ Choice = namedtuple("Choice", "kind name place tie distance")
 
 
 def assign_buffers(layout, changes, spares, pins):
-    """Gives each X net that two or more corrections read the free buffer
-    nearest to the net's pins, settling the shortest distance first."""
+    """Gives each X net that two or more corrections read, or that one
+    reads over more than DIRECT_TAP_UM, the free buffer nearest to the
+    net's pins, settling the shortest distance first."""
     readers = {}
     for change in changes:
         readers.setdefault(change["x_def"], []).append(change)
-    shared = {net: group for net, group in readers.items() if len(group) > 1}
-    if shared and pins is None:
+    tapped = {net: group for net, group in readers.items()
+              if len(group) > 1 or max(change["x_distance"] for change in group) > DIRECT_TAP_UM}
+    if tapped and pins is None:
         return None
     buffers = []
     taken = set()
     buffered = set()
-    while len(buffers) < len(shared):
+    while len(buffers) < len(tapped):
         best = None
-        for net in shared:
+        for net in tapped:
             if net in buffered:
                 continue
             for name, place, tie in spares.get(BUFFER_KIND, []):
@@ -874,8 +883,8 @@ def assign_buffers(layout, changes, spares, pins):
         buffered.add(net)
         label = re.sub(r"\W+", "_", clean(net).replace("]", "")).strip("_")
         buffer = {"x_def": net, "cell": Choice(BUFFER_KIND, name, place, tie, distance),
-                  "net": f"eco2_{label}_buffered", "pins": pins, "changes": shared[net]}
-        for change in shared[net]:
+                  "net": f"eco2_{label}_buffered", "pins": pins, "changes": tapped[net]}
+        for change in tapped[net]:
             change["buffer"] = buffer
         buffers.append(buffer)
     return buffers
@@ -1244,12 +1253,12 @@ def plan(args):
             "too_large": too_large, "care": best["care"], "inputs": best["inputs"],
         })
 
-    # One buffer on each X net that several corrections read, so that the
-    # net gains a single input near its own pins
+    # One buffer on each X net that several corrections read or that one
+    # reads from afar, so that the net gains a single input near its own pins
     buffers = assign_buffers(layout, changes, spares, buffer_pins)
     if buffers is None:
         buffers = []
-        failures.append("too few free spare buffers for the shared X nets")
+        failures.append("too few free spare buffers for the buffered X nets")
     if changes and not assign_spares(layout, changes, spares):
         failures.append("too few free spare cells of the needed kinds")
 
