@@ -16,12 +16,16 @@ source [file join [file dirname [info script]] slow_corner.tcl]
 load_corner $::env(CORNER) $::env(PLATFORM_DIR) $::env(DESIGN_ODB) \
   $::env(CONSTRAINTS)/$::env(MODE).sdc $::env(SPEF) 1
 
+# The worst of the paths found, one for each path group
 proc path_slack {delay args} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    return none
+  set worst none
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+    set value [get_property $path slack]
+    if {$worst eq "none" || $value < $worst} {
+      set worst $value
+    }
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  return [expr {$worst eq "none" ? "none" : [format %.1f $worst]}]
 }
 
 proc pin_worst {pins property} {
@@ -60,7 +64,7 @@ foreach name $names {
   if {[llength $net] != 1} {
     error "tap_slack: no single net is named $name"
   }
-  set ends [all_fanout -from $net -endpoints_only]
+  set ends [get_fanout -from $net -endpoints_only -flat]
   set row [list $name [llength $ends] \
     [path_slack max -through $net] [path_slack min -through $net] \
     [pin_worst $ends slack_max] [pin_worst $ends slack_min] \

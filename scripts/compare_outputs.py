@@ -6,7 +6,8 @@
 
 # Every listed file must exist in both folders. A GDS is compared mask by
 # mask with the mask check and no layer allowed to differ, since the merge
-# writes its date into the file; every other file byte for byte. Exit
+# writes its date into the file; a SPEF byte for byte but for its *DATE
+# line, which the extraction writes; every other file byte for byte. Exit
 # status 1 means a difference, 2 that the comparison could not run.
 
 import argparse
@@ -40,8 +41,13 @@ def read_list(path):
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            sha.update(block)
+        if path.endswith(".spef"):
+            for line in handle:
+                if not line.startswith(b"*DATE "):
+                    sha.update(line)
+        else:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                sha.update(block)
     return sha.hexdigest()
 
 
