@@ -1074,10 +1074,19 @@ SPARE_CHECK_VARS := FINAL_DEF=$(SPARE_RESULTS)/6_final.def FINAL_GDS=$(SPARE_RES
 
 .PHONY: signoff-spare equivalence-spare check-spares
 
-# vpu_spare is a base and is not shipped, so it has no hand-off views
+# vpu_spare is a base and is not shipped, so it has no hand-off views. The
+# own checks read the sign-off run's power table, so they follow it;
+# spare-checks runs them alone after a sign-off run of the same layout.
+.PHONY: spare-checks
+
 signoff-spare: $(SPARE_RESULTS)/6_final.gds
 	@failed=0; \
 	signoff run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SPARE_SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory spare-checks || failed=1; \
+	test $$failed -eq 0
+
+spare-checks: $(SPARE_RESULTS)/6_final.gds
+	@failed=0; \
 	for step in $(OWN_FINAL_CHECKS) check-spares; do \
 	  $(MAKE) --no-print-directory $$step $(SPARE_CHECK_VARS) || { echo "signoff-spare: $$step FAILED"; failed=1; }; \
 	done; \
@@ -1218,10 +1227,18 @@ ECO2_VIEW_VARS := VIEWS_RESULTS=$(ECO2_RESULTS) VIEWS_DIR=$(ECO2_VIEWS_DIR) \
 
 .PHONY: signoff-eco2 equivalence-eco2
 
-# Release 1.4's hand-off views are the change's
+# Release 1.4's hand-off views are the change's. eco2-checks runs the own
+# checks and the views alone after a sign-off run of the same layout.
+.PHONY: eco2-checks
+
 signoff-eco2: $(ECO2_RESULTS)/6_final.gds
 	@failed=0; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO2_SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory eco2-checks || failed=1; \
+	test $$failed -eq 0
+
+eco2-checks: $(ECO2_RESULTS)/6_final.gds
+	@failed=0; \
 	for step in $(OWN_FINAL_CHECKS) check-spares check-mask-changes; do \
 	  $(MAKE) --no-print-directory $$step $(ECO2_CHECK_VARS) || { echo "signoff-eco2: $$step FAILED"; failed=1; }; \
 	done; \
