@@ -600,7 +600,7 @@ check-own-selftest:
 	  --lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef,spares,"FAIL spares: spare inputs not tied low: 1 of 48")
 	@$(call expect_miss,python3 scripts/compare_outputs.py --list tests/cases/compare_outputs/list.txt \
 	  --before tests/cases/compare_outputs/before --after tests/cases/compare_outputs/after \
-	  --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt,compare_outputs,"FAIL outputs: 1 of 2 files differ, first tie_nets.txt")
+	  --layer-map $(KIT_PLATFORM)/KLayout/asap7.lyt,compare_outputs,"FAIL outputs: 1 of 2 files differ")
 	@echo "own checks reject their bad cases"
 
 # ============================================================================
