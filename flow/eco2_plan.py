@@ -29,8 +29,10 @@ ROUTE_VIAS = {"V1", "V2", "V3"}
 # take to sit nearer its buffer
 BUFFER_SLACK = 3.0
 
-# Longest tap (um from the X net's nearest pin to the flop) that a
-# correction reads directly. A direct tap loads the X net with its new wire,
+# Longest tap (um of new wire on the X net) that a correction reads
+# directly, estimated from above as the distance from the X net's nearest
+# pin to the flop and on to the nearest free spare of each kind that the
+# correction uses. A direct tap loads the X net with its new wire,
 # about 1 ps a micrometre on a reset tree (release 1.4's first layout lost
 # 65 ps on a 62 um tap), so a longer one goes through a spare buffer at the
 # cluster nearest the net, whether or not other corrections share the net.
@@ -851,15 +853,25 @@ def free_spares(layout, library):
 Choice = namedtuple("Choice", "kind name place tie distance")
 
 
+def tap_estimate(layout, change, spares):
+    """Upper bound of a direct tap's new wire on the X net (um)."""
+    reach = 0.0
+    for kind in change["form"].kinds:
+        distances = [layout.distance(place, change["place"]) for _, place, _ in spares.get(kind, [])]
+        if distances:
+            reach = max(reach, min(distances))
+    return change["x_distance"] + reach
+
+
 def assign_buffers(layout, changes, spares, pins):
     """Gives each X net that two or more corrections read, or that one
-    reads over more than DIRECT_TAP_UM, the free buffer nearest to the
-    net's pins, settling the shortest distance first."""
+    would read over more than DIRECT_TAP_UM of new wire, the free buffer
+    nearest to the net's pins, settling the shortest distance first."""
     readers = {}
     for change in changes:
         readers.setdefault(change["x_def"], []).append(change)
     tapped = {net: group for net, group in readers.items()
-              if len(group) > 1 or max(change["x_distance"] for change in group) > DIRECT_TAP_UM}
+              if len(group) > 1 or tap_estimate(layout, group[0], spares) > DIRECT_TAP_UM}
     if tapped and pins is None:
         return None
     buffers = []
