@@ -97,6 +97,56 @@ vpu_g900,setup_slack_ns,0.043676
 vpu_g900,synth_cells,42810
 vpu_g900,timed_endpoints,47765
 vpu_g900,wire_length_um,663417
+vpu_g900_eco2,bench_cycles,6253
+vpu_g900_eco2,bench_lookup_to_early_write_cycles,3
+vpu_g900_eco2,bench_lookups_per_cycle,4
+vpu_g900_eco2,bench_offered_edges,5915
+vpu_g900_eco2,bench_queue_full_drops,2469
+vpu_g900_eco2,bench_unoffered_edges,79
+vpu_g900_eco2,bench_validation_loss_per_squash,5.972
+vpu_g900_eco2,bench_validations_per_cycle,3
+vpu_g900_eco2,bench_validations_per_window_cycle,2.964
+vpu_g900_eco2,bench_workload_unmatched_counted,230
+vpu_g900_eco2,bench_workload_validations_counted,17185
+vpu_g900_eco2,bench_writeback_to_flush_cycles,2
+vpu_g900_eco2,cell_area_um2,9450.25
+vpu_g900_eco2,core_area_um2,21836.3
+vpu_g900_eco2,die_area_um2,23679.2
+vpu_g900_eco2,excepted_endpoints,4
+vpu_g900_eco2,exceptions,6
+vpu_g900_eco2,hold_slack_ns,0.007197
+vpu_g900_eco2,max_delays_ns,1.111
+vpu_g900_eco2,period_ns,1.111
+vpu_g900_eco2,power_mw,77.5238
+vpu_g900_eco2,setup_slack_ns,0.043676
+vpu_g900_eco2,synth_cells,42861
+vpu_g900_eco2,timed_endpoints,47765
+vpu_g900_eco2,wire_length_um,664085
+vpu_g900_spare,bench_cycles,6253
+vpu_g900_spare,bench_lookup_to_early_write_cycles,3
+vpu_g900_spare,bench_lookups_per_cycle,4
+vpu_g900_spare,bench_offered_edges,5886
+vpu_g900_spare,bench_queue_full_drops,2455
+vpu_g900_spare,bench_unoffered_edges,108
+vpu_g900_spare,bench_validation_loss_per_squash,6.636
+vpu_g900_spare,bench_validations_per_cycle,3
+vpu_g900_spare,bench_validations_per_window_cycle,2.951
+vpu_g900_spare,bench_workload_unmatched_counted,294
+vpu_g900_spare,bench_workload_validations_counted,17114
+vpu_g900_spare,bench_writeback_to_flush_cycles,2
+vpu_g900_spare,cell_area_um2,9450.25
+vpu_g900_spare,core_area_um2,21836.3
+vpu_g900_spare,die_area_um2,23679.2
+vpu_g900_spare,excepted_endpoints,4
+vpu_g900_spare,exceptions,6
+vpu_g900_spare,hold_slack_ns,0.007197
+vpu_g900_spare,max_delays_ns,1.111
+vpu_g900_spare,period_ns,1.111
+vpu_g900_spare,power_mw,77.4223
+vpu_g900_spare,setup_slack_ns,0.043676
+vpu_g900_spare,synth_cells,42810
+vpu_g900_spare,timed_endpoints,47765
+vpu_g900_spare,wire_length_um,663751
 vpu_spare,bench_cycles,6253
 vpu_spare,bench_lookup_to_early_write_cycles,3
 vpu_spare,bench_lookups_per_cycle,4
