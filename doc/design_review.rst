@@ -413,3 +413,47 @@ DR-36  minor     Only change 2's layout goes on  Release 1.4's views come from  
                  THRESH reset of 0x303 that no                                   (run 26); no views target
                  release-1.4 part has.                                           reads ``vpu_spare``
 =====  ========  ==============================  ==============================  ================================
+
+7 Speed grade 900 with spare cells and engineering change 2
+===========================================================
+
+Release 1.5 applies the spare stage and change 2 of release 1.4 to the
+grade's routed layout, release 1.3 (VPU architecture plan, section 19). The
+sixth review read the requirements and the plan's section on the grade
+with the sections on spare cells and change 2. Its minor findings are
+listed below with their fixes and the runs that cover them.
+
+=====  ========  ==============================  ==============================  ================================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ================================
+DR-37  minor     A change copy with only the     Both grade configurations read  ``vpu_g900_spare`` reads the
+                 period replaced keeps a         a ``design.json`` with period   grade copy's ``design.json``
+                 1.25 ns target, so              and target at 1.111 ns; the     and release 1.3's synthesis,
+                 ``vpu_g900_eco2`` would be      spare base's ``files.synth``    ``vpu_g900_eco2`` the change
+                 judged 139 ps looser than its   is release 1.3's synthesis,     copy's (period and target
+                 limit, and the spare base's     change 2's the grade's change   1.111 ns) and the grade's
+                 ``files.synth`` was not named.  synthesis.                      change synthesis; both whole
+                                                                                 runs pass ``sdc``, ``slack``
+                                                                                 and ``equiv`` (runs 27, 28,
+                                                                                 29)
+DR-38  minor     The change's own nets under     The mask check, which fails on  ``make check-mask-changes`` in
+                 ``except`` leave the whole      any layer but M2 to M4 and V1   ``vpu_g900_eco2``'s sign-off
+                 ``layers`` item for them, so a  to V3, stands for M1 and V4 to  target (runs 28, 29): only
+                 change net on V4 or M5 would    M7 on those nets.               M2, M3, M4, V1, V2 and V3
+                 pass ``frozen``.                                                differ from the grade's spare
+                                                                                 GDS; its bad case (M1 and M5
+                                                                                 changed) fails in CI
+DR-39  minor     A shared-script edit may        Every output of releases 1.1    ``make compare-outputs`` of
+                 change release 1.4's GDS,       to 1.4 (final DEF, netlist,     the release build against a
+                 views or the lists behind       SPEF, the lists that a later    build of commit 761b1d7 (run
+                 ``vpu_eco2``'s ``except`` and   stage reads, views, each GDS    29): 88 files the same, each
+                 goals, and release 1.3 is not   mask by mask) is compared       GDS mask by mask; its bad case
+                 upstream of release 1.4.        before and after.               fails in CI
+DR-40  minor     Taps are buffered only where    Every reset tap longer than     Change 2's plan on the grade
+                 two corrections share a reset   5 um goes through a spare       (run 28); ``make eco2-taps``
+                 net, but a single unbuffered    buffer at the cluster nearest   gives the slack through each
+                 45 um tap near the grade's      the tapped net; the record      tapped net, of its endpoints
+                 worst slack fails the 444 ps    gives the slack of each tapped  and to ``fl_valid`` before
+                 ``fl_*`` budget.                net's endpoints before and      and after (record 28)
+                                                 after.
+=====  ========  ==============================  ==============================  ================================

@@ -726,7 +726,87 @@ Release      Layout                                       Views
                                                           ``build/views_eco2``
 ===========  ===========================================  ======================
 
-16 Status
+16 Release 1.5
+==============
+
+16.1 Content
+------------
+
+Release 1.5 is speed grade 900 (release 1.3) with spare cells and change 2
+made in metal on them, the THRESH reset of 0x00000404 (VPU interface
+specification, section 10.1). Every other register, rule, latency, port
+budget and view format is that of release 1.3, and so are the die, core,
+ports, pins, pin order, macro places, placement of every release-1.3 cell,
+clock tree and power grid. The chip times release 1.5 with the grade's
+budgets (section 14) and its own views. Both grades of a part built from
+releases 1.4 and 1.5 reset THRESH to 0x00000404.
+
+It is built in two steps, as release 1.4 was. ``vpu_g900_spare`` is
+release 1.3's routed layout with the 57 clusters of section 15.2, a base
+that is not shipped. ``vpu_g900_eco2`` is change 2 made on that base in M2
+to M4 and V1 to V3, and is the grade's layout that goes on the die. The
+VPU architecture plan, section 19, derives both.
+
+16.2 Spare map of the grade
+---------------------------
+
+The grade's spare stage wrote the same 57 cluster centres as release 1.4's
+(section 15.2, whose table holds for the grade unchanged), with the same
+13 cells a cluster and the same names, tie nets and open outputs (run 27).
+The cells' sites follow the grade's placement: each spare's origin lies
+within 1.8 um of its cluster's centre, and the final DEF gives each place.
+Every standard cell of the grade lies within 14.55 um of a spare of each
+type (run 27).
+
+Change 2 used eight spares of five clusters, listed below with their
+origins (run 28). Their inputs left the tie nets, and every other spare
+input stays tied.
+
+==================  ===================  ==============================================
+Spare               Origin (um)          Use
+==================  ===================  ==============================================
+``spare_2_buf``     (51.624, 11.340)     buffers ``net5029`` (inverted reset)
+``spare_22_buf``    (14.094, 53.190)     buffers ``net8548`` (reset)
+``spare_1_and2``    (32.508, 11.340)     ``context_threshold_q[0]``
+``spare_13_and2``   (51.354, 31.860)     ``context_threshold_q[1]``
+``spare_1_or2``     (32.346, 13.230)     ``context_threshold_q[2]``
+``spare_3_and2``    (71.280, 11.610)     ``stride_threshold_q[0]``
+``spare_2_and2``    (52.002, 13.230)     ``stride_threshold_q[1]``
+``spare_2_or2``     (51.300, 11.340)     ``stride_threshold_q[2]``
+==================  ===================  ==============================================
+
+After change 2 the grade has one AND2 fewer in clusters 1, 2, 3 and 13, one
+OR2 fewer in clusters 1 and 2 and one BUFx4 fewer in clusters 2 and 22. The
+spare check prints each type's reach over the free spares: 35.5 um for
+AND2, 29.9 um for OR2 and 21.8 um for BUFx4 in the south-west, and 14.5 um
+or less for every other type (run 28). A later change there may build an
+AND2 or OR2 from a NAND2 or NOR2 and an inverter.
+
+16.3 Masks and views
+--------------------
+
+Change 2 on the grade alters the masks of M2, M3, M4, V1, V2 and V3 against
+``vpu_g900_spare``. Every base layer, M1 and every layer from V4 to M7 are
+the spare base's, which the mask check reads from the merged GDS and
+sign-off's frozen table holds apart from the change's own nets. The
+layout, views and part of each release are listed below; the 800 MHz views
+stay release 1.4's.
+
+=======  =========  ==================================================  ===========================
+Release  Grade      Layout                                              Views
+=======  =========  ==================================================  ===========================
+1.1      800 MHz    ``build/flow/results/asap7/vpu/base``               ``build/views``
+1.2      800 MHz    ``build/flow/results/asap7/vpu/eco1``               ``build/views_eco1``
+1.3      900 MHz    ``build/g900/flow/results/asap7/vpu/g900``          ``build/views_g900``
+1.4      800 MHz    ``build/flow/results/asap7/vpu/eco2``               ``build/views_eco2``
+1.5      900 MHz    ``build/g900/flow/results/asap7/vpu/eco2``          ``build/views_g900_eco2``
+=======  =========  ==================================================  ===========================
+
+A part of the current releases takes release 1.4's views for its 800 MHz
+grade and release 1.5's for its 900 MHz grade. ``make signoff`` builds every
+listed set of views and checks each against its layout's sign-off run.
+
+17 Status
 =========
 
 Release 1.4 is commit 08b74e2. Its ``make signoff`` from a clean checkout

@@ -33,6 +33,12 @@ the reset value of THRESH (section 10.1). Both confidence thresholds reset to 4 
 in releases 1.1 to 1.3. Every other rule, latency and register is that of
 release 1.2.
 
+Release 1.5 makes the same change in metal on speed grade 900: the grade's
+layout with spare cells and THRESH resetting to 0x00000404. Its function is
+release 1.4's, cycle for cycle at every port, and its clocks and budgets
+are those of section 2.6. Release 1.5 ships the grade only; the 800 MHz
+block stays release 1.4.
+
 Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
 edge at which it is accepted, and edge 0 of a writeback is the edge at which it
 is captured. Other events are numbered in the same way from their own edge 0.
@@ -681,15 +687,28 @@ addresses were unmapped, so a read of 0x2C or 0x30 returned RDATA 0 with
 RRESP SLVERR, and a write to either changed nothing and returned BRESP
 SLVERR.
 
-THRESH resets to 0x00000404 from release 1.4. Releases 1.1, 1.2 and 1.3
-reset it to 0x00000303. Its fields, access and timing are the same in every
-release.
+THRESH resets to 0x00000404 in release 1.4 (800 MHz) and release 1.5
+(speed grade 900), and to 0x00000303 in releases 1.1, 1.2 and 1.3, as
+listed below. Its fields, access and timing are the same in every release.
+
+=======  ==============  =================  ==============
+Release  Grade           Layout             THRESH reset
+=======  ==============  =================  ==============
+1.1      800 MHz         ``vpu``            0x00000303
+1.2      800 MHz         ``vpu_eco1``       0x00000303
+1.3      900 MHz         ``vpu_g900``       0x00000303
+1.4      800 MHz         ``vpu_eco2``       0x00000404
+1.5      900 MHz         ``vpu_g900_eco2``  0x00000404
+=======  ==============  =================  ==============
+
+A part whose grades come from releases 1.4 and 1.5 resets both grades'
+thresholds to 4.
 
 10.2 Fields
 -----------
 
 The fields of CTRL, THRESH and STATUS are listed below, with the reset
-values of release 1.4.
+values of releases 1.4 and 1.5.
 
 ========  =====  =====================  =====  ==============================
 Register  Bits   Field                  Reset  Function

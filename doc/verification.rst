@@ -723,3 +723,20 @@ Validations lost per squash           6.636        5.972
 ``workload_unmatched_counted``        294          230
 Cycles                                6,253        6,253
 ====================================  ===========  ===========
+
+7 Release 1.5: THRESH reset on speed grade 900
+==============================================
+
+Release 1.5 makes change 2 on the grade. Its copy of the sources takes the
+same patches as release 1.4's change-2 copy, so the testbench, model and
+extra bench are those of section 6, and only the clock period (1.111 ns)
+and the port budgets of the grade's ``design.json`` differ. The bench
+counts cycles, so its figures do not depend on the period: the workload run
+in the whole sign-off run of ``vpu_g900_eco2`` (run 28) gave the figures of
+release 1.4's column in section 6.2, each equal (offered edges 5,915,
+validations per window cycle 2.964, queue-full drops 2,469, 17,185
+validations and 230 unmatched writebacks counted in 6,253 cycles), with
+lines, branches and both mutant groups at 100%. The grade's spare base
+(run 27) runs the grade's copy, whose figures are release 1.2's column.
+The function checks of the grade's change-2 copy are run by ``make
+signoff`` only, not by CI (README, section 2).
