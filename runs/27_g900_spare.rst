@@ -11,9 +11,10 @@ Run 27 added the spare clusters of the plan, section 17, to a copy of
 release 1.3's routed and filled database with the grade's variables
 (``make g900-spare-gds``, plan section 19.3) and judged the layout with a
 whole ``vpu_g900_spare`` sign-off run with ``--record`` and the project's
-own checks (``make g900-spare-checks``), in the working build at commit
-abd5a71 (the configuration as committed there; the Makefile of 4bf1281 for
-the own checks, which only splits them into a target of their own). The
+own checks (``make g900-spare-checks``), in the working build: the layout
+was made with the scripts of commit b0be91e, the whole run at commit
+c33d723 (configuration of abd5a71), and the own checks with the Makefile of
+4bf1281, which only puts them into a target of their own. The
 working build's releases 1.1 to 1.4 were a copy of a build of commit 761b1d7,
 whose final DEFs equal run 26's (md5 f44d899b, 425beb2d, bc81efcc,
 7359b7e4, 5092ad59).

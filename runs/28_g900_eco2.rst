@@ -11,9 +11,9 @@ Run 28 made engineering change 2, the THRESH reset of 0x00000404, on the
 grade's routed spare-cell layout of run 27 (``make g900-eco2-gds``, plan
 section 19.4) and judged it with a whole ``vpu_g900_eco2`` sign-off run
 with ``--record`` and the project's own checks and views (``make
-g900-eco2-checks``), in the working build at commit 87d192f (the layout was
-made at commit abd5a71; the later commits change no script that the layout
-reads). One layout was made.
+g900-eco2-checks``), in the working build. The layout was made with the
+scripts of commit b0be91e, the whole run at commit 87d192f (configuration
+of abd5a71) and the own checks at e6d47ce. One layout was made.
 
 .. image:: g900_eco2_final.png
    :width: 480
