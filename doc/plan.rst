@@ -979,6 +979,19 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
+Release 1.5 is commit 87d823b (run 29). ``make signoff`` from a clean
+checkout of that commit rebuilt releases 1.1 to 1.4 byte for byte, added
+the spare cells of section 19.3 to release 1.3's layout and ended SIGNOFF
+PASS for ``vpu``, ``vpu_eco1``, ``vpu_g900``, ``vpu_spare``, ``vpu_eco2``
+and ``vpu_g900_spare``, with every own check, equivalence proof and views
+check of those passing, and the release run of ``vpu_g900_spare`` passed;
+change 2 on the grade (section 19.4) and its release run were still running
+when this was written, and the record of run 29 gives their state. In the
+working build change 2 on the grade ended SIGNOFF PASS with every own
+check, proof and views check passing (run 28), on the layout that run 29
+rebuilt. The grade keeps release 1.3's timing (setup +43.7 ps at SS, hold
++7.2 ps at FF) and drops 2.85% on the worst rail.
+
 Release 1.4 is commit 08b74e2 (run 26). ``make signoff`` from a clean
 checkout of that commit rebuilt releases 1.1, 1.2 and 1.3 byte for byte,
 added the spare cells of section 17 to release 1.2's layout, made
@@ -1444,16 +1457,16 @@ above M4 would change a frozen layer, which the frozen check and the mask
 check would show. The nearest spare of that gate type is then taken. The
 corrections are listed below.
 
-=========================  ==========================  =========  ============
-Register                   New data input              Spare      From flop
-=========================  ==========================  =========  ============
-``stride_threshold_q[0]``  AND2 of data and not reset  cluster 1  8.4 um
-``stride_threshold_q[1]``  AND2 of data and not reset  cluster 0  26.9 um
-``stride_threshold_q[2]``  OR2 of data and reset       cluster 1  7.8 um
-``context_threshold_q[0]`` AND2 of data and not reset  cluster 13 26.6 um
-``context_threshold_q[1]`` AND2 of data and not reset  cluster 2  14.8 um
-``context_threshold_q[2]`` OR2 of data and reset       cluster 2  16.4 um
-=========================  ==========================  =========  ============
+==========================  ==========================  ==========  ============
+Register                    New data input              Spare       From flop
+==========================  ==========================  ==========  ============
+``stride_threshold_q[0]``   AND2 of data and not reset  cluster 1   8.4 um
+``stride_threshold_q[1]``   AND2 of data and not reset  cluster 0   26.9 um
+``stride_threshold_q[2]``   OR2 of data and reset       cluster 1   7.8 um
+``context_threshold_q[0]``  AND2 of data and not reset  cluster 13  26.6 um
+``context_threshold_q[1]``  AND2 of data and not reset  cluster 2   14.8 um
+``context_threshold_q[2]``  OR2 of data and reset       cluster 2   16.4 um
+==========================  ==========================  ==========  ============
 
 The inverted reset is ``net8777`` and the reset ``net8778``, both buffered
 copies of the internal reset in the reset tree, routed on M2 to M4 and
@@ -1511,3 +1524,228 @@ Figure             Bound   Derivation
 
 Release 1.4's hand-off views are built from the ``vpu_eco2`` layout, which
 is the one that goes on the die (DR-36).
+
+19 Speed grade 900 with spare cells and change 2
+================================================
+
+19.1 Purpose
+------------
+
+Release 1.4 changed THRESH's reset on the 800 MHz layout only, so the two
+grades of the part reset to different thresholds, and the grade's layout
+(release 1.3) holds no spare cells, so any change to it needs base masks.
+Release 1.5 applies the spare stage of section 17 and change 2 of section
+18 to the grade's routed layout. Two configurations of the level ``vpu``
+are added: ``vpu_g900_spare``, release 1.3 with spare cells, a base that is
+not shipped, and ``vpu_g900_eco2``, change 2 made in metal on it, the
+grade's layout for the die. Each includes its own limits file with the
+grade's limits (1.111 ns, the port budgets as shares of the period, the die
+at most 23,850 um\ :sup:`2`). Releases 1.1 to 1.4 keep building byte for
+byte (section 19.6).
+
+19.2 Build
+----------
+
+The spare and change-2 stages are the Makefile rules of sections 17 and 18,
+run a second time with the grade's variables. They take their start
+layout, scan chains, synthesis, RTL for the equivalence proof, build folder,
+copy options and sign-off configuration from variables, whose defaults are
+release 1.4's, and the grade's targets (``make g900-spare-gds``,
+``g900-eco2-gds``, ``signoff-g900-spare``, ``signoff-g900-eco2``) pass the
+grade's values with the grade's constraints, flow settings and folders.
+``make signoff`` builds and signs off all seven configurations.
+
+The grade's change copy is release 1.4's change-2 copy (change 1's patches,
+then ``eco/change2/``) with the grade's period and target of 1.111 ns, flow
+settings and constraints in its ``design.json``. It is synthesized with the
+grade's constraints and the release's synthesis script, as the grade's own
+netlist was, so its register names are those of the grade's layout; the
+change's plan found every one of the grade's registers in it. No new patch
+is needed, and the grade's function is release 1.4's, cycle for cycle at
+every port.
+
+19.3 Spare cells on the grade
+-----------------------------
+
+The spare stage runs on a copy of release 1.3's routed and filled database
+with the scripts, mix and 14 um grid radius of section 17. The grade keeps
+release 1.2's outline, rows and macro places, and the grid gave the same
+57 cluster centres as release 1.4's, in the same 13 regions (run 27). The
+cells' sites follow the grade's own placement and wiring: 741 spare and
+tie cells, with 630 fillers placed again around them. The 57 tie nets were
+routed on M2 to M4 with every release-1.3 net held (334 um of wire, no
+violation after the router's third pass) and spliced in.
+
+No release wire moves, so only the coupling of the new wires can move a
+path. The worst slack of each mode and corner on the spare base equals
+release 1.3's to the report's 0.1 ps, as listed below (stage timing of the
+working build; sign-off's figures are in record 27), so no loss needed
+tracing to a net.
+
+======  ======  ==========================  ==========================
+Mode    Corner  Release 1.3 setup, hold     Spare base setup, hold
+======  ======  ==========================  ==========================
+func    SS      +43.6 ps, +30.1 ps          +43.6 ps, +30.1 ps
+func    FF      +262.0 ps, +7.2 ps          +262.0 ps, +7.2 ps
+shift   SS      +4452.7 ps, +30.1 ps        +4452.7 ps, +30.1 ps
+shift   FF      +4680.9 ps, +7.2 ps         +4680.9 ps, +7.2 ps
+======  ======  ==========================  ==========================
+
+``vpu_g900_spare`` reads the grade copy's ``design.json`` (period and
+target 1.111 ns) and release 1.3's synthesis as ``files.synth`` (DR-37).
+Its ``[frozen]`` table starts from release 1.3's final DEF and keeps
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``clock_tree`` and ``netlist``, with ``spare_*`` under ``except``. Its
+goals were set from the stage's own count before the whole run, in
+sign-off's terms, with filler cells not counted.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    741     57 clusters of 13 cells, at least and at most
+``cells_removed``  0       release-1.3 cells stay
+``cells_moved``    0       release-1.3 cells stay
+``cells_resized``  0       release-1.3 cells stay
+``nets_rerouted``  57      the tie nets, and no release-1.3 net
+=================  ======  ===================================================
+
+The spread check and its bad case apply unchanged. On the grade every
+standard cell lies within 14.55 um of a spare of each type, the AND2 being
+the farthest (margin 0.45 um). The equivalence proof compares the layout
+with release 1.2's patched RTL, which the grade's copy holds.
+
+19.4 Change 2 on the grade
+--------------------------
+
+The plan script of section 18.2 runs on the grade's spare database and the
+grade's change synthesis. It found the same six THRESH flops and no other
+register, and corrected each at its functional data input, as listed below
+(run 28).
+
+==========================  ==========================  ==========  ============
+Register                    New data input              Spare       From flop
+==========================  ==========================  ==========  ============
+``stride_threshold_q[0]``   AND2 of data and not reset  cluster 3   29.5 um
+``stride_threshold_q[1]``   AND2 of data and not reset  cluster 2   5.5 um
+``stride_threshold_q[2]``   OR2 of data and reset       cluster 2   7.8 um
+``context_threshold_q[0]``  AND2 of data and not reset  cluster 1   17.4 um
+``context_threshold_q[1]``  AND2 of data and not reset  cluster 13  20.6 um
+``context_threshold_q[2]``  OR2 of data and reset       cluster 1   15.2 um
+==========================  ==========================  ==========  ============
+
+The inverted reset is ``net5029``, whose nearest pin lies within 2.1 um of
+the four AND flops, and the reset ``net8548``, the nearest net that proves
+for the OR corrections, whose nearest pin lies 68.8 to 71.4 um from those
+flops, in the west of the south half. Release 1.4 lost about 1 ps per
+micrometre of new wire on the reset tree (section 18.2), and the grade's
+``fl_*`` budget is 444 ps, 56 ps less than at 800 MHz. The plan therefore
+reads every reset net through a spare BUFx4 at the cluster nearest to the
+net's pins when two or more corrections share it or when one correction's
+tap would be longer than 5 um, estimated from above as the net's distance
+to the flop plus the flop's distance to the nearest free spare of each
+kind that the correction uses (DR-40): ``spare_2_buf``, 4.5 um from
+``net5029``, drives the four AND corrections, and ``spare_22_buf``, 4.6 um
+from ``net8548``, drives the two OR corrections over about 60 to 80 um of
+new wire. Each reset net then gains one buffer input and a few micrometres
+of wire. In release 1.4 both reset nets were shared, so the rule gives the
+same edits there, which the output comparison of section 19.6 shows.
+
+The change's 21 nets were routed on M2 to M4 and V1 to V3 with every other
+net held (375 um of wire, no violation) and spliced in. They are the six
+old data nets, the two reset nets, the two buffered reset nets, the six new
+nets to the flops and the tie nets of the five clusters used (1, 2, 3, 13
+and 22). No cell is added, removed, moved or resized, and eight spares are
+used.
+
+The worst slack through each tapped net, of the endpoints that it reaches
+and of its paths to ``fl_valid`` is listed below for the ``func`` mode,
+before the change (spare base) and after it (``make g900-eco2-taps``,
+record 28). The reset-to-``fl_valid`` path through ``net5029`` loses
+11.7 ps at SS, from +116.9 to +105.2 ps, inside the 444 ps budget; the
+worst endpoint that the net reaches is unchanged. The two OR flops, now
+behind about 70 um of buffered wire, become the worst endpoints of
+``net8548`` at +86.4 ps, against the block's worst of +43.6 ps. Hold does
+not fall at either corner.
+
+=========  ======  ======================  ======================  ======================
+Net        Corner  Through, setup/hold     Endpoints, setup/hold   To ``fl_valid``, setup
+=========  ======  ======================  ======================  ======================
+net5029    SS      116.9/220.1 to          85.8/61.8 to            116.9 to 105.2 ps
+                   105.2/230.0 ps          85.6/61.9 ps
+net5029    FF      344.6/109.1 to          344.6/24.1 to           344.6 to 338.4 ps
+                   338.4/114.2 ps          338.4/24.1 ps
+net8548    SS      99.5/231.5 to           99.5/86.1 to            no path
+                   86.4/241.0 ps           86.4/86.1 ps
+net8548    FF      262.0/116.5 to          262.0/28.9 to           no path
+                   256.0/121.6 ps          256.0/28.9 ps
+=========  ======  ======================  ======================  ======================
+
+``vpu_g900_eco2`` reads the change copy's ``design.json`` (1.111 ns) and
+the grade's change synthesis (DR-37). Its ``[frozen]`` table starts from
+``vpu_g900_spare``'s final DEF and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``clock_tree`` and ``base_layers``, with
+``layers`` holding M1 and V4 to M7, and its ``except`` names the change's
+21 nets from the plan's list, for the reason of section 18.4 (their VIA12
+vias on the cells' M1 pins). The mask check against the grade's spare GDS,
+which fails on a change to any layer but M2 to M4 and V1 to V3, stands for
+M1 and V4 to M7 on those nets (DR-38). Its goals were set from the plan's
+count before the whole run.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    0       a metal change
+``cells_removed``  0       a metal change
+``cells_moved``    0       a metal change
+``cells_resized``  0       a metal change
+``nets_rerouted``  21      the change's own nets listed above
+=================  ======  ===================================================
+
+The equivalence proof compares the final netlist with the change-2 RTL.
+Release 1.5's grade views (GDS, LEF, Liberty per corner, netlist, SPEF,
+SDC per mode, stack script) are built from the ``vpu_g900_eco2`` layout
+with the grade's SDC and Liberty. The 800 MHz views stay release 1.4's.
+
+19.5 Static drop: which figure binds
+------------------------------------
+
+The flow's final report prints a static drop of its own: 3.20% (VDD) and
+3.22% (VSS) on release 1.3's layout at 58.5 mW. Sign-off's ``ir`` check
+reads 2.84% at 77.4 mW on the same layout. Sign-off's figure binds: it
+feeds the grid where the specification feeds it, at the M7 strap ends on
+the north and south edges, and takes the power of the simulated workload at
+the signed-off period. The final report runs the grid analyzer without a
+source file, so the analyzer places the sources by its own default supply
+model, and it takes the power from the timer's default switching activity,
+which is lower than the workload's. The final report reads more drop from
+24% less power, so its feed points, not its power, make the difference;
+its figure is no measure of the specification's limit, and no document
+reads it as one. The final report keeps its default model, so
+that releases 1.1 to 1.4 build unchanged. Both figures of each shipped
+layout are listed below (the flow's from the final reports of the build of
+commit 761b1d7 and of run 28, sign-off's from the release run 29, and for
+release 1.5 from run 28, whose layout run 29 rebuilt).
+
+=======  =================  ==============================  ==============================
+Release  Layout             Final report: VDD, VSS, power   Sign-off ir: VDD, VSS, power
+=======  =================  ==============================  ==============================
+1.1      ``vpu``            2.96%, 2.93%, 53.2 mW           2.47%, 2.52%, 68.9 mW
+1.2      ``vpu_eco1``       2.97%, 2.94%, 53.4 mW           2.47%, 2.52%, 69.0 mW
+1.3      ``vpu_g900``       3.20%, 3.22%, 58.5 mW           2.76%, 2.84%, 77.4 mW
+1.4      ``vpu_eco2``       2.97%, 2.93%, 53.4 mW           2.48%, 2.53%, 69.1 mW
+1.5      ``vpu_g900_eco2``  3.20%, 3.22%, 58.5 mW           2.77%, 2.85%, 77.5 mW
+=======  =================  ==============================  ==============================
+
+19.6 Earlier releases unchanged
+-------------------------------
+
+A script that the grades share may change only where every output of
+releases 1.1 to 1.4 stays the same (DR-39). ``make compare-outputs`` reads
+the list in ``scripts/release_outputs.txt`` (88 files: final DEFs, netlists
+and SPEFs, synthesis netlists, scan chains, change 1's cones, the spare map
+and tie nets, change 2's edits, nets, spares used and report, the placed
+and routed DEFs of both metal stages, and the views of releases 1.1 to
+1.4) in two build folders, compares each GDS mask by mask with the mask
+check and no layer allowed, each SPEF without its date line and every other
+file byte for byte. The release run compares its build with a build of
+commit 761b1d7, the last before release 1.5's changes (section 15).

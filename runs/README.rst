@@ -43,6 +43,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 26    08b74e2   make signoff, release      +105.9     0       +6.58     0 held    0       209.0 x 104.5   ``26_release_1_4.rst``
 27    c33d723   grade spares, sign-off     +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``27_g900_spare.rst``
 28    87d192f   grade change 2, sign-off   +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``28_g900_eco2.rst``
+29    87d823b   make signoff, release      +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``29_release_1_5.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -79,7 +80,10 @@ engineering change 2 on it, whose slack is sign-off's. Run 26 is release
 base and change 2, and ended SIGNOFF PASS for all five configurations; its
 slack is that of change 2's layout. Run 27 is the grade's spare-cell base
 and run 28 change 2 on it, each judged at the grade's period of 1.111 ns
-with a whole sign-off run in the working build. Their nets are routed
+with a whole sign-off run in the working build. Run 29 is release 1.5:
+``make signoff`` built releases 1.1 to 1.4 byte for byte and the grade's
+spare base and change 2, with the release runs of both beside it; its
+slack is that of the grade's change-2 layout. Their nets are routed
 with every other net held, so they have no global route of their own
 (held). Overflow is the global route's, counted against the capacity less
 the 25% adjustment (run 02, section 2). DRC counts the judged markers.
