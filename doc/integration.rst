@@ -810,13 +810,12 @@ listed set of views and checks each against its layout's sign-off run.
 =========
 
 Release 1.5 is commit 87d823b. Its ``make signoff`` from a clean checkout
-(run 29) rebuilt releases 1.1 to 1.4 byte for byte and built the grade's
-spare-cell base, which ended SIGNOFF PASS with its own checks and release
-run; change 2 on the grade was still being judged there when this was
-written, after its whole sign-off run, own checks and views checks had
-passed in the working build on the same layout (run 28). Release 1.5's
-views are those of ``vpu_g900_eco2`` (section 16.3) for the 900 MHz grade,
-and release 1.4's for the 800 MHz grade.
+(run 29) rebuilt releases 1.1 to 1.4 byte for byte, built the grade's
+spare-cell base and change 2 on it, and ended SIGNOFF PASS for all seven
+sign-off configurations, with every own check and every views check
+passing, and the release runs of the two new configurations passed.
+Release 1.5's views are those of ``vpu_g900_eco2`` (section 16.3) for the
+900 MHz grade, and release 1.4's for the 800 MHz grade.
 
 Release 1.4 is commit 08b74e2. Its ``make signoff`` from a clean checkout
 (run 26) rebuilt releases 1.1, 1.2 and 1.3 byte for byte, built the

@@ -980,17 +980,14 @@ fillers that it takes out and that the gaps take again (run record 17).
 =========
 
 Release 1.5 is commit 87d823b (run 29). ``make signoff`` from a clean
-checkout of that commit rebuilt releases 1.1 to 1.4 byte for byte, added
-the spare cells of section 19.3 to release 1.3's layout and ended SIGNOFF
-PASS for ``vpu``, ``vpu_eco1``, ``vpu_g900``, ``vpu_spare``, ``vpu_eco2``
-and ``vpu_g900_spare``, with every own check, equivalence proof and views
-check of those passing, and the release run of ``vpu_g900_spare`` passed;
-change 2 on the grade (section 19.4) and its release run were still running
-when this was written, and the record of run 29 gives their state. In the
-working build change 2 on the grade ended SIGNOFF PASS with every own
-check, proof and views check passing (run 28), on the layout that run 29
-rebuilt. The grade keeps release 1.3's timing (setup +43.7 ps at SS, hold
-+7.2 ps at FF) and drops 2.85% on the worst rail.
+checkout of that commit rebuilt releases 1.1 to 1.4 byte for byte (88
+outputs compared, section 19.6), added the spare cells of section 19.3 to
+release 1.3's layout, made change 2 of section 19.4 on it in M2 to M4 and
+V1 to V3, and ended SIGNOFF PASS for all seven configurations, with every
+own check, equivalence proof and views check passing. The release runs of
+``vpu_g900_spare`` and ``vpu_g900_eco2`` passed as well. The grade keeps
+release 1.3's timing (setup +43.7 ps at SS, hold +7.2 ps at FF) and drops
+2.85% on the worst rail.
 
 Release 1.4 is commit 08b74e2 (run 26). ``make signoff`` from a clean
 checkout of that commit rebuilt releases 1.1, 1.2 and 1.3 byte for byte,

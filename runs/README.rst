@@ -82,7 +82,8 @@ slack is that of change 2's layout. Run 27 is the grade's spare-cell base
 and run 28 change 2 on it, each judged at the grade's period of 1.111 ns
 with a whole sign-off run in the working build. Run 29 is release 1.5:
 ``make signoff`` built releases 1.1 to 1.4 byte for byte and the grade's
-spare base and change 2, with the release runs of both beside it; its
+spare base and change 2, and ended SIGNOFF PASS for all seven
+configurations, with the release runs of both new ones beside it; its
 slack is that of the grade's change-2 layout. Their nets are routed
 with every other net held, so they have no global route of their own
 (held). Overflow is the global route's, counted against the capacity less
