@@ -1576,7 +1576,8 @@ violation after the router's third pass) and spliced in.
 No release wire moves, so only the coupling of the new wires can move a
 path. The worst slack of each mode and corner on the spare base equals
 release 1.3's to the report's 0.1 ps, as listed below (stage timing of the
-working build; sign-off's figures are in record 27), so no loss needed
+working build; sign-off's are in records 27 and 29, the largest
+difference 0.56 ps), so no loss needed
 tracing to a net.
 
 ======  ======  ==========================  ==========================
@@ -1657,9 +1658,12 @@ used.
 The worst slack through each tapped net, of the endpoints that it reaches
 and of its paths to ``fl_valid`` is listed below for the ``func`` mode,
 before the change (spare base) and after it (``make g900-eco2-taps``,
-record 28). The reset-to-``fl_valid`` path through ``net5029`` loses
-11.7 ps at SS, from +116.9 to +105.2 ps, inside the 444 ps budget; the
-worst endpoint that the net reaches is unchanged. The two OR flops, now
+record 28), by the router's timer. The reset-to-``fl_valid`` path through
+``net5029`` loses 11.7 ps at SS, from +116.9 to +105.2 ps, inside the
+444 ps budget, and the worst endpoint that the net reaches moves by 0.2 ps
+(+85.8 to +85.6 ps). Sign-off's worst output path, from the reset register
+to ``lk_ready``, loses 13.3 ps at SS (+123.85 to +110.59 ps of 613 ps,
+runs 27 and 28). The two OR flops, now
 behind about 70 um of buffered wire, become the worst endpoints of
 ``net8548`` at +86.4 ps, against the block's worst of +43.6 ps. Hold does
 not fall at either corner.
