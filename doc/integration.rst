@@ -88,7 +88,7 @@ Figure                       Limit        Run 10               Source
 Insertion, every sink        350 ps       291.4 ps             own clock tree check
 Insertion, ``axi_clk``       420 ps       277.6 ps             own clock tree check
 Insertion, macro clock pins  350 ps       259.5 to 273.2 ps    ``make risk-figures``
-Skew, every sink             80 ps        31.9 ps              own clock tree check
+Skew within each clock       80 ps        31.9 ps              own clock tree check
 Mean arrival at registers    none         253.9 ps             sign-off
 ===========================  ===========  ===================  ==========================
 
@@ -235,8 +235,9 @@ divider gate at every edge and bypasses the reset synchronizer, so the tester
 controls the reset directly through ``rst_n``. ``scan_en`` is the test enable
 of every clock gate and reaches the scan flops through its own buffer tree.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The block has 28
-chains of 382 or 383 flops, against a limit of 500. In functional operation
-the chip must hold ``test_mode`` and ``scan_en`` at 0.
+chains, the longest of 401 flops in release 1.4 and of 385 in release 1.5,
+against a limit of 500. In functional operation the chip must hold
+``test_mode`` and ``scan_en`` at 0.
 
 8 Power
 =======

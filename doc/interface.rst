@@ -14,8 +14,9 @@ The VPU block predicts the results of up to four renamed instructions per
 cycle and writes the confident predictions early into the register file. It
 then checks up to three writeback values per cycle against the queued
 predictions and raises a flush request when a sent prediction was wrong. Every
-validated instruction trains the prediction tables. The block sustains four
-lookups and three validations in every cycle and never stalls rename.
+validated instruction trains the prediction tables. The block accepts four
+lookups and compares three writebacks against the queue in every cycle, and
+never stalls rename.
 
 This document states what is seen at the ports and the registers, cycle by
 cycle, and the duties of the core that drives them. It describes release
@@ -84,7 +85,7 @@ bounded to one ``core_clk`` period and it has no hold requirement.
 In the ``shift`` mode every port, ``rst_n`` included, has 2.5 ns budgets each
 way against ``scan_clk``.
 
-``SCAN_CHAINS`` is a parameter of ``vpu`` (default 32), set after the first
+``SCAN_CHAINS`` is a parameter of ``vpu`` (default 28), set after the first
 synthesis so that no chain holds more than 450 flops. In the RTL ``scan_in``
 is unread and ``scan_out`` is tied low, and the chains are stitched during
 layout.
@@ -364,6 +365,13 @@ does not mark the ``axi_clk`` edges, since ``axi_clk`` rises at every edge. The
 AXI port has no defined behaviour in test mode, so ``test_mode`` changes only
 while no AXI transfer is in progress, and the reset duty of section 13 applies
 as after a functional reset.
+
+The internal reset register also keeps sampling the reset request at every
+edge. The synchronizer holds the request up to the second edge that samples
+``rst_n`` high, so the register can stay high until the third.
+``test_mode`` therefore returns to 0 only after the third edge that samples
+``rst_n`` high, or else a reset of section 3.2 can follow, with R at that
+edge.
 
 4 Tables
 ========
@@ -747,7 +755,7 @@ QUEUE_FULL          an eligible lookup that got no entry (4)      lookup 4
 HITS                a validation of a sent entry whose            writeback 2
                     provider's candidate matched (3)
 FLUSHES             a cycle with ``fl_valid`` high (1)            writeback 3
-TRAIN_DROPS         an update dropped at a full write buffer (3)  writeback 4
+TRAIN_DROPS         an update dropped at a full write buffer (2)  writeback 4
 VALIDATIONS         a writeback that matched a valid entry and    writeback 2
                     was compared (3)
 UNMATCHED           a writeback whose ROB index matched no valid  writeback 2

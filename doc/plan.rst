@@ -222,8 +222,13 @@ is corrected only if the design is still far off with the parameter at either
 end of the range.
 
 A depth of D entries holds D / 4 cycles of lookups at the full rate of four a
-cycle, so 24 entries cover 6 cycles from allocation to free and 32 cover 8.
-Lookups beyond that are dropped and counted, and rename is never stalled.
+cycle. So 24 entries cover 5 cycles from the write to the free, and 32 cover
+7, since a freed entry is taken from the next cycle (VPU interface
+specification, section 5.4). At that rate and with 24 entries, a lookup
+keeps its entry from the write at edge 3 to a free at edge 8, by a writeback
+captured 7 edges after the lookup. Later writebacks leave the queue full, and
+the lookups that find it full are dropped and counted. Rename is never
+stalled.
 
 6.2 Write buffers
 -----------------
@@ -498,11 +503,12 @@ Leaf buffers and wire                        30
 Insertion to registers and macros            320              350
 Divider gate, added for ``axi_clk``          70
 Insertion through the divider                390              420
-Skew over every sink                         50               80
+Skew within each clock                       50               80
 ===========================================  ===============  ===============
 
-The project's own script measures insertion and skew over every sink, macro
-clock pins included, on the final layout.
+The project's own script measures the insertion at every sink, macro clock
+pins included, and the skew within the sinks of ``core_clk`` and within those
+of ``axi_clk``, each against 80 ps, on the final layout.
 
 8.3 Reset
 ---------
