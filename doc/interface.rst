@@ -368,10 +368,10 @@ as after a functional reset.
 
 The internal reset register also keeps sampling the reset request at every
 edge. The synchronizer holds the request up to the second edge that samples
-``rst_n`` high, so the register can stay high until the third.
-``test_mode`` therefore returns to 0 only after the third edge that samples
-``rst_n`` high, or else a reset of section 3.2 can follow, with R at that
-edge.
+``rst_n`` high, so the register can stay high until the third. ``test_mode``
+therefore returns to 0 only after the fourth edge after ``rst_n`` rises,
+because the first edge after the rise can still sample it low, or else a
+reset of section 3.2 follows before the block is used.
 
 4 Tables
 ========

@@ -222,9 +222,9 @@ is corrected only if the design is still far off with the parameter at either
 end of the range.
 
 A depth of D entries holds D / 4 cycles of lookups at the full rate of four a
-cycle. So 24 entries cover 5 cycles from the write to the free, and 32 cover
-7, since a freed entry is taken from the next cycle (VPU interface
-specification, section 5.4). At that rate and with 24 entries, a lookup
+cycle. A freed entry is taken only from the next cycle (VPU interface
+specification, section 5.4), so 24 entries cover 5 cycles from the write to
+the free, and 32 cover 7. At that rate and with 24 entries, a lookup
 keeps its entry from the write at edge 3 to a free at edge 8, by a writeback
 captured 7 edges after the lookup. Later writebacks leave the queue full, and
 the lookups that find it full are dropped and counted. Rename is never
