@@ -620,8 +620,8 @@ OWN_FINAL_CHECKS := check-layers check-tracks check-vt check-clock-tree check-ma
 .PHONY: signoff signoff-vpu signoff-eco1
 
 # Release 1.1, the change on it, the speed grade, the spare-cell base and
-# change 2 on it, and the grade's spare-cell base and change 2 on it, each
-# judged whatever the others give
+# change 2 on it, the grade's spare-cell base and change 2 on it, and
+# change 3 on both grades, each judged whatever the others give
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-vpu || { echo "signoff: vpu FAILED"; failed=1; }; \
@@ -631,6 +631,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eco2 || { echo "signoff: vpu_eco2 FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-g900-spare || { echo "signoff: vpu_g900_spare FAILED"; failed=1; }; \
 	$(MAKE) --no-print-directory signoff-g900-eco2 || { echo "signoff: vpu_g900_eco2 FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-eco3 || { echo "signoff: vpu_eco3 FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory signoff-g900-eco3 || { echo "signoff: vpu_g900_eco3 FAILED"; failed=1; }; \
 	test $$failed -eq 0
 
 # The sign-off run writes the power table that the macro power check reads,
@@ -1122,7 +1124,7 @@ ECO2_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(ECO2_VARIANT)
 ECO2_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(ECO2_VARIANT)
 ECO2_START   := $(ECO2_DIR)/start
 ECO2_ORFS    := $(ORFS) FLOW_VARIANT=$(ECO2_VARIANT)
-ECO2_LIBS    := $(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*)) \
+ECO2_LIBS     = $(foreach group,AO OA INVBUF SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_*VT_TT_nldm_*.lib*)) \
   $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib*) $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
 .PHONY: eco2-start eco2-plan eco2-edit eco2-route eco2-gds eco2-timing
@@ -1298,6 +1300,178 @@ signoff-g900-eco2:
 	$(MAKE) --no-print-directory g900-signoff-eco2
 
 # ============================================================================
+# Engineering change 3: the patched copy and its synthesis
+# ============================================================================
+
+# Change 3's patches follow change 2's, for this copy alone. The speed
+# grade names its own folder, copy options and configuration, and its
+# start follows from its own change-2 folders.
+ECO3_DIR     ?= $(BUILD)/eco3
+ECO3_SRC     ?= $(ECO3_DIR)/src
+ECO3_PATCHES := $(ECO2_PATCHES) $(sort $(wildcard eco/change3/*.patch))
+ECO3_RTL     := $(addprefix $(ECO3_SRC)/,$(DESIGN_RTL))
+ECO3_SYNTH   := $(ECO3_DIR)/synth
+ECO3_COPY_OPTIONS   ?=
+ECO3_SIGNOFF_CONFIG ?= signoff/vpu_eco3.toml
+ECO3_FUNCTION_OUT   ?= $(BUILD)/signoff_ci_eco3
+
+STAGE_INPUTS_eco3_source := $(STAGE_INPUTS_eco1_source) $(ECO3_PATCHES)
+STAGE_INPUTS_eco3_synth = $(ECO3_RTL) tools/synth.tcl $(SDC_FILES)
+
+.PHONY: eco3-source eco3-synth check-function-eco3 model-test-eco3
+
+eco3-source: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/design.json: $(STAMPS)/eco3_source.sha
+	$(call patched_copy,$(ECO3_SRC),$(ECO3_PATCHES),$(ECO3_COPY_OPTIONS))
+
+eco3-synth: $(ECO3_SYNTH)/vpu.v
+
+$(STAMPS)/eco3_synth.sha: $(ECO3_SRC)/design.json
+
+$(ECO3_SYNTH)/vpu.v: $(STAMPS)/eco3_synth.sha $(PLATFORM)/CHANGES.txt
+	$(call copy_synthesis,$(ECO3_SYNTH),$(ECO3_RTL))
+
+# Function checks and model tests of the change-3 copy, for CI
+check-function-eco3: $(ECO3_SRC)/design.json
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO3_FUNCTION_OUT)
+
+model-test-eco3: $(ECO3_SRC)/design.json
+	cd $(ECO3_SRC) && python3 -m pytest -q -p no:cacheprovider model/test_vpu_model.py
+
+# ============================================================================
+# Engineering change 3: the change on all layers of the change-2 layout
+# ============================================================================
+
+# The flow's own steps run in a variant of their own. The change-2 layout's
+# final DEF is the start that sign-off compares with.
+ECO3_VARIANT := eco3
+ECO3_RESULTS := $(FLOW_DIR)/results/asap7/vpu/$(ECO3_VARIANT)
+ECO3_LOGS    := $(FLOW_DIR)/logs/asap7/vpu/$(ECO3_VARIANT)
+ECO3_START   := $(ECO3_DIR)/start
+ECO3_ORFS    := $(ORFS) FLOW_VARIANT=$(ECO3_VARIANT)
+
+.PHONY: eco3-start eco3-grt eco3-route eco3-gds eco3-timing
+
+eco3-start: $(ECO3_RESULTS)/eco3_1_start.odb
+
+$(ECO3_RESULTS)/eco3_1_start.odb: $(ECO2_RESULTS)/6_final.gds
+	rm -rf $(ECO3_RESULTS) $(ECO3_LOGS) $(ECO3_START)
+	mkdir -p $(ECO3_RESULTS) $(ECO3_START)
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_final.sdc
+	cp $(ECO2_RESULTS)/6_final.def $(ECO3_START)/vpu.def
+	cp $(ECO2_RESULTS)/6_final.v $(ECO3_START)/vpu.v
+	cp $(ECO2_DIR)/scan_chains.txt $(ECO3_DIR)/scan_chains.txt
+	cp $(ECO2_RESULTS)/6_final.odb $@
+
+# Logic, placement beside each bank, repair and the incremental global
+# route, a database after each step. The change is judged here, before the
+# router.
+STAGE_INPUTS_eco3_edit := flow/config.mk $(FLOW_CONFIG) flow/eco3.tcl $(SDC_FILES)
+
+eco3-grt: $(ECO3_RESULTS)/eco3_5_grt.odb
+
+$(ECO3_RESULTS)/eco3_5_grt.odb: $(ECO3_RESULTS)/eco3_1_start.odb $(STAMPS)/eco3_edit.sha
+	ECO3_FIGURES=$(CURDIR)/$(ECO3_DIR)/figures_edit.tsv \
+	  $(ECO3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3.tcl RUN_LOG_NAME_STEM=eco3_edit
+	test -f $@
+	grep -h "^ECO3: " $(ECO3_LOGS)/eco3_edit.log
+
+# Detailed route of the touched nets, antennas and fill
+STAGE_INPUTS_eco3_route := flow/config.mk $(FLOW_CONFIG) flow/eco3_route.tcl
+
+eco3-route: $(ECO3_RESULTS)/5_route.odb
+
+$(ECO3_RESULTS)/5_route.odb: $(ECO3_RESULTS)/eco3_5_grt.odb $(STAMPS)/eco3_route.sha
+	$(ECO3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco3_route.tcl RUN_LOG_NAME_STEM=eco3_route
+	grep -h "FLW-1312" $(ECO3_LOGS)/eco3_route.log
+	cp $(ECO3_RESULTS)/6_final.sdc $(ECO3_RESULTS)/5_route.sdc
+	cp $(ECO3_RESULTS)/eco3_6_route.odb $@
+
+# The flow's own finish: final report with extraction, and the merged GDS
+eco3-gds: $(ECO3_RESULTS)/6_final.gds
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(ECO3_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO3_DIR)/timing
+	PLATFORM_DIR=$(PLATFORM) DESIGN_DEF=$(ECO3_RESULTS)/6_final.def SPEF=$(ECO3_DIR)/timing/final.spef \
+	  $(EXTRACT) > $(ECO3_DIR)/timing/final_extract.log
+	$(MAKE) --no-print-directory eco3-timing
+
+eco3-timing:
+	$(call stage_timing,eco3_final,$(ECO3_RESULTS)/6_final.odb,$(ECO3_DIR)/timing/final.spef)
+
+# The layout with the change's cells marked, for the run records
+.PHONY: eco3-picture
+
+eco3-picture: $(ECO3_RESULTS)/6_final.gds
+	python3 flow/spare_picture.py --def $(ECO3_RESULTS)/6_final.def --lef $(SPARE_PICTURE_LEFS) \
+	  --prefix eco3_ --out $(ECO3_DIR)/eco3_final.png
+
+# ============================================================================
+# Engineering change 3: sign-off and the views
+# ============================================================================
+
+ECO3_SIGNOFF_OUT ?= $(BUILD)/signoff/vpu_eco3
+ECO3_VIEWS_DIR   ?= $(BUILD)/views_eco3
+
+ECO3_CHECK_VARS := FINAL_DEF=$(ECO3_RESULTS)/6_final.def FINAL_GDS=$(ECO3_RESULTS)/6_final.gds \
+  FINAL_SPEF=$(ECO3_DIR)/timing/final.spef POWER_TABLE=$(ECO3_SIGNOFF_OUT)/power/instances.tsv \
+  PLACED_DEF=$(ECO3_RESULTS)/6_final.def OWN_CHECKS_LOG=$(ECO3_DIR)/own_checks \
+  SIM_CHECKS_DIR=$(ECO3_DIR)/sim_checks SCAN_CHAIN_LIST=$(ECO3_DIR)/scan_chains.txt \
+  SPARES_USED=$(ECO2_DIR)/used.txt
+ECO3_VIEW_VARS := VIEWS_RESULTS=$(ECO3_RESULTS) VIEWS_DIR=$(ECO3_VIEWS_DIR) \
+  VIEWS_WORK=$(ECO3_VIEWS_DIR)_work VIEWS_RECORD=$(ECO3_SIGNOFF_OUT)/report.json
+
+.PHONY: signoff-eco3 eco3-checks equivalence-eco3
+
+# The views of the part that goes on the die are the change's. eco3-checks
+# runs the own checks and the views alone after a sign-off run of the same
+# layout.
+signoff-eco3: $(ECO3_RESULTS)/6_final.gds
+	@failed=0; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO3_SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory eco3-checks || failed=1; \
+	test $$failed -eq 0
+
+eco3-checks: $(ECO3_RESULTS)/6_final.gds
+	@failed=0; \
+	for step in $(OWN_FINAL_CHECKS) check-spares; do \
+	  $(MAKE) --no-print-directory $$step $(ECO3_CHECK_VARS) || { echo "signoff-eco3: $$step FAILED"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory xcheck-rtl RTL_FILES="$(ECO3_RTL)" $(ECO3_CHECK_VARS) || failed=1; \
+	$(MAKE) --no-print-directory xcheck-netlist scan-shift SIM_NETLIST=$(ECO3_RESULTS)/6_final.v $(ECO3_CHECK_VARS) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory equivalence-eco3 || { echo "signoff-eco3: equivalence FAILED"; failed=1; }; \
+	$(MAKE) --no-print-directory views $(ECO3_VIEW_VARS) || { echo "signoff-eco3: views FAILED"; failed=1; }; \
+	test $$failed -eq 0
+
+# The changed layout's netlist against change 3's patched RTL
+equivalence-eco3: $(ECO3_RESULTS)/6_final.gds $(ECO3_SYNTH)/vpu.v
+	$(call equivalence_run,$(ECO3_DIR)/equiv,$(ECO3_RESULTS)/6_final.v,$(ECO3_SYNTH)/hints,$(ECO3_RTL))
+
+# ============================================================================
+# Release 1.6: change 3 on both grades
+# ============================================================================
+
+# Change 3 runs for the grade by its own rules, with the grade's variables
+# and these: release 1.5's layout as the start (from the grade's change-2
+# folders), and change 3's copy with the grade's period, flow settings and
+# constraints. g900-eco3-gds, g900-eco3-picture and the like make them.
+G900_ECO3_DIR := $(G900_DIR)/eco3
+G900_VARS += ECO3_DIR=$(G900_ECO3_DIR) ECO3_SIGNOFF_CONFIG=signoff/vpu_g900_eco3.toml \
+  ECO3_COPY_OPTIONS="--period $(G900_PERIOD_NS) --flow-config g900/flow/config.mk \
+    --sdc g900/constraints/func.sdc g900/constraints/shift.sdc" \
+  ECO3_FUNCTION_OUT=$(BUILD)/signoff_ci_g900_eco3 ECO3_SIGNOFF_OUT=$(BUILD)/signoff/vpu_g900_eco3 \
+  ECO3_VIEWS_DIR=$(BUILD)/views_g900_eco3
+
+.PHONY: signoff-g900-eco3
+
+signoff-g900-eco3:
+	$(MAKE) --no-print-directory g900-signoff-eco3
+
+# ============================================================================
 # Earlier releases' outputs against another build
 # ============================================================================
 
@@ -1347,7 +1521,7 @@ FLOORPLAN_BAD_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CI_STEPS ?= model-test check-function check-own-selftest check-floorplan-selftest \
   check-views-selftest xcheck-rtl ci-flow early check-floorplan equivalence scan-shift \
   model-test-eco1 check-function-eco1 check-floorplan-selftest-g900 check-function-g900 \
-  model-test-eco2 check-function-eco2
+  model-test-eco2 check-function-eco2 model-test-eco3 check-function-eco3
 
 .PHONY: ci model-test check-function early check-floorplan check-floorplan-selftest \
   check-floorplan-selftest-g900
