@@ -212,6 +212,9 @@ below.
 - No two lookups in a cycle carry one destination tag, ROB indices in flight
   are unique and span less than 256, and ``vl_retire_rob`` moves only toward
   younger instructions.
+- A retirement passes only lookups accepted five or more edges before its
+  capture edge and, in release 1.6, lookups accepted one or two edges before
+  it, which it kills. Releases 1.1 to 1.5 allow only the first.
 - The instruction named by ``fl_rob`` completes with its written-back value,
   and the core squashes from the next one.
 - The core is reset with the block, or squashes every unretired

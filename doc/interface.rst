@@ -20,9 +20,10 @@ never stalls rename.
 
 This document states what is seen at the ports and the registers, cycle by
 cycle, and the duties of the core that drives them. It describes release
-1.2, which adds the VALIDATIONS and UNMATCHED counters to release 1.1. The
-internal structure, floorplan and clocking are given in the VPU architecture
-plan.
+1.6. Release 1.2 added the VALIDATIONS and UNMATCHED counters to release 1.1,
+and release 1.6 lets a retirement kill the lookups in flight that it passes
+(section 6). The internal structure, floorplan and clocking are given in the
+VPU architecture plan.
 
 Speed grade 900 (release 1.3) runs the block at a core clock of 1.111 ns.
 Its function is that of release 1.2, cycle for cycle at every port, so every
@@ -39,6 +40,12 @@ layout with spare cells and THRESH resetting to 0x00000404. Its function is
 release 1.4's, cycle for cycle at every port, and its clocks and budgets
 are those of section 2.6. Release 1.5 ships the grade only; the 800 MHz
 block stays release 1.4.
+
+Release 1.6 ships both grades with engineering change 3, made on the layouts
+of releases 1.4 and 1.5. Its retirement kills lookups in flight (section 6),
+and every other rule, latency and register is that of releases 1.4 and 1.5.
+In releases 1.1 to 1.5 a retirement kills no lookup, so there the core keeps
+the stricter retirement duty of section 13.
 
 Cycles are counted in rising edges of ``core_clk``. Edge 0 of a lookup is the
 edge at which it is accepted, and edge 0 of a writeback is the edge at which it
@@ -463,16 +470,18 @@ Otherwise there is no provider.
 5.4 Allocation and early write
 ------------------------------
 
-Every eligible steered lookup asks for a queue entry, whether it has a
-provider or not, so that both components can later be trained. The queue has
+Every eligible steered lookup that no squash or retirement has killed
+(section 6) asks for a queue entry, whether it has a provider or not, so that
+both components can later be trained. A killed lookup asks for none, so a
+higher-numbered bank of its cycle can get an entry in its place. The queue has
 ``QUEUE_DEPTH`` entries, a parameter of ``vpu`` between 24 and 40 that is set
 after the first synthesis (VPU architecture plan, section 6). An entry is
 free for an allocation when it was not valid at the start of the allocation's
 cycle, from edge 2 to edge 3, so an entry freed at edge 3 is not yet free.
 The requesting banks are served in bank order, bank 0 first. When fewer
 entries are free than banks ask, the highest-numbered requesting banks get
-none. A lookup without an entry is dropped without prediction and training,
-and is counted in QUEUE_FULL. The block never stalls rename for a full queue.
+none. A lookup that asked for an entry and got none is dropped without
+prediction and training, and is counted in QUEUE_FULL. The block never stalls rename for a full queue.
 
 A prediction is sent on early-write port ``b`` at edge 3 when the lookup of
 bank ``b`` got a queue entry, has a provider, and ``predict_enable`` is set.
@@ -501,6 +510,17 @@ their early writes due at S+1 and S+2 do not appear. A lookup accepted at S-3
 has its entry written and its early write registered at S. That early write
 is not stopped, and the entry is freed at S+1. Lookups accepted at S or later
 belong to the new path and are not affected.
+
+A retirement removes lookups in flight in the same way. A retirement captured
+at edge T kills the lookups accepted at T-1 and T-2 whose ROB index is older
+than ``vl_retire_rob``. Those lookups make no queue entry and no early write,
+and their early writes due at T+1 and T+2 do not appear. The early write of a
+lookup accepted at T-3 or T-4 is registered at T or T-1 and cannot be
+stopped, so a retirement never passes a lookup accepted at T-4 to T (duty 6
+of section 13). The entry of a lookup accepted at T-5 or earlier is freed at
+T+1. So no entry stays valid for a retired instruction, no early write is
+sent for one, and no ROB index has two valid entries when it is given to a
+new lookup.
 
 7 Validation path
 =================
@@ -546,7 +566,7 @@ edge 2. A writeback finds no entry for one of the causes below:
 #. Its lookup was accepted before R+128, while the table walk ran, and was
    ineligible (section 5.1). No entry is written before R+131, so every
    writeback captured before R+131 is unmatched.
-#. Its lookup was killed in flight by a squash (section 6).
+#. Its lookup was killed in flight by a squash or a retirement (section 6).
 #. Its entry was freed first by a squash or a retirement captured at an
    earlier edge (section 6).
 #. Its entry was lost at a reset, or its instruction was never accepted as a
@@ -554,8 +574,9 @@ edge 2. A writeback finds no entry for one of the causes below:
 
 The block counts every cause alike. Causes 4 and 5 cannot arise from a
 squash under the duties of section 13, since no writeback is presented for a
-squashed instruction. A retirement can free the entry of an instruction that
-received no early write before its writeback arrives.
+squashed instruction. A retirement can kill the lookup of an instruction
+that received no early write, or free its entry, before its writeback
+arrives.
 
 A lookup that lost its bank or found the queue full is counted in
 BANK_CONFLICTS at its lookup edge 2 or in QUEUE_FULL at its lookup edge 4,
@@ -695,9 +716,9 @@ addresses were unmapped, so a read of 0x2C or 0x30 returned RDATA 0 with
 RRESP SLVERR, and a write to either changed nothing and returned BRESP
 SLVERR.
 
-THRESH resets to 0x00000404 in release 1.4 (800 MHz) and release 1.5
-(speed grade 900), and to 0x00000303 in releases 1.1, 1.2 and 1.3, as
-listed below. Its fields, access and timing are the same in every release.
+THRESH resets to 0x00000404 in releases 1.4, 1.5 and 1.6, and to
+0x00000303 in releases 1.1, 1.2 and 1.3, as listed below. Its fields,
+access and timing are the same in every release.
 
 =======  ==============  =================  ==============
 Release  Grade           Layout             THRESH reset
@@ -707,16 +728,18 @@ Release  Grade           Layout             THRESH reset
 1.3      900 MHz         ``vpu_g900``       0x00000303
 1.4      800 MHz         ``vpu_eco2``       0x00000404
 1.5      900 MHz         ``vpu_g900_eco2``  0x00000404
+1.6      800 MHz         ``vpu_eco3``       0x00000404
+1.6      900 MHz         ``vpu_g900_eco3``  0x00000404
 =======  ==============  =================  ==============
 
-A part whose grades come from releases 1.4 and 1.5 resets both grades'
-thresholds to 4.
+A part whose grades come from releases 1.4 and 1.5, or from release 1.6,
+resets both grades' thresholds to 4.
 
 10.2 Fields
 -----------
 
 The fields of CTRL, THRESH and STATUS are listed below, with the reset
-values of releases 1.4 and 1.5.
+values of releases 1.4 to 1.6.
 
 ========  =====  =====================  =====  ==============================
 Register  Bits   Field                  Reset  Function
@@ -751,7 +774,8 @@ Counter             Event, and the most per cycle                 Edge counted
 LOOKUPS             an accepted lane, eligible or not (4)         lookup 1
 BANK_CONFLICTS      a lane that lost its bank (3)                 lookup 2
 PREDICTIONS         an ``ew_valid`` bit high (4)                  lookup 4
-QUEUE_FULL          an eligible lookup that got no entry (4)      lookup 4
+QUEUE_FULL          a lookup that asked for an entry and got      lookup 4
+                    none (4)
 HITS                a validation of a sent entry whose            writeback 2
                     provider's candidate matched (3)
 FLUSHES             a cycle with ``fl_valid`` high (1)            writeback 3
@@ -762,8 +786,8 @@ UNMATCHED           a writeback whose ROB index matched no valid  writeback 2
                     entry (3)
 ==================  ============================================  ============
 
-A lookup killed by a squash stays counted in LOOKUPS and in BANK_CONFLICTS,
-and is counted nowhere else. A counter read samples the value before the
+A lookup killed by a squash or a retirement stays counted in LOOKUPS and in
+BANK_CONFLICTS, and is counted nowhere else. A counter read samples the value before the
 increment of the same edge.
 
 11 AXI4-Lite protocol
@@ -860,10 +884,18 @@ Writeback after squash or retire  A writeback whose entry a squash or
                                   freed finds no entry and is counted in
                                   UNMATCHED.
 Squash and retirement             Both act, each on the entries that were
-                                  valid at the start of the cycle.
+                                  valid at the start of the cycle, and each
+                                  kills the lookups in flight that it
+                                  covers.
 Squash and lookups in flight      Covered lookups accepted at S-1 and S-2 are
                                   killed. Earlier and later lookups are not
                                   affected (section 6).
+Retirement and lookups in flight  Lookups accepted at T-1 and T-2 whose ROB
+                                  index is older than the retirement's are
+                                  killed, and ask for no entry. The entry of
+                                  one accepted at T-5 or earlier is freed at
+                                  T+1. None accepted at T-4 to T is passed
+                                  (section 6).
 Squash and flush                  A flush candidate covered by a squash
                                   captured at its own capture edge or the
                                   next is not raised. ``fl_*`` registered at
@@ -946,7 +978,12 @@ are not defined.
    one ROB index are never presented in one cycle.
 #. The ROB indices in flight span less than 256, so that age comparisons
    modulo 512 are exact. ``vl_retire_rob`` only moves toward younger
-   instructions.
+   instructions. A retirement captured at edge T never passes the ROB index
+   of a lookup accepted at T-4 to T, whose early write the block can no
+   longer stop and the core cannot yet see. It may pass lookups accepted at
+   T-1 and T-2, which it kills (section 6), and any accepted at T-5 or
+   earlier. In releases 1.1 to 1.5, whose retirement kills no lookup in
+   flight, it never passes a lookup accepted at T-4 or later.
 #. The core does not retire an instruction that received an early write, nor
    any younger one, until it has sampled ``fl_*`` for that instruction's
    writeback, at edge 3 of the writeback. The retirement that covers it is

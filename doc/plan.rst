@@ -1756,3 +1756,137 @@ and routed DEFs of both metal stages, and the views of releases 1.1 to
 check and no layer allowed, each SPEF without its date line and every other
 file byte for byte. The release run compares its build with a build of
 commit 761b1d7, the last before release 1.5's changes (section 15).
+
+20 Engineering change 3
+=======================
+
+20.1 Change
+-----------
+
+In releases 1.1 to 1.5 a retirement frees only the queue entries that are
+valid at the start of its cycle, and nothing stops a lookup in flight. A
+lookup accepted one or two edges before the retirement's capture has its
+entry written after the retirement acted. The entry then stays until a
+later retirement lies within 256 of its index, and when the index is given
+to a new lookup, two valid entries match one writeback. The queue's one-hot
+AND-OR read merges their payloads, so the compare uses a candidate that no
+lookup made: a wrong early write is taken for a hit, or a right one raises a
+false flush.
+
+Release 1.6 makes engineering change 3 on both shipped layouts. A
+retirement kills the lookups in flight whose ROB index it passes, in stages
+1 and 2 of each bank, as a squash kills its own (VPU interface
+specification, section 6). The early write of a lookup accepted three or
+four edges before the retirement's capture is already registered, and the
+core cannot yet see it, so duty 6 of the specification keeps every
+retirement from passing a lookup accepted in the last four edges or at its
+own edge. No entry is then written and no early write sent for a retired
+instruction. The change is a series of
+patches in ``eco/change3/``, which ``make`` applies to a copy after the
+patches of changes 1 and 2. The series is listed below.
+
+==================================  =========================================
+Patch                               Change
+==================================  =========================================
+``0001-rtl-retire-kill.patch``      the registered retirement reaches each
+                                    bank, and ``kill_1`` and ``kill_2`` take
+                                    it beside the squash
+``0002-model-retire-kill.patch``    reference model and its tests
+``0003-tb-retire-kill.patch``       testbench reference, the duty check of
+                                    the retirement, and directed cases: the
+                                    retired index given again, kills at both
+                                    stages, and a squash and a retirement
+                                    at one edge
+==================================  =========================================
+
+The copies of releases 1.2 to 1.5 read only the patches of their own
+changes, so they build byte for byte. Both sign-off configurations plant
+the fault back into the change's copy (the retirement taken out of both
+kills) and require the bench to fail on it.
+
+20.2 Why on all layers
+----------------------
+
+The kill needs eight 9-bit age compares, one for each stage of each bank,
+against the registered retirement index. Placement put the stage registers
+of all four banks beside the lookup front end, with each bank's centre
+within 2 um of (31, 24) um in both grades, so the compares sit together
+there. A compare built from
+the spare mix takes about 40 cells, eight of them XOR2 and the rest NAND2,
+NOR2, AOI22 and OAI22 in a 16-level carry chain. The spares within 30 um of
+the stage registers hold 72 free logic cells of seven clusters, seven of
+them XOR2, against about 320 cells and 64 XOR2 for the change. The change is
+therefore made on all layers, as change 1 was, and every spare cell stays
+free for a later change in metal.
+
+20.3 Logic
+----------
+
+The ECO script builds the compares from the layout's own registers. The
+flops give only QN, so with x the complement of ``retire_rob`` and y the
+complement of the stage's ROB index, the difference ``rob - retire_rob`` is
+x - y. Its bit 8, set when the lookup is older than the retirement, is x8
+XOR y8 XOR (x[7:0] < y[7:0]), and the less-than is a generate and equal tree
+over the low 8 bits. The two kills enter as listed below.
+
+=======  ==================================  ================================
+Stage    RTL                                 Edit on the layout
+=======  ==================================  ================================
+1        ``valid_2`` loads ``valid_1 &&      the data pin of ``valid_2`` reads
+         !kill_1``                           an OA21 of its old data, the
+                                             complement of ``retire_valid``
+                                             and "at or younger"
+2        ``allocation_request`` is           every reader of ``valid_2``'s QN
+         ``valid_2 && !kill_2``              but its scan successor reads an
+                                             AO21 of ``retire_valid``,
+                                             "older" and that QN
+=======  ==================================  ================================
+
+``valid_2`` is read nowhere else, so both edits give the next states of the
+patched RTL, which the equivalence proof checks. Each bank takes 9
+inverters and two compares of 29 cells, 268 cells in all. No register is
+added, so scan chains and the clock tree stay as they are.
+
+20.4 Placement, repair and routing
+----------------------------------
+
+A bank's new cells start at the centre of its 20 stage registers, and the
+legalizer moves only the new cells into free sites, with every other cell
+locked. Filler cells are taken out for the legalizer and put back under
+their own names and places wherever no new cell stands. Repair sizes and
+buffers only the new cells and the nets that they read, with every start
+cell held, first on placement estimates and again on the global routes.
+The retirement registers stay where they are, in the validation unit, so
+repair buffers their nets to the compares. The wires of every net with a
+pin on a new cell are routed again by the incremental global route, and the
+router finishes them. The new paths run from the retirement registers
+through the compares into the queue's allocation, which at 1.111 ns left
+the grade's placed compares 391 ps short before repair.
+
+20.5 Frozen items and goals
+---------------------------
+
+Each configuration, ``vpu_eco3`` and ``vpu_g900_eco3``, starts from the
+final DEF of its grade's change-2 layout and keeps its ports, pins, pin
+order, outline, placement and clock tree. The change adds no register, and
+sign-off's frozen check leaves the added cells and filler cells out, so
+nothing is listed as an exception. ``files.synth`` is the synthesis of the
+change-3 copy with the grade's constraints, and the equivalence proof
+compares the final netlist with the change-3 RTL. The goals were set before
+the sign-off runs, as listed below.
+
+=================  ======  ===================================================
+Figure             Bound   Derivation
+=================  ======  ===================================================
+``cells_added``    400     268 cells of compare and kill logic and up to half
+                           as many again for repair
+``cells_removed``  0       only filler cells are taken out
+``cells_moved``    0       every start cell is locked
+``cells_resized``  0       repair holds every start cell
+``nets_rerouted``  1,000   about 360 nets with a pin on a new cell before
+                           repair and about 450 after, and the neighbours
+                           that the router moves
+=================  ======  ===================================================
+
+Release 1.6's hand-off views are built from the ``vpu_eco3`` and
+``vpu_g900_eco3`` layouts, with each grade's SDC and Liberty.

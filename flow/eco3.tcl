@@ -13,6 +13,11 @@ load_design eco3_1_start.odb 6_final.sdc
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The start was read back from DEF, which keeps no supply connection rules,
+# so the new cells and the fillers put back would stay off the rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 set figures [open $::env(ECO3_FIGURES) w]
 proc figure {name value} {
   global figures
@@ -143,6 +148,38 @@ for {set bit 0} {$bit < 9} {incr bit} {
 }
 set retire_valid_qn [register_qn u_validate.retire_valid]
 
+# The scan successor reads QN directly or through hold buffers, and must
+# keep the plain QN, or the chain would shift the killed value
+proc scan_link {iterm} {
+  if {[[$iterm getMTerm] getName] == "SI"} {
+    return 1
+  }
+  set master [[$iterm getInst] getMaster]
+  if {![string match "BUF*" [$master getName]] && ![string match "HB*" [$master getName]]} {
+    return 0
+  }
+  set output [[[$iterm getInst] findITerm Y] getNet]
+  set scan 0
+  set functional 0
+  foreach load [$output getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[scan_link $load]} {
+      incr scan
+    } else {
+      incr functional
+    }
+  }
+  if {[llength [$output getBTerms]] > 0} {
+    incr scan
+  }
+  if {$scan > 0 && $functional > 0} {
+    utl::error FLW 1304 "ECO3: buffer [[$iterm getInst] getName] feeds both the scan chain and logic."
+  }
+  return [expr {$scan > 0}]
+}
+
 set moved_loads 0
 for {set bank 0} {$bank < 4} {incr bank} {
   set current_bank $bank
@@ -174,7 +211,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
       set valid_qn [[$valid_2 findITerm QN] getNet]
       set readers {}
       foreach iterm [$valid_qn getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] == "SI"} {
+        if {[$iterm isOutputSignal] || [scan_link $iterm]} {
           continue
         }
         lappend readers $iterm

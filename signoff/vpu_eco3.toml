@@ -77,8 +77,8 @@ reason = "engineering change 3 adds combinational cells on all layers and no reg
 # Bounds from the change's size as planned (the plan, section on
 # engineering change 3): 268 cells of compare and kill logic and up to half
 # as many again for repair; no start cell removed, moved or resized; the
-# nets with a pin on a new cell (about 360) and the neighbours that the
-# router moves.
+# nets with a pin on a new cell (about 360 before repair, about 450 after)
+# and the neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
 max = 400

@@ -3,6 +3,60 @@
 # Reference model and tests: retirement kills lookups in flight
 # ============================================================================
 
+--- a/model/vpu_model.py
++++ b/model/vpu_model.py
+@@ -434,12 +434,13 @@
+     def edge(self, signals):
+         csr = self.csr
+         squash = self.validate0.squash
++        retire = self.validate0.retire
+ 
+         requests, conflicts = self.steer()
+         read_words = self.read_macros(requests)
+         stage1 = self.stage1_next(requests, read_words)
+-        stage2 = self.stage2_next(squash)
+-        allocation = self.allocate(squash, csr)
++        stage2 = self.stage2_next(squash, retire)
++        allocation = self.allocate(squash, retire, csr)
+         validation, frees, hits, unmatched = self.validate_read()
+         flush = self.select_flush()
+         updates = self.form_updates(csr)
+@@ -555,11 +556,16 @@
+     def killed(rob, squash):
+         return squash is not None and younger_or_equal(rob, squash)
+ 
++    # A retirement kills the lookups in flight that it passes, as a squash does
++    @classmethod
++    def killed_in_flight(cls, rob, squash, retire):
++        return cls.killed(rob, squash) or (retire is not None and older(rob, retire))
++
+     # Stride add and tag compares, cycle 1 to 2
+-    def stage2_next(self, squash):
++    def stage2_next(self, squash, retire):
+         stage2 = [None] * BANKS
+         for bank, slot in enumerate(self.stage1):
+-            if slot is None or self.killed(slot.request.rob, squash):
++            if slot is None or self.killed_in_flight(slot.request.rob, squash, retire):
+                 continue
+             request = slot.request
+             record = BankStage2(
+@@ -595,12 +601,14 @@
+         return PROVIDER_NONE
+ 
+     # Provider select and queue allocation, cycle 2 to 3
+-    def allocate(self, squash, csr):
++    def allocate(self, squash, retire, csr):
+         free = [index for index, entry in enumerate(self.queue) if entry is None]
+         result = {"ew_valid": [0] * BANKS, "ew_ptag": [0] * BANKS, "ew_value": [0] * BANKS,
+                   "writes": {}, "queue_full": 0}
+         for bank, record in enumerate(self.stage2):
+-            if record is None or not record.eligible or self.killed(record.rob, squash):
++            if record is None or not record.eligible:
++                continue
++            if self.killed_in_flight(record.rob, squash, retire):
+                 continue
+             if not free:
+                 result["queue_full"] += 1
 --- a/model/test_vpu_model.py
 +++ b/model/test_vpu_model.py
 @@ -551,6 +551,178 @@
@@ -115,18 +169,19 @@
 +                                           "hits": 1, "validations": 1, "unmatched": 1}
 +
 +
-+def test_retirement_frees_older_entry_and_keeps_its_early_write():
++def test_retirement_frees_older_entry_and_kills_younger_lookups():
 +    bench = Bench()
 +    bench.reset_and_walk()
 +    set_predicting_rows(bench, range(4))
 +
-+    # Lookups at R-3, R-2 and R-1 older than the retirement index, one at R
-+    bench.step(lanes=[(0, make_pc(0, 3, 5), 0, 10, 0x0F0)])
++    # A lookup without a provider at R-5, predicted ones at R-2 and R-1, all
++    # older than the retirement index (duty 6 leaves R-4 to R out)
++    bench.step(lanes=[(0, make_pc(0, 9, 5), 0, 10, 0x0F0)])
++    bench.idle(2)
 +    bench.step(lanes=[(0, make_pc(1, 3, 5), 0, 11, 0x0F1)])
 +    bench.step(lanes=[(0, make_pc(2, 3, 5), 0, 12, 0x0F2)])
-+    out = bench.step(lanes=[(0, make_pc(3, 3, 5), 0, 13, 0x0F4)], retire=0x0F4)
-+    assert out["ew_valid"] == 0b0001
-+    assert (out["ew_ptag"][0], out["ew_value"][0]) == (10, 42)
++    out = bench.step(retire=0x0F3)
++    assert out["ew_valid"] == 0
 +    assert bench.entry_of(0x0F0) is not None
 +
 +    # Freed at R+1, and the early writes due at R+1 and R+2 never come
@@ -135,9 +190,8 @@
 +    assert out["ew_valid"] == 0
 +    out = bench.step()
 +    assert out["ew_valid"] == 0
-+    out = bench.step()
-+    assert out["ew_valid"] == 0b1000
-+    assert {entry.rob for entry in bench.entries()} == {0x0F4}
++    bench.idle(2)
++    assert bench.entries() == []
 +
 +
 +def test_killed_lookup_leaves_its_entry_to_a_higher_bank():
@@ -208,70 +262,17 @@
  def test_unmatched_causes(cause):
      bench = Bench()
      bench.reset_and_walk()
-@@ -963,10 +1143,11 @@
+@@ -963,10 +1143,12 @@
                  if ((rob - start) & 0x1FF) < 256:
                      del accepted[rob]
                      squashed_at[rob] = edge
 -        # Retirement
-+        # Retirement, never past a lookup of its own edge
++        # Retirement, never past a lookup of its own edge or of three or four edges before
          if row[29]:
              for rob in list(accepted):
                  if ((rob - row[30]) & 0x1FF) >= 256:
-+                    assert accepted[rob] < edge, "retirement passes ROB index {}".format(rob)
++                    assert edge - accepted[rob] in (1, 2) or edge - accepted[rob] >= 5, \
++                        "retirement passes ROB index {}".format(rob)
                      del accepted[rob]
          lk_ready = row[40]
          if row[61] & (1 << 11) and row[51]:
---- a/model/vpu_model.py
-+++ b/model/vpu_model.py
-@@ -434,12 +434,13 @@
-     def edge(self, signals):
-         csr = self.csr
-         squash = self.validate0.squash
-+        retire = self.validate0.retire
- 
-         requests, conflicts = self.steer()
-         read_words = self.read_macros(requests)
-         stage1 = self.stage1_next(requests, read_words)
--        stage2 = self.stage2_next(squash)
--        allocation = self.allocate(squash, csr)
-+        stage2 = self.stage2_next(squash, retire)
-+        allocation = self.allocate(squash, retire, csr)
-         validation, frees, hits, unmatched = self.validate_read()
-         flush = self.select_flush()
-         updates = self.form_updates(csr)
-@@ -555,11 +556,16 @@
-     def killed(rob, squash):
-         return squash is not None and younger_or_equal(rob, squash)
- 
-+    # A retirement kills the lookups in flight that it passes, as a squash does
-+    @classmethod
-+    def killed_in_flight(cls, rob, squash, retire):
-+        return cls.killed(rob, squash) or (retire is not None and older(rob, retire))
-+
-     # Stride add and tag compares, cycle 1 to 2
--    def stage2_next(self, squash):
-+    def stage2_next(self, squash, retire):
-         stage2 = [None] * BANKS
-         for bank, slot in enumerate(self.stage1):
--            if slot is None or self.killed(slot.request.rob, squash):
-+            if slot is None or self.killed_in_flight(slot.request.rob, squash, retire):
-                 continue
-             request = slot.request
-             record = BankStage2(
-@@ -595,12 +601,14 @@
-         return PROVIDER_NONE
- 
-     # Provider select and queue allocation, cycle 2 to 3
--    def allocate(self, squash, csr):
-+    def allocate(self, squash, retire, csr):
-         free = [index for index, entry in enumerate(self.queue) if entry is None]
-         result = {"ew_valid": [0] * BANKS, "ew_ptag": [0] * BANKS, "ew_value": [0] * BANKS,
-                   "writes": {}, "queue_full": 0}
-         for bank, record in enumerate(self.stage2):
--            if record is None or not record.eligible or self.killed(record.rob, squash):
-+            if record is None or not record.eligible:
-+                continue
-+            if self.killed_in_flight(record.rob, squash, retire):
-                 continue
-             if not free:
-                 result["queue_full"] += 1

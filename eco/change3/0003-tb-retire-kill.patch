@@ -5,7 +5,7 @@
 
 --- a/tb/vpu_tb_pkg.sv
 +++ b/tb/vpu_tb_pkg.sv
-@@ -255,6 +255,8 @@ package vpu_tb_pkg;
+@@ -255,6 +255,8 @@
      SEEN_UNMATCHED_READ_RISING,
      SEEN_VALIDATIONS_WRAP,
      SEEN_UNMATCHED_WRAP,
@@ -14,7 +14,7 @@
      SEEN_COUNT
    } seen_t;
  
-@@ -548,13 +550,21 @@ package vpu_tb_pkg;
+@@ -548,13 +550,21 @@
        if (conflicts > 0) seen[SEEN_CONFLICT]++;
  
        // ----------------------------------------------------------------------
@@ -39,17 +39,30 @@
          for (int lane = 0; lane < LANES; lane++) begin
 --- a/tb/vpu_tb_core.sv
 +++ b/tb/vpu_tb_core.sv
-@@ -715,6 +715,7 @@ package vpu_tb_core;
+@@ -715,6 +715,11 @@
          for (int index = 0; index < ROB_SIZE; index++) begin
            if (live[index] && !at_or_younger(9'(index), limit)) begin
              checked_retirements++;
 +            if (accept_edge[index] >= edge_number) violation(edge_number, $sformatf("ROB %0d retired at the edge that accepted its lookup", index));
++            if (accept_edge[index] + 3 == edge_number || accept_edge[index] + 4 == edge_number) begin
++              violation(edge_number, $sformatf("ROB %0d retired %0d edges after its lookup, past the kill and before its early write is seen",
++                                               index, edge_number - accept_edge[index]));
++            end
              if (must_squash[index]) violation(edge_number, $sformatf("ROB %0d retired after a reset without a squash", index));
              if (got_ew[index] && !validated[index]) violation(edge_number, $sformatf("ROB %0d retired with an early write and no validation", index));
              if (got_ew[index] && validated[index] && edge_number < writeback_edge[index] + 4) begin
 --- a/tb/vpu_tb.sv
 +++ b/tb/vpu_tb.sv
-@@ -2410,6 +2410,9 @@ module vpu_tb;
+@@ -1520,7 +1520,7 @@
+     earlier = seen_count(SEEN_WRITEBACK_FREED_SAME_EDGE);
+     rob[0] = lookup(0, make_pc(0, 84, 13'h1660));
+     rob[1] = lookup(1, make_pc(1, 84, 13'h1661));
+-    next(4);
++    next(5);
+     retire(rob[0] + 9'd1);
+     next();
+     writeback(0, rob[0], 1);
+@@ -2410,6 +2410,9 @@
      expect_true(model.counter[COUNT_QUEUE_FULL] == earlier[1] + earlier[2],
                  "split rounds: a lookup found no entry where one was free");
      axi_read(ADDR_QUEUE_FULL, data);
@@ -59,7 +72,7 @@
      axi_write(ADDR_THRESH, 32'h0000_0303);
  
  
-@@ -2417,6 +2420,194 @@ module vpu_tb;
+@@ -2417,6 +2420,247 @@
    endtask
  
    // ==========================================================================
@@ -235,10 +248,63 @@
 +    expect_true(model.occupancy == 0, "retirement kill in flight: queue not empty after the retirement");
 +  endtask
 +
++  // A squash and a retirement captured at one edge each kill the lookups in
++  // flight that they cover. Of four lookups at L, the retirement at L+2
++  // kills the oldest and the squash the two youngest, so one is left.
++  task automatic retire_kill_with_squash();
++    bit [3:0][45:0] pcs;
++    bit [3:0][15:0] ghists;
++    bit [3:0][63:0] values;
++    bit [8:0]  first;
++    bit [31:0] hits_before;
++    bit [31:0] data;
++    int        earlier [2];
++    for (int lane = 0; lane < LANES; lane++) begin
++      pcs[lane] = make_pc(lane, 38, KILL_TAG + 'h30 + lane);
++      values[lane] = 64'h0000_3800 + 64'(lane);
++    end
++    ghists = 0;
++
++    // Four rows predicted by the context component
++    axi_write(ADDR_THRESH, 32'h0000_0000);
++    axi_write(ADDR_CTRL, 32'hF);
++    train(4'hF, pcs, ghists, values);
++    next(2);
++    expect_true(model.occupancy == 0, "squash and retirement: queue not empty before the lookups");
++    axi_read(ADDR_HITS, hits_before);
++
++    // Lookups at L, squash and retirement at L+2
++    earlier[0] = seen_count(SEEN_RETIRE_KILL_STAGE2);
++    earlier[1] = seen_count(SEEN_KILL_STAGE2);
++    first = next_rob;
++    for (int lane = 0; lane < LANES; lane++) void'(lookup(lane, pcs[lane]));
++    next(2);
++    squash(first + 9'd2);
++    retire(first + 9'd1);
++    next(2);
++    expect_true(seen.ew_valid === 4'b0010,
++                $sformatf("squash and retirement: early writes %b at L+3, expected bank 1 alone", seen.ew_valid));
++    expect_seen(SEEN_RETIRE_KILL_STAGE2, earlier[0], "squash and retirement: retirement kill");
++    expect_seen(SEEN_KILL_STAGE2, earlier[1], "squash and retirement: squash kill");
++    next();
++    expect_true(model.occupancy == 1, $sformatf("squash and retirement: %0d entries held, expected 1", model.occupancy));
++
++    // The survivor validates and hits
++    writeback(0, first + 9'd1, values[1]);
++    next(4);
++    retire(first + 9'd2);
++    next(2);
++    next_rob = first + 9'd2;
++    axi_read(ADDR_HITS, data);
++    expect_true(data == hits_before + 32'd1, $sformatf("squash and retirement: HITS rose by %0d", data - hits_before));
++    expect_true(model.occupancy == 0, "squash and retirement: queue not empty after the retirement");
++  endtask
++
 +  task automatic retire_kill_cases();
 +    retire_kill_round(0, make_pc(1, 16, KILL_TAG + 1), make_pc(2, 17, KILL_TAG + 2));
 +    retire_kill_round(1, make_pc(1, 18, KILL_TAG + 3), make_pc(2, 19, KILL_TAG + 4));
 +    retire_kill_in_flight();
++    retire_kill_with_squash();
 +    axi_write(ADDR_CTRL, 32'hF);
 +  endtask
 +
@@ -254,7 +320,7 @@
    // Run review: the failing case of each review finding a simulation can show
    // ==========================================================================
  
-@@ -2826,6 +3017,7 @@ module vpu_tb;
+@@ -2826,6 +3070,7 @@
        "axi":           run_axi();
        "random":        run_random();
        "model_vectors": run_model_vectors();
