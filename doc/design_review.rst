@@ -457,3 +457,65 @@ DR-40  minor     Taps are buffered only where    Every reset tap longer than    
                  ``fl_*`` budget.                net's endpoints before and      and after (record 28)
                                                  after.
 =====  ========  ==============================  ==============================  ================================
+
+8 Engineering change 3
+======================
+
+Release 1.6 makes a retirement kill the lookups in flight that it passes
+(VPU architecture plan, section 20). The fault that it mends was found by
+running a directed sequence against release 1.4, and is kept below as
+DR-41. The seventh review read the requirements, the plan with its section
+20, the interface specification as changed and the change's RTL patch and
+layout script, and worked cases through them. Its findings are DR-42 to
+DR-48. The fault, the findings, their fixes and the runs that cover them
+are listed below.
+
+=====  ========  ==============================  ==============================  ================================
+ID     Severity  Failing case                    Fix                             Covered by
+=====  ========  ==============================  ==============================  ================================
+DR-41  serious   A lookup of ROB r at L, a       A retirement kills the lookups  Directed cases of the ``rules``
+                 retirement passing r at L+2     accepted one and two edges      run (wrong and right case,
+                 and steps below 256 until r is  before its capture whose index  seven lookups killed at both
+                 reused: the entry of r was      it passes, in stages 1 and 2    stages) fail on release 1.4
+                 written at L+3, after the       of each bank (change 3).        and pass on the change-3 copy;
+                 retirement acted, and stays.                                    the planted fault of
+                 The new lookup of r gets a                                      ``vpu_eco3`` and
+                 second entry, the AND-OR read                                   ``vpu_g900_eco3`` must fail
+                 merges them, and a wrong                                        the bench; the model's tests of
+                 early write counts as a hit or                                  the retired index
+                 a right one flushes.
+DR-42  serious   A retirement captured at T      Duty 6 keeps a retirement from  The bench's duty check fails a
+                 passes a lookup accepted at     passing a lookup accepted at    retirement three or four edges
+                 T-3: its early write is         T-4 to T; the entry of one      after a lookup (seen on a
+                 registered at T, the entry is   accepted at T-5 or earlier is   changed copy of the bench);
+                 freed at T+1 and the writeback  freed at T+1.                   change 1's retirement case
+                 finds none, so a wrong                                          moved to T-5; the model's
+                 predicted value stays in the                                    vector check holds the duty
+                 register file unchecked. At                                     
+                 T-4 the core sees the early                                     
+                 write 55 ps before it must                                      
+                 drive the retirement.                                           
+DR-43  minor     QUEUE_FULL counted "an          QUEUE_FULL counts a lookup      Directed case of seven killed
+                 eligible lookup that got no     that asked for an entry and     lookups and one past the
+                 entry", which a killed lookup   got none (sections 5.4, 10.3).  depth: QUEUE_FULL rises by 1
+                 also is.                                                        
+DR-44  minor     The script moved every reader   Readers behind buffers that     The grade's bank 1 keeps its
+                 of ``valid_2``'s QN but an SI   feed only the scan chain stay   link on the plain QN
+                 pin behind the kill, so a scan  on the plain QN, and a buffer   (``readers_moved`` 5); scan
+                 link carried by a hold buffer   that feeds both stops the       shift through every chain of
+                 would shift the killed value.   script.                         both layouts
+DR-45  minor     Only directed cases reach the   A directed case with a squash   It fails on that mutant; the
+                 retirement kill, and none has   and a retirement kill at one    random core never retires a
+                 a squash at the same edge, so   edge.                           lookup in flight, which stays
+                 a kill in which the squash                                      open
+                 hides the retirement would                                      
+                 pass.                                                           
+DR-46  minor     The integration notes' short    The rule is added there.        Document only
+                 list of duties lacked the                                       
+                 retirement's edges.                                             
+DR-47  minor     The THRESH table stopped at     Release 1.6's layouts are       Document only; the ``reset``
+                 release 1.5.                    listed.                         run reads 0x00000404
+DR-48  minor     R named both the reset's edge   The retirement's edge is T.     Document only
+                 and the retirement's in                                         
+                 sections 6, 12 and 13.                                          
+=====  ========  ==============================  ==============================  ================================

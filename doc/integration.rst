@@ -810,7 +810,58 @@ A part of the current releases takes release 1.4's views for its 800 MHz
 grade and release 1.5's for its 900 MHz grade. ``make signoff`` builds every
 listed set of views and checks each against its layout's sign-off run.
 
-17 Status
+17 Release 1.6
+==============
+
+17.1 Content
+------------
+
+Release 1.6 is engineering change 3 made on both shipped layouts: release
+1.4's for the 800 MHz grade (``vpu_eco3``) and release 1.5's for speed
+grade 900 (``vpu_g900_eco3``). A retirement now kills the lookups in flight
+that it passes, as a squash does (VPU interface specification, section 6).
+In releases 1.1 to 1.5 such a lookup kept a queue entry after its
+instruction retired, and when its ROB index was given to a new lookup the
+two entries merged, so a wrong early write could count as a hit or a right
+one raise a false flush. Every register, other rule, latency, port budget
+and view format is that of releases 1.4 and 1.5, THRESH included.
+
+The change narrows one duty of the core. A retirement passes only lookups
+accepted five or more edges before its capture edge and, in release 1.6,
+those accepted one or two edges before it, which it kills (section 6 of
+these notes). A core that keeps this duty with releases 1.1 to 1.5 never
+sees the fault.
+
+17.2 Masks, spares and views
+----------------------------
+
+The change adds combinational cells beside the lookup front end and buffers
+from the validation unit to them, so it alters the base layers and every
+metal and via layer up to M7 against releases 1.4 and 1.5, and needs a new
+set of masks for each grade. Every cell of releases 1.4 and 1.5 keeps its
+place, the clock tree is unchanged, and no register is added, so the scan
+chains are those of section 7. The 57 spare clusters stay, with the spares
+that change 2 used; the spare maps of sections 15.2 and 16.2 hold. The
+layouts and views of every release are listed below.
+
+=======  =========  ==================================================  ===========================
+Release  Grade      Layout                                              Views
+=======  =========  ==================================================  ===========================
+1.1      800 MHz    ``build/flow/results/asap7/vpu/base``               ``build/views``
+1.2      800 MHz    ``build/flow/results/asap7/vpu/eco1``               ``build/views_eco1``
+1.3      900 MHz    ``build/g900/flow/results/asap7/vpu/g900``          ``build/views_g900``
+1.4      800 MHz    ``build/flow/results/asap7/vpu/eco2``               ``build/views_eco2``
+1.5      900 MHz    ``build/g900/flow/results/asap7/vpu/eco2``          ``build/views_g900_eco2``
+1.6      800 MHz    ``build/flow/results/asap7/vpu/eco3``               ``build/views_eco3``
+1.6      900 MHz    ``build/g900/flow/results/asap7/vpu/eco3``          ``build/views_g900_eco3``
+=======  =========  ==================================================  ===========================
+
+A part of release 1.6 takes ``build/views_eco3`` for its 800 MHz grade and
+``build/views_g900_eco3`` for its 900 MHz grade. ``make signoff`` builds
+every listed set of views and checks each against its layout's sign-off
+run.
+
+18 Status
 =========
 
 Release 1.5 is commit 87d823b. Its ``make signoff`` from a clean checkout

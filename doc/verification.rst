@@ -740,3 +740,55 @@ lines, branches and both mutant groups at 100%. The grade's spare base
 (run 27) runs the grade's copy, whose figures are release 1.2's column.
 The function checks of the grade's change-2 copy are run by ``make
 signoff`` only, not by CI (README, section 2).
+
+8 Release 1.6: retirement of lookups in flight
+==============================================
+
+8.1 Testbench patch
+-------------------
+
+Engineering change 3 lets a retirement kill the lookups in flight that it
+passes. The change's testbench patch (``eco/change3/0003-tb-retire-kill.patch``)
+makes three changes, and the model's patch adds the same rule to the
+reference model with seven tests of its own.
+
+- The reference kills a lookup in stage 1 or 2 when the registered
+  retirement's index is older than the lookup's, beside the squash kill, and
+  counts the kills of each stage as events.
+- The duty checker fails a retirement that passes a lookup accepted at its
+  own capture edge or three or four edges before it (duty 6). Change 1's
+  case of an entry freed by the retirement of the edge before now retires
+  five edges after its lookups, one edge later than before, to keep it.
+- The ``rules`` run ends with the directed cases of the fault. Two rounds
+  look up a PC under ROB r, retire r two edges later with
+  ``predict_enable`` clear, step the retirement on by 255 and 236 until r
+  comes round, and look up a second PC under r, whose prediction VB is
+  sent. The writeback of VA | VB must flush at M+7 with ``fl_rob`` = r and
+  count in FLUSHES and not in HITS (wrong case), and that of VB must hit
+  with no flush (right case). Seven predicted lookups at L and L+1 are then
+  killed at both stages by a retirement at L+2: none sends an early write,
+  and 24 lookups under younger indices afterwards fill the queue with only
+  the 25th counted in QUEUE_FULL. A last case captures a squash and a
+  retirement at one edge: of four lookups the retirement kills the oldest
+  and the squash the two youngest. ``+test=retire_kill`` runs the same
+  cases alone; it is not one of the twelve sign-off runs.
+
+On the RTL of release 1.4 with the patched testbench the ``rules`` run fails
+with 40 mismatches and 15 failed checks in the Poppy simulator: no flush and
+a hit in the wrong case, a false flush in the right case, and early writes,
+PREDICTIONS and QUEUE_FULL rising by 7 in the in-flight case. A copy of the
+change-3 RTL whose stage-2 kill lets a squash hide the retirement fails the
+squash case. Both sign-off configurations of the change plant the release-1.4
+kill into their copy and require the bench to fail (``faults``). A copy of
+the testbench that retires the squash case's lookups three edges after their
+lookup is failed by the duty checker.
+
+8.2 Figures
+-----------
+
+The kill changes none of the other runs: the core model never retires an
+instruction less than seven edges after its lookup, so the workload, random,
+sustained and model-vector runs give release 1.4's figures (section 6.2)
+cycle for cycle, and the vector file of the patched model equals release
+1.4's. Only the directed cases reach the kill, and the random core never
+retires a lookup in flight.
