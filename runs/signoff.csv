@@ -72,6 +72,31 @@ vpu_eco2,setup_slack_ns,0.105911
 vpu_eco2,synth_cells,42816
 vpu_eco2,timed_endpoints,47768
 vpu_eco2,wire_length_um,694401
+vpu_eco3,bench_cycles,6253
+vpu_eco3,bench_lookup_to_early_write_cycles,3
+vpu_eco3,bench_lookups_per_cycle,4
+vpu_eco3,bench_offered_edges,5915
+vpu_eco3,bench_queue_full_drops,2469
+vpu_eco3,bench_unoffered_edges,79
+vpu_eco3,bench_validation_loss_per_squash,5.972
+vpu_eco3,bench_validations_per_cycle,3
+vpu_eco3,bench_validations_per_window_cycle,2.964
+vpu_eco3,bench_workload_unmatched_counted,230
+vpu_eco3,bench_workload_validations_counted,17185
+vpu_eco3,bench_writeback_to_flush_cycles,2
+vpu_eco3,cell_area_um2,9378.77
+vpu_eco3,core_area_um2,21836.3
+vpu_eco3,die_area_um2,23679.2
+vpu_eco3,excepted_endpoints,10
+vpu_eco3,exceptions,6
+vpu_eco3,hold_slack_ns,0.006583
+vpu_eco3,max_delays_ns,1.25
+vpu_eco3,period_ns,1.25
+vpu_eco3,power_mw,69.2166
+vpu_eco3,setup_slack_ns,0.078897
+vpu_eco3,synth_cells,42919
+vpu_eco3,timed_endpoints,47768
+vpu_eco3,wire_length_um,699304
 vpu_g900,bench_cycles,6253
 vpu_g900,bench_lookup_to_early_write_cycles,3
 vpu_g900,bench_lookups_per_cycle,4
@@ -122,6 +147,31 @@ vpu_g900_eco2,setup_slack_ns,0.043676
 vpu_g900_eco2,synth_cells,42861
 vpu_g900_eco2,timed_endpoints,47765
 vpu_g900_eco2,wire_length_um,664085
+vpu_g900_eco3,bench_cycles,6253
+vpu_g900_eco3,bench_lookup_to_early_write_cycles,3
+vpu_g900_eco3,bench_lookups_per_cycle,4
+vpu_g900_eco3,bench_offered_edges,5915
+vpu_g900_eco3,bench_queue_full_drops,2469
+vpu_g900_eco3,bench_unoffered_edges,79
+vpu_g900_eco3,bench_validation_loss_per_squash,5.972
+vpu_g900_eco3,bench_validations_per_cycle,3
+vpu_g900_eco3,bench_validations_per_window_cycle,2.964
+vpu_g900_eco3,bench_workload_unmatched_counted,230
+vpu_g900_eco3,bench_workload_validations_counted,17185
+vpu_g900_eco3,bench_writeback_to_flush_cycles,2
+vpu_g900_eco3,cell_area_um2,9489.64
+vpu_g900_eco3,core_area_um2,21836.3
+vpu_g900_eco3,die_area_um2,23679.2
+vpu_g900_eco3,excepted_endpoints,4
+vpu_g900_eco3,exceptions,6
+vpu_g900_eco3,hold_slack_ns,0.007197
+vpu_g900_eco3,max_delays_ns,1.111
+vpu_g900_eco3,period_ns,1.111
+vpu_g900_eco3,power_mw,77.6681
+vpu_g900_eco3,setup_slack_ns,0.043677
+vpu_g900_eco3,synth_cells,42812
+vpu_g900_eco3,timed_endpoints,47765
+vpu_g900_eco3,wire_length_um,669329
 vpu_g900_spare,bench_cycles,6253
 vpu_g900_spare,bench_lookup_to_early_write_cycles,3
 vpu_g900_spare,bench_lookups_per_cycle,4
