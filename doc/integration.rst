@@ -864,6 +864,12 @@ run.
 18 Status
 =========
 
+Release 1.6 is commit b031852. Its two layouts, change 3 on releases 1.4
+and 1.5, ended SIGNOFF PASS in the working build with every own check and
+every views check passing (runs 30 and 31), and their views are those of
+section 17.2. ``make signoff`` from a clean checkout of that commit (run
+32) had not ended when this was written.
+
 Release 1.5 is commit 87d823b. Its ``make signoff`` from a clean checkout
 (run 29) rebuilt releases 1.1 to 1.4 byte for byte, built the grade's
 spare-cell base and change 2 on it, and ended SIGNOFF PASS for all seven

@@ -985,6 +985,14 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
+Release 1.6 is commit b031852. Change 3 of section 20 was made on the
+routed layouts of releases 1.4 and 1.5, and both ended SIGNOFF PASS in the
+working build with every own check, the four-state reset checks, the scan
+shift, the equivalence proof against change 3's RTL and every views check
+passing (runs 30 and 31). ``make signoff`` of all nine configurations from
+a clean checkout of that commit (run 32) had not ended when this was
+written.
+
 Release 1.5 is commit 87d823b (run 29). ``make signoff`` from a clean
 checkout of that commit rebuilt releases 1.1 to 1.4 byte for byte (88
 outputs compared, section 19.6), added the spare cells of section 19.3 to
@@ -1861,7 +1869,7 @@ repair buffers their nets to the compares. The wires of every net with a
 pin on a new cell are routed again by the incremental global route, and the
 router finishes them. The new paths run from the retirement registers
 through the compares into the queue's allocation, which at 1.111 ns left
-the grade's placed compares 391 ps short before repair.
+the grade's placed compares 385 ps short before repair (run 31).
 
 20.5 Frozen items and goals
 ---------------------------
@@ -1890,3 +1898,18 @@ Figure             Bound   Derivation
 
 Release 1.6's hand-off views are built from the ``vpu_eco3`` and
 ``vpu_g900_eco3`` layouts, with each grade's SDC and Liberty.
+
+20.6 Results
+------------
+
+Both layouts met every limit and goal in their whole sign-off runs (runs 30
+and 31). At 800 MHz the new paths became the block's worst, +78.9 ps at SS
+against release 1.4's +105.9 ps, from a retirement register through the
+compares into the queue's entry payload. On the grade the worst path stayed
+the validation compare to the training update (+43.7 ps), and the best of
+the new paths reads +79.6 ps by the router's timer. Hold at FF, the static
+drop and the workload's figures are those of releases 1.4 and 1.5. Repair
+added 80 cells at 800 MHz and 113 on the grade, so sign-off counted 348 and
+381 cells added against the bound of 400, and 783 and 615 nets rerouted
+against 1,000.
+

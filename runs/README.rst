@@ -44,6 +44,8 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 27    c33d723   grade spares, sign-off     +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``27_g900_spare.rst``
 28    87d192f   grade change 2, sign-off   +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``28_g900_eco2.rst``
 29    87d823b   make signoff, release      +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``29_release_1_5.rst``
+30    aefdf2e   change 3, sign-off PASS    +78.9      0       +6.58     0 incr.   0       209.0 x 104.5   ``30_eco3.rst``
+31    aefdf2e   grade change 3, sign-off   +43.7      0       +7.20     1 incr.   0       209.0 x 104.5   ``31_g900_eco3.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
