@@ -1428,14 +1428,15 @@ ECO3_VIEW_VARS := VIEWS_RESULTS=$(ECO3_RESULTS) VIEWS_DIR=$(ECO3_VIEWS_DIR) \
 
 # The views of the part that goes on the die are the change's. eco3-checks
 # runs the own checks and the views alone after a sign-off run of the same
-# layout.
-signoff-eco3: $(ECO3_RESULTS)/6_final.gds
+# layout. Nothing of the layout reads the change's copy or its synthesis,
+# so both targets name the synthesis, which sign-off and the checks read.
+signoff-eco3: $(ECO3_RESULTS)/6_final.gds $(ECO3_SYNTH)/vpu.v
 	@failed=0; \
 	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO3_SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory eco3-checks || failed=1; \
 	test $$failed -eq 0
 
-eco3-checks: $(ECO3_RESULTS)/6_final.gds
+eco3-checks: $(ECO3_RESULTS)/6_final.gds $(ECO3_SYNTH)/vpu.v
 	@failed=0; \
 	for step in $(OWN_FINAL_CHECKS) check-spares; do \
 	  $(MAKE) --no-print-directory $$step $(ECO3_CHECK_VARS) || { echo "signoff-eco3: $$step FAILED"; failed=1; }; \
