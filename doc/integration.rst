@@ -864,7 +864,7 @@ run.
 18 Status
 =========
 
-Release 1.6 is commit b031852. Its two layouts, change 3 on releases 1.4
+Release 1.6 is commit 2e3917c. Its two layouts, change 3 on releases 1.4
 and 1.5, ended SIGNOFF PASS in the working build with every own check and
 every views check passing (runs 30 and 31), and their views are those of
 section 17.2. ``make signoff`` from a clean checkout of that commit (run

@@ -985,7 +985,7 @@ fillers that it takes out and that the gaps take again (run record 17).
 15 Status
 =========
 
-Release 1.6 is commit b031852. Change 3 of section 20 was made on the
+Release 1.6 is commit 2e3917c. Change 3 of section 20 was made on the
 routed layouts of releases 1.4 and 1.5, and both ended SIGNOFF PASS in the
 working build with every own check, the four-state reset checks, the scan
 shift, the equivalence proof against change 3's RTL and every views check
