@@ -486,9 +486,9 @@ DR-41  serious   A lookup of ROB r at L, a       A retirement kills the lookups 
                  a right one flushes.
 DR-42  serious   A retirement captured at T      Duty 6 keeps a retirement from  The bench's duty check fails a
                  passes a lookup accepted at     passing a lookup accepted at    retirement three or four edges
-                 T-3: its early write is         T-4 to T; the entry of one      after a lookup (seen on a
-                 registered at T, the entry is   accepted at T-5 or earlier is   changed copy of the bench);
-                 freed at T+1 and the writeback  freed at T+1.                   change 1's retirement case
+                 T-3: its early write is         T, T-3 or T-4; the entry of     after a lookup (seen on a
+                 registered at T, the entry is   one accepted at T-5 or earlier  changed copy of the bench);
+                 freed at T+1 and the writeback  is freed at T+1.                change 1's retirement case
                  finds none, so a wrong                                          moved to T-5; the model's
                  predicted value stays in the                                    vector check holds the duty
                  register file unchecked. At                                     

@@ -481,7 +481,8 @@ cycle, from edge 2 to edge 3, so an entry freed at edge 3 is not yet free.
 The requesting banks are served in bank order, bank 0 first. When fewer
 entries are free than banks ask, the highest-numbered requesting banks get
 none. A lookup that asked for an entry and got none is dropped without
-prediction and training, and is counted in QUEUE_FULL. The block never stalls rename for a full queue.
+prediction and training, and is counted in QUEUE_FULL. The block never
+stalls rename for a full queue.
 
 A prediction is sent on early-write port ``b`` at edge 3 when the lookup of
 bank ``b`` got a queue entry, has a provider, and ``predict_enable`` is set.
@@ -516,8 +517,8 @@ at edge T kills the lookups accepted at T-1 and T-2 whose ROB index is older
 than ``vl_retire_rob``. Those lookups make no queue entry and no early write,
 and their early writes due at T+1 and T+2 do not appear. The early write of a
 lookup accepted at T-3 or T-4 is registered at T or T-1 and cannot be
-stopped, so a retirement never passes a lookup accepted at T-4 to T (duty 6
-of section 13). The entry of a lookup accepted at T-5 or earlier is freed at
+stopped, so a retirement never passes a lookup accepted at T, T-3 or T-4
+(duty 6 of section 13). The entry of a lookup accepted at T-5 or earlier is freed at
 T+1. So no entry stays valid for a retired instruction, no early write is
 sent for one, and no ROB index has two valid entries when it is given to a
 new lookup.
@@ -787,8 +788,8 @@ UNMATCHED           a writeback whose ROB index matched no valid  writeback 2
 ==================  ============================================  ============
 
 A lookup killed by a squash or a retirement stays counted in LOOKUPS and in
-BANK_CONFLICTS, and is counted nowhere else. A counter read samples the value before the
-increment of the same edge.
+BANK_CONFLICTS, and is counted nowhere else. A counter read samples the
+value before the increment of the same edge.
 
 11 AXI4-Lite protocol
 =====================
@@ -894,8 +895,8 @@ Retirement and lookups in flight  Lookups accepted at T-1 and T-2 whose ROB
                                   index is older than the retirement's are
                                   killed, and ask for no entry. The entry of
                                   one accepted at T-5 or earlier is freed at
-                                  T+1. None accepted at T-4 to T is passed
-                                  (section 6).
+                                  T+1. None accepted at T, T-3 or T-4 is
+                                  passed (section 6).
 Squash and flush                  A flush candidate covered by a squash
                                   captured at its own capture edge or the
                                   next is not raised. ``fl_*`` registered at
@@ -979,10 +980,10 @@ are not defined.
 #. The ROB indices in flight span less than 256, so that age comparisons
    modulo 512 are exact. ``vl_retire_rob`` only moves toward younger
    instructions. A retirement captured at edge T never passes the ROB index
-   of a lookup accepted at T-4 to T, whose early write the block can no
-   longer stop and the core cannot yet see. It may pass lookups accepted at
-   T-1 and T-2, which it kills (section 6), and any accepted at T-5 or
-   earlier. In releases 1.1 to 1.5, whose retirement kills no lookup in
+   of a lookup accepted at T, T-3 or T-4, since the block cannot stop the
+   early write of a lookup accepted three or four edges before and the core
+   cannot yet see it. It may pass lookups accepted at T-1 and T-2, which it
+   kills (section 6), and any accepted at T-5 or earlier. In releases 1.1 to 1.5, whose retirement kills no lookup in
    flight, it never passes a lookup accepted at T-4 or later.
 #. The core does not retire an instruction that received an early write, nor
    any younger one, until it has sampled ``fl_*`` for that instruction's

@@ -1787,9 +1787,9 @@ retirement kills the lookups in flight whose ROB index it passes, in stages
 specification, section 6). The early write of a lookup accepted three or
 four edges before the retirement's capture is already registered, and the
 core cannot yet see it, so duty 6 of the specification keeps every
-retirement from passing a lookup accepted in the last four edges or at its
-own edge. No entry is then written and no early write sent for a retired
-instruction. The change is a series of
+retirement from passing a lookup accepted at its own edge or three or four
+edges before it. No entry is then written and no early write sent for a
+retired instruction. The change is a series of
 patches in ``eco/change3/``, which ``make`` applies to a copy after the
 patches of changes 1 and 2. The series is listed below.
 
