@@ -463,8 +463,11 @@ Target                 Result                                       Status
 ``make signoff`` runs the release-1.1 sign-off (``make signoff-vpu``), then
 that of the changed layout (``make signoff-eco1``), that of speed grade 900
 (``make signoff-g900``), that of the spare-cell base (``make
-signoff-spare``) and that of change 2 (``make signoff-eco2``), each whatever
-the others give, and fails if any fails.
+signoff-spare``), that of change 2 (``make signoff-eco2``), those of the
+grade's spare-cell base and change 2 (``make signoff-g900-spare``, ``make
+signoff-g900-eco2``) and those of change 3 on both grades (``make
+signoff-eco3``, ``make signoff-g900-eco3``), each whatever the others give,
+and fails if any fails.
 
 The grade's targets are listed below. ``g900-TARGET`` makes any target of
 the table above for the grade, in the grade's own build folder and flow
@@ -518,6 +521,27 @@ Target                          Result
                                 proof and release 1.4's views
 ``make check-function-eco2``    lock, design, testbench, coverage and mutant
                                 checks of ``vpu_eco2`` on the change-2 copy,
+                                in CI
+==============================  ================================================
+
+The targets of release 1.6 are listed below. With the prefix ``g900-`` each
+runs for the grade, from release 1.5's layout.
+
+==============================  ================================================
+Target                          Result
+==============================  ================================================
+``make eco3-source``            the change-3 copy of the sources in
+                                ``build/eco3/src``
+``make eco3-gds``               change 3 on release 1.4's routed layout: the
+                                compares and kills, placement, repair, the
+                                routes and the finish
+``make signoff-eco3``           the whole sign-off run of ``vpu_eco3``, the own
+                                checks, the four-state reset check on its RTL
+                                and netlist, the scan shift, the equivalence
+                                proof and the views
+``make signoff-g900-eco3``      the same for ``vpu_g900_eco3``
+``make check-function-eco3``    lock, design, testbench, coverage and mutant
+                                checks of ``vpu_eco3`` on the change-3 copy,
                                 in CI
 ==============================  ================================================
 
