@@ -108,4 +108,15 @@ The new paths run from the retirement registers through the compares into
 the queue's allocation and the entries' payload, and lose 27 ps against
 release 1.4's worst path. The workload's figures are release 1.4's, cycle
 for cycle, since the testbench's core never retires a lookup in flight.
-Not run here: the release run of the sign-off command, which run 32 makes.
+
+The release run of the sign-off command in the same folder, after the
+whole run and with the same configuration, ended::
+
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS vpu_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+The whole run's folder (``build/signoff/vpu_eco3``) was later emptied by a
+dry run of ``make signoff-eco3``, whose recipe starts the sign-off command
+even under ``-n``; that run was stopped at once. The figures above come
+from the whole run's log and its rows in ``runs/signoff.csv``, and the own
+checks and views had already read its power table and record.

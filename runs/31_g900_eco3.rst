@@ -91,3 +91,9 @@ update, so the change costs the grade no setup margin. 381 cells added
 leave 19 below the goal of 400, which was set before the run from 268 cells
 and half as many again for repair; the grade needed 113 repair cells
 against the 800 MHz block's 80.
+
+The release run of the sign-off command in the same folder, after the
+whole run and with the same configuration, ended::
+
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS vpu_g900_eco3: 31 passed; not applicable: antenna, rebuilt, levels
