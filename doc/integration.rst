@@ -238,8 +238,8 @@ divider gate at every edge and bypasses the reset synchronizer, so the tester
 controls the reset directly through ``rst_n``. ``scan_en`` is the test enable
 of every clock gate and reaches the scan flops through its own buffer tree.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The block has 28
-chains, the longest of 401 flops in release 1.4 and of 385 in release 1.5,
-against a limit of 500. In functional operation the chip must hold
+chains, the longest of 401 flops at 800 MHz (releases 1.4 and 1.6) and of
+385 on speed grade 900 (releases 1.5 and 1.6), against a limit of 500. In functional operation the chip must hold
 ``test_mode`` and ``scan_en`` at 0.
 
 8 Power
@@ -830,9 +830,10 @@ Release  Grade      Layout                                              Views
 1.5      900 MHz    ``build/g900/flow/results/asap7/vpu/eco2``          ``build/views_g900_eco2``
 =======  =========  ==================================================  ===========================
 
-A part of the current releases takes release 1.4's views for its 800 MHz
-grade and release 1.5's for its 900 MHz grade. ``make signoff`` builds every
-listed set of views and checks each against its layout's sign-off run.
+A part of releases 1.4 and 1.5 takes release 1.4's views for its 800 MHz
+grade and release 1.5's for its 900 MHz grade; release 1.6's are listed in
+section 17.2. ``make signoff`` builds every listed set of views and checks
+each against its layout's sign-off run.
 
 17 Release 1.6
 ==============
