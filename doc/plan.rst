@@ -1564,7 +1564,8 @@ copy options and sign-off configuration from variables, whose defaults are
 release 1.4's, and the grade's targets (``make g900-spare-gds``,
 ``g900-eco2-gds``, ``signoff-g900-spare``, ``signoff-g900-eco2``) pass the
 grade's values with the grade's constraints, flow settings and folders.
-``make signoff`` builds and signs off all seven configurations.
+``make signoff`` builds and signs off these with the others, nine
+configurations with change 3 (section 20).
 
 The grade's change copy is release 1.4's change-2 copy (change 1's patches,
 then ``eco/change2/``) with the grade's period and target of 1.111 ns, flow
