@@ -890,10 +890,11 @@ run.
 =========
 
 Release 1.6 is commit 2e3917c. Its two layouts, change 3 on releases 1.4
-and 1.5, ended SIGNOFF PASS in the working build with every own check and
-every views check passing (runs 30 and 31), and their views are those of
-section 17.2. ``make signoff`` from a clean checkout of that commit (run
-32) had not ended when this was written.
+and 1.5, ended SIGNOFF PASS with every own check and every views check
+passing, in the working build (runs 30 and 31) and from clean checkouts of
+that commit (run 32), and their views are those of section 17.2. Every
+earlier configuration passed again in run 32, ``vpu_eco2`` in a second
+clean checkout after its first run was killed for memory.
 
 Release 1.5 is commit 87d823b. Its ``make signoff`` from a clean checkout
 (run 29) rebuilt releases 1.1 to 1.4 byte for byte, built the grade's

@@ -46,6 +46,7 @@ Run   Commit    Stage reached              WNS (ps)   TNS     Hold      Overflow
 29    87d823b   make signoff, release      +43.7      0       +7.20     0 held    0       209.0 x 104.5   ``29_release_1_5.rst``
 30    aefdf2e   change 3, sign-off PASS    +78.9      0       +6.58     0 incr.   0       209.0 x 104.5   ``30_eco3.rst``
 31    aefdf2e   grade change 3, sign-off   +43.7      0       +7.20     1 incr.   0       209.0 x 104.5   ``31_g900_eco3.rst``
+32    2e3917c   make signoff, release      +78.9      0       +6.58     0 incr.   0       209.0 x 104.5   ``32_release_1_6.rst``
 ====  ========  =========================  =========  ======  ========  ========  ======  ==============  =============================
 
 Hold at placement is judged with ideal clocks. The slack of runs 02, 03,
@@ -90,3 +91,6 @@ slack is that of the grade's change-2 layout. Their nets are routed
 with every other net held, so they have no global route of their own
 (held). Overflow is the global route's, counted against the capacity less
 the 25% adjustment (run 02, section 2). DRC counts the judged markers.
+Runs 30 to 32 give sign-off's slack of the change-3 layout of each grade
+(run 32 that of the 800 MHz one), and their overflow is the incremental
+global route's after repair.
