@@ -239,8 +239,8 @@ controls the reset directly through ``rst_n``. ``scan_en`` is the test enable
 of every clock gate and reaches the scan flops through its own buffer tree.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The block has 28
 chains, the longest of 401 flops at 800 MHz (releases 1.4 and 1.6) and of
-385 on speed grade 900 (releases 1.5 and 1.6), against a limit of 500. In functional operation the chip must hold
-``test_mode`` and ``scan_en`` at 0.
+385 on speed grade 900 (releases 1.5 and 1.6), against a limit of 500. In
+functional operation the chip must hold ``test_mode`` and ``scan_en`` at 0.
 
 8 Power
 =======

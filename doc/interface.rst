@@ -518,8 +518,8 @@ than ``vl_retire_rob``. Those lookups make no queue entry and no early write,
 and their early writes due at T+1 and T+2 do not appear. The early write of a
 lookup accepted at T-3 or T-4 is registered at T or T-1 and cannot be
 stopped, so a retirement never passes a lookup accepted at T, T-3 or T-4
-(duty 6 of section 13). The entry of a lookup accepted at T-5 or earlier is freed at
-T+1. So no entry stays valid for a retired instruction, no early write is
+(duty 6 of section 13). The entry of a lookup accepted at T-5 or earlier
+is freed at T+1. So no entry stays valid for a retired instruction, no early write is
 sent for one, and no ROB index has two valid entries when it is given to a
 new lookup.
 
@@ -983,8 +983,9 @@ are not defined.
    of a lookup accepted at T, T-3 or T-4, since the block cannot stop the
    early write of a lookup accepted three or four edges before and the core
    cannot yet see it. It may pass lookups accepted at T-1 and T-2, which it
-   kills (section 6), and any accepted at T-5 or earlier. In releases 1.1 to 1.5, whose retirement kills no lookup in
-   flight, it never passes a lookup accepted at T-4 or later.
+   kills (section 6), and any accepted at T-5 or earlier. In releases 1.1
+   to 1.5, whose retirement kills no lookup in flight, it never passes a
+   lookup accepted at T-4 or later.
 #. The core does not retire an instruction that received an early write, nor
    any younger one, until it has sampled ``fl_*`` for that instruction's
    writeback, at edge 3 of the writeback. The retirement that covers it is

@@ -990,11 +990,11 @@ routed layouts of releases 1.4 and 1.5, and both ended SIGNOFF PASS with
 every own check, the four-state reset checks, the scan shift, the
 equivalence proof against change 3's RTL and every views check passing,
 in the working build (runs 30 and 31) and again from clean checkouts (run
-32). In run 32 ``make signoff`` passed the six earlier configurations but
-``vpu_eco2``, whose run was killed for memory and passed in a second clean
-checkout, and the change-3 configurations were judged in clean checkouts
-with copies of the release build folder, since the make would have
-reached them after the session.
+32). In run 32 ``make signoff`` passed six of the seven earlier
+configurations. Its run of ``vpu_eco2`` was killed for memory and passed
+in a second clean checkout, and the change-3 configurations were judged in
+clean checkouts with copies of the release build folder, since the make
+would have reached them after the session.
 
 Release 1.5 is commit 87d823b (run 29). ``make signoff`` from a clean
 checkout of that commit rebuilt releases 1.1 to 1.4 byte for byte (88

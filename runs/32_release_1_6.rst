@@ -7,8 +7,10 @@
 Run 32: release 1.6 from clean checkouts
 ########################################
 
-Run 32 rebuilt and judged every configuration from clean checkouts with
-empty build folders, at 8 threads. ``make signoff`` started at 10:00 in a
+Run 32 judged every configuration from clean checkouts of the release
+commit, at 8 threads or fewer: seven in ``make signoff`` with an empty
+build folder, and the two of change 3 in copies of its build folder
+(section 2). ``make signoff`` started at 10:00 in a
 clean clone of commit b031852 with an empty build folder linked under
 ``/var/cache``. At 10:43, while the make judged release 1.1, the checkout
 was brought forward to 2e3917c, whose only change to the build is that
@@ -46,8 +48,8 @@ Its own checks that read the run's power table and record then failed
 to the next configuration. ``make signoff-eco2`` in the first of the
 checkouts of section 2, which had built the same change-2 layout, ended
 SIGNOFF PASS with 30 passed, and its own checks, simulations, equivalence
-proof and views passed (exit 0), the mask check among them. The make was stopped after
-``vpu_g900_eco2``, before change 3, which section 2 covers.
+proof and views passed (exit 0), the mask check among them. The make was
+stopped after ``vpu_g900_eco2``, before change 3, which section 2 covers.
 
 2 Change 3 in copies of the release build
 =========================================
